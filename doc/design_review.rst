@@ -1,0 +1,115 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst   Plan review findings and their coverage
+.. ----------------------------------------------------------------------------
+
+========================
+Mantis-ECC Design Review
+========================
+
+1. Scope
+========
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it: pad and area counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards. A second review of the plan added cases D1 to D3.
+The review confirmed the pad count and sides on a 3.3 mm die, the core size at
+54%, the band heights, the buffer address map, the MBIST length, the static
+drop limit and hold across the staggered scan groups.
+
+2. Findings
+===========
+
+Each finding is listed below with its failing case, its severity, the fix now
+in the specification and the test or run that covers it. Bench runs are the
+plusargs runs of the top-level testbench (``+test=NAME``).
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 8 29 29 29
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - A registered dsp_ready acts on the previous edge's ready: with ready high at two edges and low at the next, one word is sent twice and the next is lost
+     - dsp_ready runs from its pad to the output registers' load enables and the skid select in the same cycle
+     - bench ready_toggle; setup and hold of the ready path in func at both corners
+   * - R2
+     - high
+     - No output pad's Liberty limit admits 10 pF (30 mA: 2.63 pF and 2.5 ns at slow), so every DSP output fails capacitance and slew
+     - 30 mA pads, each loaded pad pin listed as a board load and held to the pad tables' range
+     - sign-off electrical and slack in func and mbist at both corners
+   * - R3
+     - medium
+     - The plan's grid directions contradict the kit, so the turned macros' Metal4 supply pins get no via
+     - kit directions; vertical TopMetal1 straps cross the macro pins over the bands
+     - flow through global placement (unconnected supply fails); sign-off macros, grid, ir
+   * - R4
+     - high
+     - One configuration served two blocks in flight: a packet for DSD after a 16-bit block changed the earlier block's format during its readout
+     - per-buffer descriptor takes the configuration at the block's first byte; sample assembly on the window's write side; a run ends at a change of descriptor
+     - bench formats
+   * - R5
+     - high
+     - A macro has 350 signal pins on one edge, 143 of them BIST; a 120 um channel offers 500 tracks for 700 pins
+     - local BIST data in each wrapper (about 20 BIST nets per channel); channels of 180 um and 100 um, east strip of 350 um
+     - global route with no overflow; congestion map and layout picture in the run record
+   * - R6
+     - high
+     - A sector's EDC result came after its bytes had left, so about 240 words of a failed sector went untagged
+     - EDC pass one sector ahead of the output pass; the sector bit is set before the sector's first byte enters the window
+     - bench edc (failures in sectors 0, 15 and two adjacent sectors)
+   * - R7
+     - medium
+     - A single-port window and a one-row outer pass left 2% of the block budget
+     - two-port window; outer pass folds two rows a cycle (estimate 35,700 cycles)
+     - bench workload, figure block_cycles against 40,000
+   * - R8
+     - low
+     - At 16 lanes a row's two words share a macro, so the outer pass is no faster than at 8 lanes
+     - at 16 lanes, lanes 8 to 15 run one row behind
+     - outer-pass cycle count in the run record
+   * - R9
+     - low
+     - Flags reach the DSP per word, so a DSD word with one flagged byte is tagged whole
+     - none in the pins; a word is tagged when any byte is flagged, and the interface specification says why
+     - bench passthrough
+   * - R10
+     - medium
+     - A chain leaving its group's clock loses or adds a bit at the 33.3 ns stagger
+     - whole fe_clk side in group a, every flop in exactly one group, no chain leaves its group, lockup latches only within one scan clock
+     - shift simulation through every chain on the final netlist; the chain table
+   * - R11
+     - medium
+     - A reset carried across a FIFO cleared the far side's pointer while the skid stage kept running
+     - the carried reset clears every far-side flop fed by the FIFO's flags; see also D2
+     - bench resets (each reset alone and both, at every phase offset, access after release)
+   * - R12
+     - medium
+     - Groups fixed by unit cannot be balanced: outer_dec grows from about 3,000 to 5,000 flops with its lanes
+     - groups drawn by location and balanced by flop count after placement
+     - the scan stitching script fails outside 5% of the mean and 2% of the longest chain
+   * - R13
+     - medium
+     - The SRAM read path leaves about 1.0 ns, and the macros' 1.0 ns input hold needs about 1,400 delay cells
+     - every macro clocked about 0.7 ns ahead of its flops
+     - setup and hold at every macro pin in func and mbist; hold-buffer area against 8%
+   * - D1
+     - high
+     - The EDC rule flagged whole sectors: a few isolated row-and-column flags also fail the EDC, so all 2,048 bytes were muted instead of interpolating a few samples
+     - whole-sector flags only when the EDC fails and the row and column rule flags no byte of the sector
+     - bench workload (isolated flags interpolated in sectors that fail EDC); bench edc
+   * - D2
+     - high
+     - dsp_rst_n cleared the window writer's state asynchronously while buffer control and the macros kept running, so ownership could settle wrongly
+     - the core synchronizes the DSP side's state and clears readout, concealment and the FIFO write side synchronously, releasing the buffer in the same step
+     - bench resets (dsp_rst_n alone in mid-block)
+   * - D3
+     - medium
+     - Sample alignment across sectors and lost blocks was undefined: 18-byte frames split at sector and block boundaries, and a lost block shifted later samples
+     - phase recomputed at every sector from its sector number; samples cut by a block boundary are fragments, muted when flagged
+     - bench formats (24-bit six-channel frames split at sector and block boundaries); bench cut_short
