@@ -138,9 +138,10 @@ for RS(208,192). The decoding rules are listed below.
    Pass 2    none                            row left as read, mark kept
    ========  ==============================  ======================================
 
-A decode succeeds when the number of roots that the Chien search finds among
-the valid positions equals the degree of the locator, erasures included, and
-2e + f is within the capacity (10 inner, 16 outer). On success every
+A decode succeeds when the degree of the locator, erasures included, equals
+the Berlekamp-Massey register length, the Chien search finds exactly that many
+roots among the valid positions, and 2e + f is within the capacity (10 inner,
+16 outer). On success every
 correction is written. Pass 2 runs on every row still marked after pass 1 and
 clears its mark on success.
 

@@ -23,7 +23,7 @@ The chip is one flat level (``mantis_chip``) holding the 86-pad ring, the core
 ``mantis_core`` of about 31,000 standard cells, ten 1024x64 single-port SRAM
 macros for two block buffers and one 1024x32 two-port macro for the
 concealment window. Ports, packets, words and status are specified in the
-interface specification (doc/interface.rst). This document gives the
+Mantis-ECC Interface Specification. This document gives the
 architecture, its budgets and the physical plan.
 
 The main figures are listed below.
@@ -109,8 +109,9 @@ flagged samples and packs four bytes per DSP word into ``out_fifo``.
 Both codes are over GF(2^8) with p(x) = x^8 + x^4 + x^3 + x^2 + 1 and
 first consecutive root alpha^0. The decoders use Berlekamp-Massey initialized
 with the erasure locator, Chien search over the valid positions only and
-Forney's formula. A codeword is corrected only when the number of roots found
-equals the degree of the locator and 2e + f is within the capacity.
+Forney's formula. A codeword is corrected only when the locator's degree
+equals the register length, the number of roots found equals that degree and
+2e + f is within the capacity.
 Otherwise it is left as read and marked failed. A row with more than ten
 hints, and a block with more than 16 failed rows, is decoded for errors only.
 

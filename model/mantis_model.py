@@ -205,11 +205,11 @@ class ReedSolomon:
         roots = self._chien(locator)
         error_count = degree - erasure_count
 
-        # The RTL may track the register length instead of the degree, so a
-        # decode where the two differ is reported and the cases avoid it.
+        # A locator whose degree falls short of the register length is no
+        # valid errata locator, so the decode fails even if its roots match.
         marginal = "" if degree == length else f"degree {degree} != length {length}"
 
-        if len(roots) != degree or 2 * error_count + erasure_count > self.parity:
+        if marginal or len(roots) != degree or 2 * error_count + erasure_count > self.parity:
             return DecodeResult("failed", erasure_count, error_count, {}, marginal)
 
         # Forney, b = 0
