@@ -1,0 +1,1234 @@
+// ----------------------------------------------------------------------------
+// mantis_tb.sv   Self-checking testbench of the Mantis-ECC chip
+// ----------------------------------------------------------------------------
+
+module mantis_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Sizes and limits
+  // ==========================================================================
+
+  localparam int BLOCK_BYTES   = 37856;
+  localparam int PACKET_BYTES  = BLOCK_BYTES + 1;
+  localparam int SECTOR_WORDS  = 513;
+  localparam int BLOCK_WORDS   = 16 * SECTOR_WORDS;
+  localparam int IN_DEPTH      = 1 << 20;
+  localparam int OUT_DEPTH     = 1 << 18;
+  localparam int PACKET_DEPTH  = 64;
+  localparam int SENT_DEPTH    = 256;
+  localparam int ERROR_PRINTS  = 25;
+
+  // A packet event shows on scan_out within a few fe and core cycles. The delays
+  // leave room for a full in_fifo behind a stalled inner decoder.
+  localparam int STATUS_DELAY  = 100;
+  localparam int CLEAR_DELAY   = 400;
+
+  // Bytes still sent after a chip reset before the stream moves to a fresh block
+  localparam int TAIL_BYTES    = 16;
+
+  // Fewer words than this at the DSP means readout still holds the block
+  localparam int HELD_WORDS    = BLOCK_WORDS - 1200;
+
+  localparam real FE_DELAY     = 2.0;
+  localparam real READY_DELAY  = 3.0;
+  localparam real SAMPLE_LEAD  = 0.05;
+  localparam real RESET_NS     = 120.0;
+
+  // ==========================================================================
+  // Pins and design
+  // ==========================================================================
+
+  logic        core_clk   = 1'b0;
+  logic        fe_clk     = 1'b0;
+  logic        dsp_clk    = 1'b0;
+  logic        rst_n      = 1'b1;
+  logic        dsp_rst_n  = 1'b1;
+  logic [7:0]  fe_data    = 8'h00;
+  logic        fe_valid   = 1'b0;
+  logic        fe_erase   = 1'b0;
+  logic        fe_start   = 1'b0;
+  logic        dsp_ready  = 1'b0;
+  logic        test_mode  = 1'b0;
+  logic        scan_en    = 1'b0;
+  logic        bist_en    = 1'b0;
+  logic        scan_clk_a = 1'b0;
+  logic        scan_clk_b = 1'b0;
+  logic        scan_clk_c = 1'b0;
+  logic [5:0]  scan_in    = 6'b000000;
+  wire  [31:0] dsp_data;
+  wire         dsp_valid;
+  wire  [1:0]  dsp_tag;
+  wire  [5:0]  scan_out;
+
+  mantis_chip dut (
+    .core_clk   (core_clk),
+    .fe_clk     (fe_clk),
+    .dsp_clk    (dsp_clk),
+    .rst_n      (rst_n),
+    .dsp_rst_n  (dsp_rst_n),
+    .fe_data    (fe_data),
+    .fe_valid   (fe_valid),
+    .fe_erase   (fe_erase),
+    .fe_start   (fe_start),
+    .dsp_data   (dsp_data),
+    .dsp_valid  (dsp_valid),
+    .dsp_ready  (dsp_ready),
+    .dsp_tag    (dsp_tag),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .bist_en    (bist_en),
+    .scan_clk_a (scan_clk_a),
+    .scan_clk_b (scan_clk_b),
+    .scan_clk_c (scan_clk_c),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  string   test_name   = "workload";
+  string   case_name   = "";
+  int      seed        = 1;
+  real     core_period = 9.523;
+  real     fe_period   = 20.0;
+  real     dsp_period  = 40.0;
+  real     fe_phase    = 3.217;
+  real     dsp_phase   = 11.731;
+  int      errors      = 0;
+  bit      finished    = 1'b0;
+  realtime deadline    = 20.0e6;
+
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= ERROR_PRINTS)
+      $display("ERROR %0.3f ns  %s", $realtime, text);
+    else if (errors == ERROR_PRINTS + 1)
+      $display("ERROR %0.3f ns  further errors not printed", $realtime);
+  endtask
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    print_summary();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // The high phase is cut to whole picoseconds so that the mean period is exact
+  function automatic real high_time(input real period);
+    return $floor(period * 500.0) / 1000.0;
+  endfunction
+
+  event dsp_sample;
+  longint core_cycle = 0;
+
+  task automatic run_core_clock();
+    real high;
+    real low;
+    high = high_time(core_period);
+    low  = core_period - high;
+    forever begin
+      core_clk = 1'b1;
+      #(high);
+      core_clk = 1'b0;
+      #(low);
+    end
+  endtask
+
+  task automatic run_fe_clock();
+    real high;
+    real low;
+    high = high_time(fe_period);
+    low  = fe_period - high;
+    #(fe_phase);
+    forever begin
+      fe_clk = 1'b1;
+      #(high);
+      fe_clk = 1'b0;
+      #(low);
+    end
+  endtask
+
+  // dsp_sample fires just ahead of each rising edge, when the port shows
+  // what that edge transfers
+  task automatic run_dsp_clock();
+    real high;
+    real low;
+    high = high_time(dsp_period);
+    low  = dsp_period - high;
+    #(dsp_phase);
+    forever begin
+      dsp_clk = 1'b1;
+      #(high);
+      dsp_clk = 1'b0;
+      #(low - SAMPLE_LEAD);
+      ->dsp_sample;
+      #(SAMPLE_LEAD);
+    end
+  endtask
+
+  always @(posedge core_clk)
+    core_cycle++;
+
+  // ==========================================================================
+  // Case data
+  // ==========================================================================
+
+  logic [11:0] in_bytes   [IN_DEPTH];
+  logic [35:0] out_words  [OUT_DEPTH];
+  logic [31:0] block_list [PACKET_DEPTH];
+  int          in_count    = 0;
+  int          out_count   = 0;
+  int          block_count = 0;
+  int          whole_count = 0;
+  int          block_first          [PACKET_DEPTH];
+  bit          block_uncorrectable  [PACKET_DEPTH];
+  int          block_out            [PACKET_DEPTH];
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string in_path;
+    string out_path;
+    string block_path;
+    int    whole;
+    in_path    = {"tests/cases/", name, ".in.hex"};
+    out_path   = {"tests/cases/", name, ".out.hex"};
+    block_path = {"tests/cases/", name, ".blocks.hex"};
+    if (!file_exists(in_path) || !file_exists(out_path) || !file_exists(block_path)) begin
+      fail({"missing case files for ", name});
+      finish_run();
+    end
+
+    // fill, then read
+    for (int i = 0; i < IN_DEPTH; i++)
+      in_bytes[i] = '1;
+    for (int i = 0; i < OUT_DEPTH; i++)
+      out_words[i] = '1;
+    for (int i = 0; i < PACKET_DEPTH; i++)
+      block_list[i] = '1;
+    $readmemh(in_path, in_bytes);
+    $readmemh(out_path, out_words);
+    $readmemh(block_path, block_list);
+
+    // count up to the end markers
+    in_count = 0;
+    while (in_count < IN_DEPTH && in_bytes[in_count] != 12'hFFF)
+      in_count++;
+    out_count = 0;
+    while (out_count < OUT_DEPTH && out_words[out_count] != 36'hF_FFFF_FFFF)
+      out_count++;
+    block_count = 0;
+    while (block_count < PACKET_DEPTH && block_list[block_count][27:0] != 28'hFFF_FFFF)
+      block_count++;
+
+    // blocks the stream delivers whole
+    whole_count = 0;
+    for (int k = 0; k < block_count; k++) begin
+      // the listed index is that of the first byte after the type byte
+      block_first[k]         = int'(block_list[k][27:0]) - 1;
+      block_uncorrectable[k] = block_list[k][28];
+      whole = (block_first[k] + PACKET_BYTES <= in_count) ? 1 : 0;
+      if (block_first[k] < 0 || block_first[k] >= in_count
+          || in_bytes[block_first[k]][9:0] != 10'h2B5
+          && in_bytes[block_first[k]][9:0] != 10'h3B5)
+        fail($sformatf("case %s: block %0d does not start with a block type byte", name, k));
+      for (int i = block_first[k] + 1; whole != 0 && i < block_first[k] + PACKET_BYTES; i++)
+        if (in_bytes[i][9])
+          whole = 0;
+      block_out[k] = (whole != 0) ? whole_count : -1;
+      if (whole != 0)
+        whole_count++;
+    end
+    if (out_count != whole_count * BLOCK_WORDS)
+      fail($sformatf("case %s: %0d expected words for %0d whole blocks", name, out_count, whole_count));
+    $display("case %s: %0d bytes, %0d block packets, %0d whole, %0d words",
+             name, in_count, block_count, whole_count, out_count);
+  endtask
+
+  // ==========================================================================
+  // Blocks sent
+  // ==========================================================================
+
+  int     sent_count = 0;
+  int     sent_packet        [SENT_DEPTH];
+  int     sent_out           [SENT_DEPTH];
+  longint sent_start_cycle   [SENT_DEPTH];
+  longint sent_last_cycle    [SENT_DEPTH];
+  bit     sent_whole         [SENT_DEPTH];
+  bit     sent_required      [SENT_DEPTH];
+  bit     sent_checked       [SENT_DEPTH];
+  bit     sent_expect_drop   [SENT_DEPTH];
+  bit     sent_delivered     [SENT_DEPTH];
+  bit     sent_skipped       [SENT_DEPTH];
+  bit     sent_released      [SENT_DEPTH];
+  bit     default_required = 1'b1;
+
+  // ==========================================================================
+  // Status expected from the input stream
+  // ==========================================================================
+
+  bit     status_model   = 1'b1;
+  bit     expect_dropped = 1'b0;
+  bit     expect_config  = 1'b0;
+  bit     check_armed [6];
+  bit     check_value [6];
+  longint check_cycle [6];
+  int     status_checks = 0;
+
+  task automatic schedule_status(input int bit_index, input bit value, input int delay);
+    if (!status_model)
+      return;
+    check_armed[bit_index] = 1'b1;
+    check_value[bit_index] = value;
+    check_cycle[bit_index] = core_cycle + delay;
+  endtask
+
+  function automatic bit config_valid(input logic [7:0] c1, input logic [7:0] c2,
+                                      input logic [7:0] c3, input logic [7:0] c4);
+    return c1[1:0] != 2'd3 && c1[4:2] <= 3'd5 && c1[6:5] != 2'd3 && !c1[7]
+        && c2 <= 8'd15 && c3[7:1] == 7'd0 && c4 == 8'd0;
+  endfunction
+
+  // ==========================================================================
+  // Front-end source
+  // ==========================================================================
+
+  int         packet_type      = -1;   // -1 none open, -2 block complete
+  int         packet_length    = 0;
+  int         open_sent        = -1;
+  logic [7:0] config_bytes [4];
+  int         gap_before_start = 0;
+  int         gap_after_start  = 0;
+  int         bytes_sent       = 0;
+  int         stream_abort     = -1;
+  bit         mark_required    = 1'b0;
+  int         marked_sent      = -1;
+
+  task automatic close_packet();
+    if (packet_type == 8'hB5) begin
+      sent_out[open_sent]   = -1;
+      sent_whole[open_sent] = 1'b0;
+      expect_dropped = 1'b1;
+      schedule_status(2, 1'b1, STATUS_DELAY);
+    end
+    else if (packet_type == 8'hC3) begin
+      expect_config = !(packet_length == 5
+                        && config_valid(config_bytes[0], config_bytes[1],
+                                        config_bytes[2], config_bytes[3]));
+      schedule_status(3, expect_config, STATUS_DELAY);
+    end
+    else if (packet_type >= 0) begin
+      expect_config = 1'b1;
+      schedule_status(3, 1'b1, STATUS_DELAY);
+    end
+    packet_type = -1;
+    open_sent   = -1;
+  endtask
+
+  task automatic open_block(input int index);
+    int k;
+    k = -1;
+    for (int j = 0; j < block_count; j++)
+      if (block_first[j] == index)
+        k = j;
+    if (sent_count >= SENT_DEPTH) begin
+      fail("too many blocks sent");
+      finish_run();
+    end
+    sent_packet[sent_count]        = k;
+    sent_out[sent_count]           = (k >= 0) ? block_out[k] : -1;
+    sent_start_cycle[sent_count]   = core_cycle;
+    sent_last_cycle[sent_count]    = -1;
+    sent_whole[sent_count]         = 1'b0;
+    sent_required[sent_count]      = default_required || mark_required;
+    sent_checked[sent_count]       = mark_required;
+    sent_expect_drop[sent_count]   = 1'b0;
+    sent_delivered[sent_count]     = 1'b0;
+    sent_skipped[sent_count]       = 1'b0;
+    sent_released[sent_count]      = 1'b0;
+    if (mark_required) begin
+      marked_sent   = sent_count;
+      mark_required = 1'b0;
+    end
+    open_sent = sent_count;
+    sent_count++;
+    schedule_status(3, expect_config, STATUS_DELAY);
+  endtask
+
+  task automatic note_byte(input int index);
+    logic [11:0] value;
+    value = in_bytes[index];
+    if (value[9]) begin
+      close_packet();
+      packet_type   = int'(value[7:0]);
+      packet_length = 1;
+      if (value[7:0] == 8'hB5)
+        open_block(index);
+      else if (value[7:0] != 8'hC3)
+        schedule_status(3, 1'b1, STATUS_DELAY);
+    end
+    else if (packet_type >= 0) begin
+      packet_length++;
+      if (packet_type == 8'hC3 && packet_length <= 5)
+        config_bytes[packet_length - 2] = value[7:0];
+
+      // a buffer is taken by the first bytes of the block
+      if (packet_type == 8'hB5 && packet_length == 64) begin
+        schedule_status(4, 1'b1, STATUS_DELAY);
+        schedule_status(5, 1'b1, STATUS_DELAY);
+      end
+      if (packet_type == 8'hB5 && packet_length == PACKET_BYTES) begin
+        sent_last_cycle[open_sent] = core_cycle;
+        sent_whole[open_sent]      = 1'b1;
+        if (sent_expect_drop[open_sent]) begin
+          schedule_status(2, 1'b1, STATUS_DELAY);
+        end
+        else begin
+          expect_dropped = 1'b0;
+          schedule_status(2, 1'b0, CLEAR_DELAY);
+        end
+        packet_type = -2;
+        open_sent   = -1;
+      end
+    end
+  endtask
+
+  // Bytes are driven after the rising edge and sampled by the next one.
+  // Idle cycles carry random data to catch a byte taken without fe_valid.
+  task automatic drive_idle(input int cycles);
+    for (int i = 0; i < cycles; i++) begin
+      @(posedge fe_clk);
+      #(FE_DELAY);
+      fe_valid = 1'b0;
+      fe_start = 1'($urandom);
+      fe_erase = 1'($urandom);
+      fe_data  = 8'($urandom);
+    end
+  endtask
+
+  task automatic drive_byte(input int index);
+    @(posedge fe_clk);
+    #(FE_DELAY);
+    fe_valid = 1'b1;
+    fe_start = in_bytes[index][9];
+    fe_erase = in_bytes[index][8];
+    fe_data  = in_bytes[index][7:0];
+    note_byte(index);
+    bytes_sent++;
+  endtask
+
+  // Sends [first, last). A pending abort count ends the range early.
+  task automatic send_range(input int first, input int last);
+    for (int i = first; i < last; i++) begin
+      if (stream_abort == 0) begin
+        stream_abort = -1;
+        return;
+      end
+      if (stream_abort > 0)
+        stream_abort--;
+      if (gap_before_start > 0 && in_bytes[i][9])
+        drive_idle(gap_before_start);
+      drive_byte(i);
+      if (gap_after_start > 0 && in_bytes[i][9])
+        drive_idle(gap_after_start);
+    end
+    stream_abort = -1;
+  endtask
+
+  task automatic end_stream();
+    drive_idle(1);
+    close_packet();
+  endtask
+
+  function automatic int segment_first(input int k);
+    return (k == 0) ? 0 : block_first[k - 1] + PACKET_BYTES;
+  endfunction
+
+  function automatic int segment_last(input int k);
+    return block_first[k] + PACKET_BYTES;
+  endfunction
+
+  // Segment k is block packet k with the packets in front of it
+  task automatic send_segment(input int k);
+    send_range(segment_first(k), segment_last(k));
+  endtask
+
+  // Segments back to back, wrapping over the case, until stream_segments run out
+  int  stream_next     = 0;
+  int  stream_segments = 0;
+  bit  stream_busy     = 1'b0;
+
+  task automatic run_stream();
+    stream_busy = 1'b1;
+    while (stream_segments > 0) begin
+      stream_segments--;
+      send_segment(stream_next % block_count);
+      stream_next++;
+    end
+    end_stream();
+    stream_busy = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // DSP ready patterns
+  // ==========================================================================
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_STALL  = 1;
+  localparam int READY_TOGGLE = 2;
+  localparam int READY_RANDOM = 3;
+  localparam int READY_BURSTS = 4;
+
+  int ready_mode    = READY_ALWAYS;
+  int ready_percent = 50;
+  int burst_left    = 0;
+
+  task automatic run_ready();
+    forever begin
+      @(posedge dsp_clk);
+      #(READY_DELAY);
+      case (ready_mode)
+        READY_ALWAYS: dsp_ready = 1'b1;
+        READY_STALL:  dsp_ready = 1'b0;
+        READY_TOGGLE: dsp_ready = !dsp_ready;
+        READY_RANDOM: dsp_ready = ($urandom_range(99) < ready_percent);
+        default: begin
+          if (burst_left == 0) begin
+            dsp_ready  = !dsp_ready;
+            burst_left = $urandom_range(dsp_ready ? 40 : 12, 1);
+          end
+          burst_left--;
+        end
+      endcase
+    end
+  endtask
+
+  // ==========================================================================
+  // DSP port checker
+  // ==========================================================================
+
+  bit         in_block         = 1'b0;
+  int         current_sent     = -1;
+  int         word_index       = 0;
+  int         next_sent        = 0;
+  bit         after_reset      = 1'b0;
+  bit         expect_gap_bit   = 1'b0;
+  bit         outside_noted    = 1'b0;
+  longint     last_drop_cycle  = -1;
+  int         words_taken      = 0;
+  int         blocks_started   = 0;
+  int         blocks_delivered = 0;
+  int         blocks_skipped   = 0;
+  int         blocks_abandoned = 0;
+  int         word_errors      = 0;
+  logic [7:0] sector_status    = 8'h00;
+  int         release_queue [$];
+  bit         release_ignore   = 1'b0;
+  int         releases         = 0;
+  longint     max_block_cycles = 0;
+
+  function automatic logic [33:0] expected_word(input int sent_index, input int word);
+    return out_words[sent_out[sent_index] * BLOCK_WORDS + word][33:0];
+  endfunction
+
+  function automatic string word_text(input logic [33:0] word);
+    return $sformatf("%02b_%08h", word[33:32], word[31:0]);
+  endfunction
+
+  task automatic start_block(input logic [1:0] tag, input logic [31:0] data);
+    int          found;
+    bit          dropped_gap;
+    logic [33:0] first;
+
+    // a block begins with its first header
+    if (!(tag == 2'b11 && data[29])) begin
+      if (!outside_noted)
+        fail($sformatf("word %s outside a block", word_text({tag, data})));
+      outside_noted = 1'b1;
+      return;
+    end
+    outside_noted = 1'b0;
+
+    // the next block sent with this header
+    found = -1;
+    for (int j = next_sent; j < sent_count && found < 0; j++) begin
+      if (sent_out[j] >= 0) begin
+        first = expected_word(j, 0);
+        if ({first[33:29], first[27:0]} == {tag, data[31:29], data[27:0]})
+          found = j;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("header %s matches no block sent", word_text({tag, data})));
+      return;
+    end
+
+    // blocks passed over
+    dropped_gap = 1'b0;
+    for (int j = next_sent; j < found; j++) begin
+      if (sent_out[j] >= 0 || sent_expect_drop[j]) begin
+        sent_skipped[j] = 1'b1;
+        blocks_skipped++;
+        if (sent_checked[j])
+          fail($sformatf("block %0d (packet %0d) sent whole after a reset is missing", j, sent_packet[j]));
+        else if (last_drop_cycle >= sent_start_cycle[j])
+          dropped_gap = 1'b1;
+        else if (sent_required[j])
+          fail($sformatf("block %0d (packet %0d) missing and no drop reported", j, sent_packet[j]));
+      end
+    end
+
+    // discontinuity bit
+    if (dropped_gap && !after_reset && !data[28])
+      fail($sformatf("block %0d follows a dropped block without the discontinuity bit", found));
+    else if (expect_gap_bit && !data[28])
+      fail($sformatf("block %0d follows a lost block without the discontinuity bit", found));
+    else if (!dropped_gap && !after_reset && !expect_gap_bit && data[28] != first[28])
+      fail($sformatf("block %0d discontinuity bit %0b, expected %0b", found, data[28], first[28]));
+
+    after_reset    = 1'b0;
+    expect_gap_bit = 1'b0;
+    release_ignore = 1'b0;
+    in_block       = 1'b1;
+    current_sent   = found;
+    word_index     = 0;
+    next_sent      = found + 1;
+    blocks_started++;
+    release_queue.push_back(found);
+  endtask
+
+  task automatic take_word(input logic [1:0] tag, input logic [31:0] data);
+    logic [33:0] expected;
+    logic [33:0] observed;
+
+    words_taken++;
+    if (!in_block) begin
+      start_block(tag, data);
+      if (!in_block)
+        return;
+    end
+
+    // word for word against the model
+    expected = expected_word(current_sent, word_index);
+    observed = {tag, data};
+    if (word_index == 0) begin
+      expected[28] = 1'b0;
+      observed[28] = 1'b0;
+    end
+    if (observed != expected) begin
+      word_errors++;
+      fail($sformatf("block %0d (packet %0d) word %0d: expected %s, observed %s",
+                     current_sent, sent_packet[current_sent], word_index,
+                     word_text(expected), word_text(observed)));
+    end
+
+    // sector structure
+    if ((word_index % SECTOR_WORDS) == 0) begin
+      if (tag != 2'b11 || data[29] != (word_index == 0) || data[25:24] != 2'b00)
+        fail($sformatf("block %0d word %0d: bad header %s", current_sent, word_index,
+                       word_text(observed)));
+      sector_status = data[31:24];
+    end
+    else begin
+      if (tag == 2'b11)
+        fail($sformatf("block %0d word %0d: header tag on a payload word", current_sent, word_index));
+      if (sector_status[3:2] == 2'd0 && tag == 2'b01)
+        fail($sformatf("block %0d word %0d: pass-through tag in an LPCM sector", current_sent, word_index));
+      if (sector_status[3:2] != 2'd0 && tag == 2'b10)
+        fail($sformatf("block %0d word %0d: concealment tag in a DSD or compressed sector",
+                       current_sent, word_index));
+
+      // a failed EDC with no row-and-column flags marks the whole sector
+      if (sector_status[7] && !sector_status[6] && tag == 2'b00)
+        fail($sformatf("block %0d word %0d: untagged word in a sector with failed EDC",
+                       current_sent, word_index));
+    end
+
+    word_index++;
+    if (word_index == BLOCK_WORDS) begin
+      in_block = 1'b0;
+      sent_delivered[current_sent] = 1'b1;
+      blocks_delivered++;
+    end
+  endtask
+
+  // Called as a reset is asserted
+  task automatic note_reset(input bit core, input bit dsp);
+    if (in_block) begin
+      blocks_abandoned++;
+      if (dsp && !core && word_index < HELD_WORDS)
+        expect_gap_bit = 1'b1;
+      in_block = 1'b0;
+    end
+    after_reset    = 1'b1;
+    release_ignore = 1'b1;
+    release_queue.delete();
+    if (core) begin
+      expect_dropped = 1'b0;
+      expect_config  = 1'b0;
+    end
+  endtask
+
+  // ==========================================================================
+  // Port monitors
+  // ==========================================================================
+
+  realtime     reset_fall_time = 0.0;
+  int          quiet_samples   = 0;
+  bit          last_valid      = 1'b0;
+  bit          last_ready      = 1'b0;
+  logic [33:0] last_word       = '0;
+  bit          reset_seen      = 1'b0;
+  bit          bist_quiet      = 1'b0;
+
+  always @(dsp_sample) begin
+    bit in_reset;
+    in_reset = !rst_n || !dsp_rst_n;
+
+    // no word during or just after a reset, nor while the memory test runs
+    if (in_reset && $realtime - reset_fall_time > 1.0 && dsp_valid)
+      fail("dsp_valid high during reset");
+    if (!in_reset && quiet_samples > 0) begin
+      if (dsp_valid)
+        fail("dsp_valid high in the first cycles after reset");
+      quiet_samples--;
+    end
+    if (bist_quiet && dsp_valid)
+      fail("dsp_valid high during the memory test");
+    if (dsp_valid && status_shown() && !scan_out[5])
+      fail("dsp_valid high while link up is low");
+
+    // a word offered stays until taken
+    if (!in_reset && !reset_seen && last_valid && !last_ready) begin
+      if (!dsp_valid || {dsp_tag, dsp_data} != last_word)
+        fail($sformatf("word %s withdrawn or changed without dsp_ready", word_text(last_word)));
+    end
+
+    if (!in_reset && dsp_valid && dsp_ready)
+      take_word(dsp_tag, dsp_data);
+
+    last_valid = dsp_valid && !in_reset;
+    last_ready = dsp_ready;
+    last_word  = {dsp_tag, dsp_data};
+    reset_seen = 1'b0;
+  end
+
+  // ==========================================================================
+  // Status monitor
+  // ==========================================================================
+
+  int     up_cycles       = 0;
+  int     bist_off_cycles = 100;
+  logic   last_done       = 1'b0;
+  bit     check_uncorrectable = 1'b0;
+  bit     uncorrectable_value = 1'b0;
+  longint uncorrectable_cycle = 0;
+  int     uncorrectable_checks = 0;
+
+  function automatic bit status_shown();
+    return rst_n && up_cycles > 12 && !bist_en && bist_off_cycles > 12 && !test_mode;
+  endfunction
+
+  task automatic note_release();
+    int j;
+    releases++;
+    if (release_ignore)
+      return;
+    if (release_queue.size() == 0) begin
+      fail("block released before its first header reached the DSP port");
+      return;
+    end
+    j = release_queue.pop_front();
+    sent_released[j]      = 1'b1;
+    if (sent_last_cycle[j] >= 0 && core_cycle - sent_last_cycle[j] > max_block_cycles)
+      max_block_cycles = core_cycle - sent_last_cycle[j];
+    if (sent_packet[j] >= 0) begin
+      check_uncorrectable = 1'b1;
+      uncorrectable_value = block_uncorrectable[sent_packet[j]];
+      uncorrectable_cycle = core_cycle + 4;
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    up_cycles       = rst_n ? up_cycles + 1 : 0;
+    bist_off_cycles = bist_en ? 0 : bist_off_cycles + 1;
+
+    if (status_shown()) begin
+      if (scan_out[2])
+        last_drop_cycle = core_cycle;
+      if (scan_out[0] != last_done)
+        note_release();
+
+      // uncorrectable flag of the block just released
+      if (check_uncorrectable && core_cycle >= uncorrectable_cycle) begin
+        check_uncorrectable = 1'b0;
+        uncorrectable_checks++;
+        if (scan_out[1] != uncorrectable_value)
+          fail($sformatf("scan_out[1] = %0b after a release, expected %0b", scan_out[1],
+                         uncorrectable_value));
+      end
+
+      // scheduled status checks
+      for (int b = 0; b < 6; b++) begin
+        if (check_armed[b] && core_cycle >= check_cycle[b]) begin
+          check_armed[b] = 1'b0;
+          status_checks++;
+          if (scan_out[b] != check_value[b])
+            fail($sformatf("scan_out[%0d] = %0b, expected %0b", b, scan_out[b], check_value[b]));
+        end
+      end
+    end
+    last_done = scan_out[0];
+  end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Asserts the chosen resets for their minimum length
+  task automatic pulse_reset(input bit core, input bit dsp, input real length);
+    if (core)
+      rst_n = 1'b0;
+    if (dsp)
+      dsp_rst_n = 1'b0;
+    reset_fall_time = $realtime;
+    reset_seen      = 1'b1;
+    note_reset(core, dsp);
+    for (int b = 0; b < 6; b++)
+      check_armed[b] = 1'b0;
+
+    // link down while held
+    #(length - 20.0);
+    if (scan_out[5] && !bist_en)
+      fail("scan_out[5] high during reset");
+    #(20.0);
+
+    rst_n         = 1'b1;
+    dsp_rst_n     = 1'b1;
+    quiet_samples = 3;
+  endtask
+
+  task automatic wait_link(input realtime limit);
+    realtime start;
+    start = $realtime;
+    while (!(status_shown() && scan_out[5])) begin
+      @(posedge core_clk);
+      if ($realtime - start > limit) begin
+        fail("link up not shown after reset");
+        return;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  task automatic run_watchdog();
+    int     last_words;
+    int     last_bytes;
+    realtime still;
+    last_words = 0;
+    last_bytes = 0;
+    still      = 0.0;
+    forever begin
+      #(100000.0);
+      if ($realtime > deadline) begin
+        fail("watchdog: run exceeded its time limit");
+        finish_run();
+      end
+      if (words_taken == last_words && bytes_sent == last_bytes && !bist_en) begin
+        still += 100000.0;
+        if (still > 3.0e6) begin
+          fail("watchdog: no progress at either port");
+          finish_run();
+        end
+      end
+      else
+        still = 0.0;
+      last_words = words_taken;
+      last_bytes = bytes_sent;
+    end
+  endtask
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+
+  // The resets fall after time zero, so that an asynchronous reset sees its edge
+  // in a design that starts from a random state
+  task automatic chip_reset(input real length);
+    #(0.5);
+    rst_n           = 1'b0;
+    dsp_rst_n       = 1'b0;
+    reset_fall_time = $realtime;
+    #(length);
+    rst_n           = 1'b1;
+    dsp_rst_n       = 1'b1;
+    quiet_samples   = 3;
+    wait_link(5000.0);
+  endtask
+
+  // Waits until every required block is out or the limit has passed
+  task automatic wait_delivered(input realtime limit);
+    realtime start;
+    bit      pending;
+    start = $realtime;
+    forever begin
+      pending = 1'b0;
+      for (int j = 0; j < sent_count; j++)
+        if (sent_required[j] && sent_out[j] >= 0 && !sent_delivered[j] && !sent_skipped[j])
+          pending = 1'b1;
+      if (!pending)
+        break;
+      if ($realtime - start > limit) begin
+        for (int j = 0; j < sent_count; j++)
+          if (sent_required[j] && sent_out[j] >= 0 && !sent_delivered[j] && !sent_skipped[j])
+            fail($sformatf("block %0d (packet %0d) never delivered", j, sent_packet[j]));
+        return;
+      end
+      #(1000.0);
+    end
+  endtask
+
+  task automatic check_idle();
+    repeat (CLEAR_DELAY + 50)
+      @(posedge core_clk);
+    if (!status_shown()) begin
+      fail("status not shown at the end of the run");
+      return;
+    end
+    if (scan_out[4])
+      fail("scan_out[4] busy with every block delivered");
+    if (!scan_out[5])
+      fail("scan_out[5] link down at the end of the run");
+    if (status_model && scan_out[2] != expect_dropped)
+      fail($sformatf("scan_out[2] = %0b at the end, expected %0b", scan_out[2], expect_dropped));
+    if (status_model && scan_out[3] != expect_config)
+      fail($sformatf("scan_out[3] = %0b at the end, expected %0b", scan_out[3], expect_config));
+    if (!release_ignore && release_queue.size() != 0)
+      fail($sformatf("%0d delivered blocks never released", release_queue.size()));
+    for (int j = 0; j < sent_count; j++)
+      if (sent_delivered[j] && sent_expect_drop[j])
+        fail($sformatf("block %0d delivered although both buffers were busy", j));
+  endtask
+
+  task automatic print_summary();
+    $display("summary %s: sent %0d blocks, delivered %0d, skipped %0d, abandoned %0d",
+             test_name, sent_count, blocks_delivered, blocks_skipped, blocks_abandoned);
+    $display("summary %s: %0d words checked, %0d word errors, %0d releases, %0d status checks",
+             test_name, words_taken, word_errors, releases, status_checks + uncorrectable_checks);
+    $display("summary %s: largest block cycles %0d, %0.1f us simulated",
+             test_name, max_block_cycles, $realtime / 1000.0);
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // Whole case at the peak input rate
+  task automatic test_stream();
+    send_range(0, in_count);
+    end_stream();
+    wait_delivered(3.0e6);
+    check_idle();
+    for (int j = 0; j < sent_count; j++)
+      if (sent_delivered[j] && !sent_released[j])
+        fail($sformatf("block %0d delivered without a release toggle", j));
+  endtask
+
+  task automatic test_workload();
+    test_stream();
+
+    // Counted from the last byte at the fe pins, so the figure includes the
+    // input path latency of a few cycles
+    $display("FIGURE block_cycles %0d", max_block_cycles);
+  endtask
+
+  // Replays the format segments so that every change of interest happens
+  // between consecutive blocks: 16-bit stereo to 24-bit six-channel, to DSD,
+  // back to LPCM, then compressed and 20-bit five-channel.
+  task automatic test_formats();
+    int order [6] = '{0, 2, 1, 0, 3, 4};
+    for (int i = 0; i < 6; i++)
+      send_segment(order[i] % block_count);
+    end_stream();
+    wait_delivered(3.0e6);
+    check_idle();
+  endtask
+
+  task automatic test_ready_toggle();
+    ready_mode = READY_TOGGLE;
+    fork
+      begin
+        wait (blocks_started >= 2);
+        ready_mode    = READY_RANDOM;
+        ready_percent = 50;
+      end
+    join_none
+    stream_segments = (block_count < 2) ? block_count : 2;
+    run_stream();
+    wait_delivered(3.0e6);
+    check_idle();
+  endtask
+
+  task automatic test_backpressure();
+    int dropped;
+    ready_mode      = READY_STALL;
+    stream_segments = 4;
+    fork
+      run_stream();
+    join_none
+
+    // third block meets two busy buffers
+    wait (sent_count >= 3);
+    dropped = 2;
+    sent_expect_drop[dropped] = 1'b1;
+    sent_required[dropped]    = 1'b0;
+    expect_dropped = 1'b1;
+    schedule_status(2, 1'b1, STATUS_DELAY);
+    schedule_status(4, 1'b1, STATUS_DELAY);
+    #(200000.0);
+    ready_mode = READY_BURSTS;
+
+    wait (!stream_busy);
+    wait_delivered(3.0e6);
+    if (!sent_skipped[dropped])
+      fail("no block dropped while both buffers were busy");
+    check_idle();
+  endtask
+
+  // Each event asserts a reset while a block crosses to the DSP and the next
+  // one arrives. The offsets of both runs sweep the assertion over one dsp_clk
+  // period.
+  task automatic test_resets();
+    int      kinds   [3];
+    real     offsets [3];
+    int      check;
+    int      words;
+    bit      core;
+    bit      dsp;
+
+    // Kinds are 0 rst_n, 1 dsp_rst_n and 2 both. A dsp_rst_n event comes last
+    // because its check block is already on its way.
+    kinds[0] = (seed % 2 == 1) ? 2 : 0;
+    kinds[1] = (seed % 2 == 1) ? 0 : 2;
+    kinds[2] = 1;
+    for (int e = 0; e < 3; e++)
+      offsets[e] = 0.5 + dsp_period / 6.0 * real'((2 * e + seed - 1) % 6);
+
+    default_required = 1'b0;
+    status_model     = 1'b0;
+    ready_mode       = READY_ALWAYS;
+    stream_segments  = 1000;
+    fork
+      run_stream();
+    join_none
+
+    check = -1;
+    for (int e = 0; e < 3; e++) begin
+      core = (kinds[e] != 1);
+      dsp  = (kinds[e] != 0);
+
+      // previous check block out, next block in flight at the DSP port
+      if (check >= 0)
+        wait (sent_delivered[check] || sent_skipped[check]);
+      words = $urandom_range(3000, 300);
+      wait (in_block && current_sent > check && word_index >= words);
+      @(dsp_sample);
+      while (!(dsp_valid && dsp_ready))
+        @(dsp_sample);
+      @(posedge dsp_clk);
+      #(offsets[e]);
+
+      $display("reset event %0d: %s%s at %0.3f ns, %0.1f ns after a transfer, block %0d word %0d",
+               e, core ? "rst_n " : "", dsp ? "dsp_rst_n " : "", $realtime, offsets[e],
+               current_sent, word_index);
+      if (core) begin
+        stream_abort  = TAIL_BYTES + int'(RESET_NS / fe_period) + 1;
+        marked_sent   = -1;
+        pulse_reset(core, dsp, RESET_NS);
+        mark_required = 1'b1;
+        wait (marked_sent >= 0);
+        check = marked_sent;
+      end
+      else begin
+        check = (open_sent >= 0) ? open_sent : sent_count;
+        if (open_sent >= 0) begin
+          sent_required[open_sent] = 1'b1;
+          sent_checked[open_sent]  = 1'b1;
+        end
+        else
+          mark_required = 1'b1;
+        pulse_reset(core, dsp, RESET_NS);
+      end
+      wait_link(5000.0);
+    end
+
+    wait (sent_count > check);
+    wait (sent_delivered[check] || sent_skipped[check]);
+    stream_segments = 0;
+    wait (!stream_busy);
+    wait_delivered(3.0e6);
+  endtask
+
+  task automatic test_mbist();
+    longint start;
+    longint cycles;
+    status_model     = 1'b0;
+    default_required = 1'b0;
+
+    // March C- on every macro
+    #(1000.0);
+    bist_en    = 1'b1;
+    bist_quiet = 1'b0;
+    start      = core_cycle;
+    fork
+      begin
+        repeat (40)
+          @(posedge core_clk);
+        bist_quiet = 1'b1;
+      end
+    join_none
+
+    // input during the test is dropped
+    fork
+      send_range(0, 3000);
+    join_none
+    while (!scan_out[0] && core_cycle - start < 30000)
+      @(posedge core_clk);
+    cycles = core_cycle - start;
+    $display("FIGURE bist_cycles %0d", cycles);
+    if (!scan_out[0])
+      fail("BIST done not shown");
+    if (cycles < 10240 || cycles > 10600)
+      fail($sformatf("BIST took %0d core cycles", cycles));
+    if (scan_out[1])
+      fail("BIST fail shown");
+    if (scan_out[5:2] != 4'b0000)
+      fail($sformatf("scan_out[5:2] = %04b during BIST", scan_out[5:2]));
+    repeat (100)
+      @(posedge core_clk);
+    if (scan_out[1:0] != 2'b01)
+      fail("BIST result not held");
+    wait (bytes_sent >= 3000);
+    end_stream();
+
+    // functional again, buffers free
+    bist_en    = 1'b0;
+    bist_quiet = 1'b0;
+    repeat (40)
+      @(posedge core_clk);
+    if (scan_out[4])
+      fail("buffer busy after BIST");
+    if (!scan_out[5])
+      fail("link down after BIST");
+    after_reset      = 1'b1;
+    default_required = 1'b1;
+    status_model     = 1'b1;
+    stream_segments  = 1;
+    run_stream();
+    wait_delivered(3.0e6);
+    status_model     = 1'b0;
+    check_idle();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    real value;
+
+    // settings
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("period_ns=%f", value))
+      core_period = value;
+    if ($value$plusargs("fe_ns=%f", value))
+      fe_period = value;
+    case (test_name)
+      "edc", "capacity", "config_errors", "cut_short": dsp_period = 25.0;
+      default: ;
+    endcase
+    if ($value$plusargs("dsp_ns=%f", value))
+      dsp_period = value;
+    void'($urandom(seed));
+    fe_phase  = 1.0 + real'($urandom_range(17000)) / 1000.0;
+    dsp_phase = 1.0 + real'($urandom_range(37000)) / 1000.0;
+
+    case (test_name)
+      "ready_toggle", "backpressure", "mbist": case_name = "workload";
+      "resets":                                case_name = "resets_stream";
+      default:                                 case_name = test_name;
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    $display("run %s, case %s, seed %0d, periods %0.3f / %0.3f / %0.3f ns",
+             test_name, case_name, seed, core_period, fe_period, dsp_period);
+
+    for (int b = 0; b < 6; b++) begin
+      check_armed[b] = 1'b0;
+      check_value[b] = 1'b0;
+      check_cycle[b] = 0;
+    end
+    load_case(case_name);
+    deadline = 1.5e6 * real'(block_count + 4) + 4.0e6;
+
+    fork
+      run_core_clock();
+      run_fe_clock();
+      run_dsp_clock();
+      run_ready();
+      run_watchdog();
+    join_none
+
+    chip_reset((test_name == "resets") ? RESET_NS : 200.0);
+    case (test_name)
+      "workload":      test_workload();
+      "ready_toggle":  test_ready_toggle();
+      "backpressure":  test_backpressure();
+      "resets":        test_resets();
+      "mbist":         test_mbist();
+      // A packet's status shows between the next type byte and the fields after it
+      "config_errors": begin
+        gap_before_start = 300;
+        gap_after_start  = 300;
+        ready_mode       = READY_BURSTS;
+        test_stream();
+      end
+      "cut_short": begin
+        gap_before_start = 300;
+        gap_after_start  = 300;
+        test_stream();
+      end
+      "formats":       test_formats();
+      "edc", "passthrough", "capacity":
+        test_stream();
+      default:
+        fail({"unknown run ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
