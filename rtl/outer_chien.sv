@@ -38,10 +38,11 @@ module outer_chien
   localparam logic [254:0][7:0] POWER = alpha_table();
 
   // Positions 207 down to 0 are evaluated two per cycle. A position with an
-  // erasure or a locator root in any lane takes one cycle of the Forney
-  // pipeline, so a pair of such positions holds the search for a cycle.
-  // The evaluator terms lag the locator terms by one pair, so that the
-  // evaluator is read straight from its terms for the picked position.
+  // erasure or a locator root in any lane is picked, and each Forney unit
+  // takes one errata lane of its four per cycle, so the search holds until
+  // every errata lane of the picked position has been taken. The evaluator
+  // terms lag the locator terms by one pair, and each unit evaluates them
+  // for its own lane only.
 
   // ----------------------------------------------------------------------------
   // Search registers
@@ -55,6 +56,7 @@ module outer_chien
   logic [LANES-1:0]            ok;
 
   logic advance;
+  logic move;
   logic pair_take;
 
   logic [7:0] position;
@@ -85,8 +87,6 @@ module outer_chien
   logic [LANES-1:0][7:0] sigma_odd_high;
   logic [LANES-1:0][7:0] sigma_low;
   logic [LANES-1:0][7:0] sigma_odd_low;
-  logic [LANES-1:0][7:0] omega_high;
-  logic [LANES-1:0][7:0] omega_low;
 
   // clock gates for the term registers
   logic pair_valid;
@@ -121,12 +121,6 @@ module outer_chien
           sigma_odd_high[l] = sigma_odd_high[l] ^ sigma_term[l][k];
           sigma_odd_low[l] = sigma_odd_low[l] ^ gf_mul(sigma_term[l][k], POWER[255 - k]);
         end
-      end
-      omega_high[l] = omega_term[l][0];
-      omega_low[l] = omega_term[l][0];
-      for (int k = 1; k < 16; k++) begin
-        omega_high[l] = omega_high[l] ^ omega_term[l][k];
-        omega_low[l] = omega_low[l] ^ gf_mul(omega_term[l][k], POWER[255 - k]);
       end
     end
 
@@ -225,7 +219,7 @@ module outer_chien
     end
   end
 
-  assign pair_take = advance && searching && (!pair_valid || pair_done);
+  assign pair_take = move && searching && (!pair_valid || pair_done);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -234,7 +228,7 @@ module outer_chien
     end else if (load) begin
       pair_valid <= 1'b0;
       pair_half <= 1'b0;
-    end else if (advance) begin
+    end else if (move) begin
       if (pair_valid && !pair_half && !pair_done)
         pair_half <= 1'b1;
       else
@@ -286,83 +280,158 @@ module outer_chien
   end
 
   // ----------------------------------------------------------------------------
-  // Forney pipeline: denominator, inverse, value
+  // Picked position and lane dispatch
   // ----------------------------------------------------------------------------
 
-  logic                  denominator_valid;
-  logic [7:0]            denominator_position;
-  logic [LANES-1:0]      denominator_errata;
-  logic [LANES-1:0][7:0] denominator;
-  logic [LANES-1:0][7:0] denominator_omega;
+  localparam int UNITS = LANES / 4;
 
-  logic                  inverse_valid;
+  // denominator x * Lambda'(x) = Gamma_odd * sigma + Gamma * sigma_odd,
+  // of which one term is zero at an errata position
+  logic [LANES-1:0]      pick_errata;
+  logic [7:0]            pick_left;
+  logic [LANES-1:0][7:0] pick_right;
+  logic [7:0]            pick_position;
+
+  always_comb begin
+    pick_left = pick_low ? (pair_erased_low ? pair_gamma_odd_low : pair_gamma_low)
+                         : (pair_erased_high ? pair_gamma_odd_high : pair_gamma_high);
+    pick_position = pick_low ? pair_position - 8'd1 : pair_position;
+    for (int l = 0; l < LANES; l++) begin
+      if (pick_low) begin
+        pick_errata[l] = ok[l] && (pair_erased_low || pair_sigma_low[l] == 8'h00);
+        pick_right[l] = pair_erased_low ? pair_sigma_low[l] : pair_sigma_odd_low[l];
+      end else begin
+        pick_errata[l] = ok[l] && (pair_erased_high || pair_sigma_high[l] == 8'h00);
+        pick_right[l] = pair_erased_high ? pair_sigma_high[l] : pair_sigma_odd_high[l];
+      end
+    end
+  end
+
+  // lowest waiting lane of each unit
+  logic [LANES-1:0]      taken;
+  logic [LANES-1:0]      pending;
+  logic [UNITS-1:0]      dispatch_valid;
+  logic [UNITS-1:0][1:0] dispatch_lane;
+  logic [LANES-1:0]      dispatch_mask;
+  logic                  free;
+
+  always_comb begin
+    pending = pick_valid ? pick_errata & ~taken : '0;
+    dispatch_mask = '0;
+    for (int u = 0; u < UNITS; u++) begin
+      dispatch_valid[u] = 1'b0;
+      dispatch_lane[u] = 2'd0;
+      for (int i = 3; i >= 0; i--) begin
+        if (pending[4 * u + i]) begin
+          dispatch_valid[u] = 1'b1;
+          dispatch_lane[u] = 2'(i);
+        end
+      end
+      if (dispatch_valid[u])
+        dispatch_mask[4 * u + int'(dispatch_lane[u])] = 1'b1;
+    end
+    free = (pending & ~dispatch_mask) == '0;
+  end
+
+  assign move = advance && free;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      taken <= '0;
+    else if (load || move)
+      taken <= '0;
+    else if (advance)
+      taken <= taken | dispatch_mask;
+  end
+
+  // evaluator of the dispatched lane at the picked position
+  logic [UNITS-1:0][15:0][7:0] unit_term;
+  logic [UNITS-1:0][7:0]       unit_omega;
+
+  always_comb begin
+    for (int u = 0; u < UNITS; u++) begin
+      unit_term[u] = omega_term[4 * u + int'(dispatch_lane[u])];
+      unit_omega[u] = unit_term[u][0];
+      for (int k = 1; k < 16; k++)
+        unit_omega[u] = unit_omega[u] ^ (pick_low ? gf_mul(unit_term[u][k], POWER[255 - k])
+                                                  : unit_term[u][k]);
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Forney units: denominator, inverse, value
+  // ----------------------------------------------------------------------------
+
+  logic                  denominator_last;
+  logic [7:0]            denominator_position;
+  logic [UNITS-1:0]      denominator_valid;
+  logic [UNITS-1:0][1:0] denominator_lane;
+  logic [UNITS-1:0][7:0] denominator;
+  logic [UNITS-1:0][7:0] denominator_omega;
+
+  logic                  inverse_last;
   logic [7:0]            inverse_position;
-  logic [LANES-1:0]      inverse_errata;
-  logic [LANES-1:0][7:0] inverse;
-  logic [LANES-1:0][7:0] inverse_omega;
+  logic [UNITS-1:0]      inverse_valid;
+  logic [UNITS-1:0][1:0] inverse_lane;
+  logic [UNITS-1:0][7:0] inverse;
+  logic [UNITS-1:0][7:0] inverse_omega;
 
   logic                  value_valid;
   logic [7:0]            value_position;
   logic [LANES-1:0]      value_mask;
   logic [LANES-1:0][7:0] value;
 
-  // denominator x * Lambda'(x) = Gamma_odd * sigma + Gamma * sigma_odd,
-  // of which one term is zero at an errata position
-  logic [LANES-1:0]      pick_errata;
-  logic [LANES-1:0][7:0] pick_denominator;
-  logic [LANES-1:0][7:0] pick_omega;
-  logic [LANES-1:0][7:0] lookup;
+  logic [UNITS-1:0][7:0] right;
+  logic [UNITS-1:0][7:0] lookup;
+  logic [UNITS-1:0][7:0] product;
 
-  logic [LANES-1:0][7:0] pick_left;
-  logic [LANES-1:0][7:0] pick_right;
+  for (genvar u = 0; u < UNITS; u++) begin : g_unit
+    assign right[u] = pick_right[4 * u + int'(dispatch_lane[u])];
+    assign product[u] = gf_mul(inverse_omega[u], inverse[u]);
 
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      if (pick_low) begin
-        pick_errata[l] = ok[l] && (pair_erased_low || pair_sigma_low[l] == 8'h00);
-        pick_left[l] = pair_erased_low ? pair_gamma_odd_low : pair_gamma_low;
-        pick_right[l] = pair_erased_low ? pair_sigma_low[l] : pair_sigma_odd_low[l];
-        pick_omega[l] = omega_low[l];
-      end else begin
-        pick_errata[l] = ok[l] && (pair_erased_high || pair_sigma_high[l] == 8'h00);
-        pick_left[l] = pair_erased_high ? pair_gamma_odd_high : pair_gamma_high;
-        pick_right[l] = pair_erased_high ? pair_sigma_high[l] : pair_sigma_odd_high[l];
-        pick_omega[l] = omega_high[l];
-      end
-      pick_denominator[l] = gf_mul(pick_left[l], pick_right[l]);
-    end
-  end
-
-  for (genvar l = 0; l < LANES; l++) begin : g_inverse
     outer_gf_inverse u_inverse (
-      .value   (denominator[l]),
-      .inverse (lookup[l])
+      .value   (denominator[u]),
+      .inverse (lookup[u])
     );
   end
 
-  logic [LANES-1:0][7:0] product;
-  logic [LANES-1:0]      nonzero;
+  // merged entry, cleared once it is taken
+  logic [LANES-1:0]      merge_mask;
+  logic [LANES-1:0][7:0] merge_value;
 
   always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      product[l] = gf_mul(inverse_omega[l], inverse[l]);
-      nonzero[l] = inverse_errata[l] && product[l] != 8'h00;
+    merge_mask = value_valid ? '0 : value_mask;
+    merge_value = value;
+    for (int u = 0; u < UNITS; u++) begin
+      if (inverse_valid[u]) begin
+        merge_mask[4 * u + int'(inverse_lane[u])] = product[u] != 8'h00;
+        merge_value[4 * u + int'(inverse_lane[u])] = product[u];
+      end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      denominator_valid <= 1'b0;
-      inverse_valid <= 1'b0;
+      denominator_valid <= '0;
+      denominator_last <= 1'b0;
+      inverse_valid <= '0;
+      inverse_last <= 1'b0;
       value_valid <= 1'b0;
+      value_mask <= '0;
     end else if (load) begin
-      denominator_valid <= 1'b0;
-      inverse_valid <= 1'b0;
+      denominator_valid <= '0;
+      denominator_last <= 1'b0;
+      inverse_valid <= '0;
+      inverse_last <= 1'b0;
       value_valid <= 1'b0;
+      value_mask <= '0;
     end else if (advance) begin
-      denominator_valid <= pick_valid;
+      denominator_valid <= dispatch_valid;
+      denominator_last <= pending != '0 && free;
       inverse_valid <= denominator_valid;
-      value_valid <= inverse_valid && |nonzero;
+      inverse_last <= denominator_last;
+      value_valid <= inverse_last && merge_mask != '0;
+      value_mask <= merge_mask;
     end
   end
 
@@ -379,30 +448,29 @@ module outer_chien
   always_ff @(posedge clk_forney or negedge rst_n) begin
     if (!rst_n) begin
       denominator_position <= 8'd0;
-      denominator_errata <= '0;
+      denominator_lane <= '0;
       denominator <= '0;
       denominator_omega <= '0;
       inverse_position <= 8'd0;
-      inverse_errata <= '0;
+      inverse_lane <= '0;
       inverse <= '0;
       inverse_omega <= '0;
       value_position <= 8'd0;
-      value_mask <= '0;
       value <= '0;
     end else begin
-      denominator_position <= pick_low ? pair_position - 8'd1 : pair_position;
-      denominator_errata <= pick_errata;
-      denominator <= pick_denominator;
-      denominator_omega <= pick_omega;
+      denominator_position <= pick_position;
+      denominator_lane <= dispatch_lane;
+      for (int u = 0; u < UNITS; u++)
+        denominator[u] <= gf_mul(pick_left, right[u]);
+      denominator_omega <= unit_omega;
 
       inverse_position <= denominator_position;
-      inverse_errata <= denominator_errata;
+      inverse_lane <= denominator_lane;
       inverse <= lookup;
       inverse_omega <= denominator_omega;
 
       value_position <= inverse_position;
-      value_mask <= nonzero;
-      value <= product;
+      value <= merge_value;
     end
   end
 
@@ -411,6 +479,7 @@ module outer_chien
   assign entry_position = value_position;
   assign entry_mask = value_mask;
   assign entry_value = value;
-  assign running = searching || pair_valid || denominator_valid || inverse_valid || value_valid;
+  assign running = searching || pair_valid || denominator_valid != '0
+                || inverse_valid != '0 || value_valid;
 
 endmodule

@@ -526,6 +526,7 @@ module outer_dec
   outer_check #(.LANES(LANES)) u_check (
     .clk           (clk_check),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .load          (check_load),
     .lane_valid    (ring_lanes),
     .sigma_in      (ring_sigma),
@@ -585,6 +586,7 @@ module outer_dec
   outer_chien #(.LANES(LANES)) u_chien (
     .clk            (clk_chien),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .load           (chien_load),
     .lane_ok        (check_ok),
     .sigma          (check_sigma),
