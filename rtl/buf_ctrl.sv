@@ -228,7 +228,7 @@ module buf_ctrl
     end
   end
 
-  // grants compare positions pairwise, apart from the select nets above
+  // grants from pairwise compares, off the high-fanout select nets
   always_comb begin
     for (int k = 0; k < CLIENTS; k++) begin
       client_gnt[k] = client_req[k] & ~bist_active;
@@ -305,9 +305,9 @@ module buf_ctrl
   // Read return, two cycles after the grant
   // ==========================================================================
 
-  logic [MACROS-1:0]  read_macro  [1:CLIENTS-1];
+  logic [MACROS-1:0]  read_macro   [1:CLIENTS-1];
   logic [MACROS-1:0]  return_macro [1:CLIENTS-1];
-  logic [63:0]        return_data [1:CLIENTS-1];
+  logic [63:0]        return_data  [1:CLIENTS-1];
   logic [CLIENTS-1:1] return_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -368,7 +368,12 @@ module ingest
       p1_buf <= 1'b0;
       p1_row_end <= 1'b0;
     end else begin
-      word_data[63 - 8 * lane -: 8] <= byte_data;
+      // Decode the lane onto fixed slices. A slice at a variable offset
+      // becomes a shift that the flattened netlist simulates as all zeros.
+      for (int k = 0; k < 8; k++) begin
+        if (lane == 3'(k))
+          word_data[63 - 8 * k -: 8] <= byte_data;
+      end
       p1_byte <= byte_data;
       p1_erase <= byte_erase;
       p1_col <= col;

@@ -27,8 +27,8 @@ module mantis_core
   input  logic        scan_clk_a,
   input  logic        scan_clk_b,
   input  logic        scan_clk_c,
-  // verilator lint_off UNUSED
   // the layout joins each scan input to the first flop of its chain
+  // verilator lint_off UNUSED
   input  logic [5:0]  scan_in,
   // verilator lint_on UNUSED
   output logic [5:0]  scan_out

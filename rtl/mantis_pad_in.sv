@@ -15,9 +15,10 @@ module mantis_pad_in
   // through a net of its own.
   assign pad_net = pad;
 
-  // supply pins exist in the layout only
+  // Kept although the scan inputs have no load before the chains are
+  // stitched. Supply pins exist in the layout only.
   // verilator lint_off PINMISSING
-  sg13g2_IOPadIn u_pad (
+  (* keep *) sg13g2_IOPadIn u_pad (
     .pad (pad_net),
     .p2c (to_core)
   );
