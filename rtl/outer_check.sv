@@ -18,7 +18,6 @@ module outer_check
   input  logic [LANES-1:0][15:0][7:0] omega_in,
   input  logic [4:0]                  erasure_count,
   input  logic [207:0]                erase_map,
-  output logic                        running,
   output logic                        finished,
   output logic [LANES-1:0]            lane_ok,
   output logic [LANES-1:0][8:0][7:0]  sigma_out,
@@ -40,6 +39,7 @@ module outer_check
   // The locator is evaluated at positions 207 down to 0, two per cycle, and
   // then scaled back to its loaded coefficients for the correction stage.
 
+  logic       running;
   logic [6:0] step;
   logic [7:0] position;
   logic       erased_high;
@@ -66,7 +66,17 @@ module outer_check
     .clk_out     (clk_load)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // search registers, clocked only while loading or running
+  logic clk_run;
+
+  mantis_clock_gate u_gate_run (
+    .clk_in      (clk),
+    .enable      (load || running),
+    .test_enable (scan_en),
+    .clk_out     (clk_run)
+  );
+
+  always_ff @(posedge clk_run or negedge rst_n) begin
     if (!rst_n) begin
       step <= 7'd0;
       running <= 1'b0;
@@ -75,7 +85,7 @@ module outer_check
       step <= 7'd0;
       running <= 1'b1;
       finished <= 1'b0;
-    end else if (running) begin
+    end else begin
       step <= step + 7'd1;
       if (step == 7'd104) begin
         running <= 1'b0;
@@ -109,7 +119,7 @@ module outer_check
           load_degree = 4'(k);
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_run or negedge rst_n) begin
       if (!rst_n) begin
         term[l] <= '0;
         roots[l] <= 5'd0;
@@ -118,7 +128,7 @@ module outer_check
         term[l] <= sigma_in[l];
         roots[l] <= 5'd0;
         collide[l] <= 1'b0;
-      end else if (running) begin
+      end else begin
         if (step == 7'd104) begin
           for (int k = 1; k < 9; k++)
             term[l][k] <= gf_mul(term[l][k], POWER[(208 * k) % 255]);
@@ -146,11 +156,12 @@ module outer_check
       end
     end
 
-    // decode succeeds when every root lies at a valid, unerased position
+    // A locator shorter than its register length is no errata locator, so
+    // the column fails even when the root count matches.
     assign lane_ok[l] = valid[l] && !collide[l]
                      && roots[l] == 5'(degree[l])
-                     && {1'b0, degree[l], 1'b0} + {1'b0, erasure_count} <= 6'd16
-                     && {length[l], 1'b0} + {1'b0, erasure_count} <= 6'd16;
+                     && length[l] == 5'(degree[l])
+                     && {1'b0, degree[l], 1'b0} + {1'b0, erasure_count} <= 6'd16;
     assign sigma_out[l] = term[l];
 
   end

@@ -57,7 +57,6 @@ module outer_dec
 
   localparam int LANES  = OUTER_LANES;
   localparam int HALVES = LANES / 8;
-  localparam int RING   = LANES / 2;
   localparam int GROUPS = (WORDS_PER_ROW + HALVES - 1) / HALVES;
   localparam int READS  = ROWS * HALVES / 2;
   localparam int FOLDS  = READS;
@@ -443,44 +442,33 @@ module outer_dec
   end
 
   // ----------------------------------------------------------------------------
-  // Key equation rings
+  // Key equation ring
   // ----------------------------------------------------------------------------
 
   logic                        ring_full;
   logic [4:0]                  ring_group;
-  logic [1:0]                  ring_running;
-  logic [1:0]                  ring_finished;
+  logic                        ring_finished;
   logic [LANES-1:0][8:0][7:0]  ring_sigma;
   logic [LANES-1:0][15:0][7:0] ring_omega;
   logic [LANES-1:0][4:0]       ring_length;
   logic                        check_load;
-  logic                        clk_ring;
 
   assign ring_idle = !ring_full;
   assign ring_load = syndrome_ready && !ring_full && erasure_ready;
 
-  mantis_clock_gate u_gate_ring (
-    .clk_in      (clk),
-    .enable      (ring_load || |ring_running),
-    .test_enable (scan_en),
-    .clk_out     (clk_ring)
+  outer_bm #(.RING(LANES)) u_ring (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .load          (ring_load),
+    .syndrome      (syndrome),
+    .erasure_count (erasure_count),
+    .erasure_x     (erasure_x),
+    .finished      (ring_finished),
+    .sigma         (ring_sigma),
+    .omega         (ring_omega),
+    .length        (ring_length)
   );
-
-  for (genvar q = 0; q < 2; q++) begin : g_ring
-    outer_bm #(.RING(RING)) u_ring (
-      .clk           (clk_ring),
-      .rst_n         (rst_n),
-      .load          (ring_load),
-      .syndrome      (syndrome[q * RING +: RING]),
-      .erasure_count (erasure_count),
-      .erasure_x     (erasure_x),
-      .running       (ring_running[q]),
-      .finished      (ring_finished[q]),
-      .sigma         (ring_sigma[q * RING +: RING]),
-      .omega         (ring_omega[q * RING +: RING]),
-      .length        (ring_length[q * RING +: RING])
-    );
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -500,31 +488,22 @@ module outer_dec
 
   logic                        check_full;
   logic [4:0]                  check_group;
-  logic                        check_running;
   logic                        check_finished;
   logic [LANES-1:0]            check_ok;
   logic [LANES-1:0][8:0][7:0]  check_sigma;
   logic [LANES-1:0][15:0][7:0] check_omega;
   logic [LANES-1:0]            ring_lanes;
   logic                        chien_load;
-  logic                        clk_check;
 
   always_comb begin
     for (int l = 0; l < LANES; l++)
       ring_lanes[l] = LANES * int'(ring_group) + l < COLS;
   end
 
-  assign check_load = ring_full && &ring_finished && !check_full;
-
-  mantis_clock_gate u_gate_check (
-    .clk_in      (clk),
-    .enable      (check_load || check_running),
-    .test_enable (scan_en),
-    .clk_out     (clk_check)
-  );
+  assign check_load = ring_full && ring_finished && !check_full;
 
   outer_check #(.LANES(LANES)) u_check (
-    .clk           (clk_check),
+    .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .load          (check_load),
@@ -534,7 +513,6 @@ module outer_dec
     .omega_in      (ring_omega),
     .erasure_count (erasure_count),
     .erase_map     (erase_map),
-    .running       (check_running),
     .finished      (check_finished),
     .lane_ok       (check_ok),
     .sigma_out     (check_sigma),
