@@ -196,18 +196,23 @@ below.
    Step                                        Core cycles
    ==========================================  =============
    Pass 1 of the last row                      100
-   Outer pass, 23 groups, two rows per cycle   2,700
+   Outer pass, 23 groups, two rows per cycle   4,650
    Pass 2 of the failed rows                   300
    EDC pass of sector 0                        270
    Output of 8,208 words at the DSP rate       34,474
    Less the window's depth (512 words)         -2,150
-   Release after the last byte                 35,700
+   Release after the last byte                 37,650
    ==========================================  =============
 
 The budget is 40,000 cycles, half the block's arrival time at 50 MB/s
-(39,749 cycles), so the margin is about 10%. With one row per cycle the outer
-pass would take 5,200 cycles and the margin would fall to 4%. OUTER_LANES = 4
-misses the budget. The bench measures the figure as ``block_cycles``.
+(39,749 cycles). The syndromes of a column group fold two rows per cycle
+(104 cycles), and the key equation, root check and correction of the eight
+lanes run behind them at about 190 cycles per group, which sets the outer pass
+at about 4,650 cycles. A back end at the syndromes' pace (about 105 cycles per
+group) took 2,700 to 3,600 cycles but needed about 10,000 more cells, so the
+slower back end was chosen and the margin is about 5% by this estimate.
+OUTER_LANES = 4 misses the budget. The bench measures the figure as
+``block_cycles``, which includes the input path and the DSP clock's phase.
 
 5. Clocks, resets and modes
 ===========================
