@@ -21,7 +21,13 @@ module mantis_reset_sync
     .q     (released)
   );
 
-  // scan modes take the pad reset directly
-  assign rst_n_sync = test_mode ? rst_n : released;
+  // Scan modes take the pad reset directly. The bypass is a kit mux, so
+  // that the raw reset reaches no flop through gates in functional mode.
+  sg13g2_mux2_2 u_bypass (
+    .X  (rst_n_sync),
+    .A0 (released),
+    .A1 (rst_n),
+    .S  (test_mode)
+  );
 
 endmodule

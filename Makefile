@@ -1,0 +1,73 @@
+# ----------------------------------------------------------------------------
+# Makefile   Mantis-ECC synthesis, layout and checks
+# ----------------------------------------------------------------------------
+
+SHELL := /bin/bash
+
+BUILD   ?= build
+THREADS ?= 8
+
+# Sources in the order that design.json gives
+RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC     = constraints/func.sdc
+CONSTRAINTS  = $(wildcard constraints/*.sdc constraints/*.tcl)
+FLOW_SOURCES = $(wildcard flow/*.tcl) flow/config.mk
+
+# Build folders
+SYNTH_DIR  = $(BUILD)/synth
+NETLIST    = $(SYNTH_DIR)/mantis_chip.v
+FLOW_DIR   = $(abspath $(BUILD)/flow)
+RESULTS    = $(FLOW_DIR)/results/ihp-sg13g2/mantis_chip/base
+PLACED_DEF = $(RESULTS)/placed.def
+TIMING_DIR = $(BUILD)/reports/timing
+
+# Wall time of each stage, appended to one table
+timed = /usr/bin/time -a -o $(abspath $(BUILD))/stage_times.txt -f "$(1) %e s"
+
+include tools/tools.mk
+include tools/sim.mk
+
+SIGNOFF_CONFIG = signoff/mantis_chip.toml
+
+.PHONY: bench synth floorplan place timing-place check-floorplan early equiv ci
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+
+# Testbench on the RTL and the mutation check
+bench:
+	$(call timed,bench) signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) \
+	  --out $(BUILD)/signoff/bench
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+synth: $(NETLIST)
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# Through global placement with scan, repair and legal placement
+place: $(PLACED_DEF)
+
+timing-place: $(TIMING_DIR)/summary.txt
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check-floorplan: $(PLACED_DEF)
+	FLOW_SCRIPTS=flow CHECK_DEF=$(PLACED_DEF) CHECK_FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def \
+	CHECK_CHAINS=$(RESULTS)/chains.csv \
+	FLOW_CONFIG=flow/config.mk FLOORPLAN_SIZE=$(FLOW_DIR)/floorplan.mk \
+	  $(ROUTER) -exit flow/check_floorplan.tcl
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+equiv: $(EQUIV_DIR)/equiv.log
+
+# The sequence that CI runs after the bench
+ci: bench place timing-place check-floorplan early equiv
+	@cat $(BUILD)/stage_times.txt

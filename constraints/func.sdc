@@ -1,0 +1,16 @@
+# ----------------------------------------------------------------------------
+# func.sdc   Functional mode constraints
+# ----------------------------------------------------------------------------
+
+source constraints/clocks_func.tcl
+
+# Functional clocks through the scan clock muxes
+set_case_analysis 0 [get_ports test_mode]
+# BIST controller idle
+set_case_analysis 0 [get_ports bist_en]
+# Scan flops take functional data
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/ports.tcl
+source constraints/ports_func.tcl
+source constraints/crossings.tcl
