@@ -22,6 +22,7 @@ PLACED_DEF = $(RESULTS)/placed.def
 TIMING_DIR = $(BUILD)/reports/timing
 
 # Wall time of each stage, appended to one table
+$(shell mkdir -p $(BUILD))
 timed = /usr/bin/time -a -o $(abspath $(BUILD))/stage_times.txt -f "$(1) %e s"
 
 include tools/tools.mk
