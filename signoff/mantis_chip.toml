@@ -38,21 +38,25 @@ sdc  = ["constraints/shift.sdc"]
 # Corners
 # ----------------------------------------------------------------------------
 
-# The kit's corners, with the pad cells' Liberty beside the standard cells
+# The kit's corners, with the pad cells' Liberty beside the standard cells;
+# the corner cells have a view only in the kit's placeholder library
 [[corner]]
 name      = "slow_1p08V_125C"
 role      = "slow"
-extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib",
+             "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib"]
 
 [[corner]]
 name      = "typ_1p20V_25C"
 role      = "typical"
-extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib",
+             "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib"]
 
 [[corner]]
 name      = "fast_1p32V_m40C"
 role      = "fast"
-extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib",
+             "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib"]
 
 # ----------------------------------------------------------------------------
 # Macros
