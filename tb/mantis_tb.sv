@@ -36,6 +36,7 @@ module mantis_tb;
   localparam real READY_DELAY  = 3.0;
   localparam real SAMPLE_LEAD  = 0.05;
   localparam real RESET_NS     = 120.0;
+  localparam real ASSERT_NS    = 5.0;
 
   // ==========================================================================
   // Pins and design
@@ -818,8 +819,14 @@ module mantis_tb;
     for (int b = 0; b < 6; b++)
       check_armed[b] = 1'b0;
 
+    // The core reset is asynchronous, so the status registers clear without
+    // waiting for a core_clk edge.
+    #(ASSERT_NS);
+    if (core && !bist_en && !test_mode && scan_out[5:1] != 5'b00000)
+      fail($sformatf("scan_out[5:1] = %05b %0.1f ns after rst_n fell", scan_out[5:1], ASSERT_NS));
+
     // link down while held
-    #(length - 20.0);
+    #(length - 20.0 - ASSERT_NS);
     if (scan_out[5] && !bist_en)
       fail("scan_out[5] high during reset");
     #(20.0);
@@ -978,10 +985,15 @@ module mantis_tb;
     check_idle();
   endtask
 
+  // The DSP waits until the second block is in, so that the search for the
+  // end of a run at the first block's end finds the next block in the window.
+  // Then ready toggles for one block and is random for the next.
   task automatic test_ready_toggle();
-    ready_mode = READY_TOGGLE;
+    ready_mode = READY_STALL;
     fork
       begin
+        wait (sent_count >= 2 && sent_whole[1]);
+        ready_mode = READY_TOGGLE;
         wait (blocks_started >= 2);
         ready_mode    = READY_RANDOM;
         ready_percent = 50;
@@ -1091,6 +1103,14 @@ module mantis_tb;
     stream_segments = 0;
     wait (!stream_busy);
     wait_delivered(3.0e6);
+
+    // last rst_n just after a core_clk edge, so that the status check in
+    // pulse_reset comes before the next edge
+    @(posedge core_clk);
+    #(0.5);
+    $display("reset event 3: rst_n at %0.3f ns, 0.5 ns after a core_clk edge", $realtime);
+    pulse_reset(1'b1, 1'b0, RESET_NS);
+    wait_link(5000.0);
   endtask
 
   task automatic test_mbist();
@@ -1179,9 +1199,10 @@ module mantis_tb;
     dsp_phase = 1.0 + real'($urandom_range(37000)) / 1000.0;
 
     case (test_name)
-      "ready_toggle", "backpressure", "mbist": case_name = "workload";
-      "resets":                                case_name = "resets_stream";
-      default:                                 case_name = test_name;
+      "backpressure", "mbist": case_name = "workload";
+      "ready_toggle":          case_name = "conceal";
+      "resets":                case_name = "resets_stream";
+      default:                 case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
     $display("run %s, case %s, seed %0d, periods %0.3f / %0.3f / %0.3f ns",

@@ -142,6 +142,39 @@ def tags_of(output):
     return [tag for tag, _ in output.words]
 
 
+def run_lengths(output, config):
+    """Lengths of the interpolated and of the muted runs, and the length of
+    the flagged run that ends the block (0 when its last sample is clean)."""
+    samples, _ = model.assemble_samples(output.sectors, config)
+    flags = np.concatenate([sector.flags for sector in output.sectors])
+    interpolated = set()
+    muted = set()
+    for channel in range(config.channels):
+        flagged = [bool(flags[positions].any()) for ch, positions in samples if ch == channel]
+        i = 0
+        while i < len(flagged):
+            if not flagged[i]:
+                i += 1
+                continue
+            end = i
+            while end < len(flagged) and flagged[end]:
+                end += 1
+            if i > 0 and end < len(flagged) and end - i <= config.limit:
+                interpolated.add(end - i)
+            else:
+                muted.add(end - i)
+            i = end
+    last_channel, _ = samples[-1]
+    tail = 0
+    for ch, positions in reversed(samples):
+        if ch != last_channel:
+            continue
+        if not flags[positions].any():
+            break
+        tail += 1
+    return interpolated, muted, tail
+
+
 # ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
@@ -528,6 +561,65 @@ def case_passthrough(rng):
     return stream, check
 
 
+def lane_columns(first, pattern):
+    """Columns of one channel lane in a data row, one per sample, from a
+    pattern of run lengths (positive) and gaps (negative)."""
+    columns = []
+    slot = 0
+    for length in pattern:
+        if length > 0:
+            columns += [first + 12 * (slot + j) for j in range(length)]
+        slot += abs(length)
+    return columns
+
+
+def case_conceal(rng):
+    # Six-channel 16-bit frames are 12 bytes, so columns 12 apart hold
+    # consecutive samples of one channel in every data row. Each stubborn row
+    # repeats the lane pattern, and the last lane ends on the block's last
+    # sample, whose run has no following sample in its block.
+    config = Config(KIND_LPCM, 6, 16, 15, True)
+    lanes = [
+        # runs of 10 to 15
+        [(0, [15]), (2, [14]), (4, [13]), (6, [12]), (8, [11]), (58, [10])],
+        # runs of 1 to 9
+        [(0, [9, -1, 5]), (2, [8, -1, 6]), (4, [7, -1, 4, -1, 1]), (6, [3, -1, 2]), (130, [4])],
+    ]
+    stream = model.config_packet(config)
+    plans = []
+
+    # first sector numbers divisible by three keep the phase at 0
+    for b, lane_set in enumerate(lanes):
+        draft = BlockDraft(rng, 0x030801 + 18 * b)
+        bad = sorted(c for first, pattern in lane_set for c in lane_columns(first, pattern))
+
+        # stubborn data rows apart from each other, one ending the block
+        sectors = [int(s) for s in rng.permutation(range(1, 15))[:9]]
+        stubborn = [data_row(s, int(rng.integers(1, 11))) for s in sectors] + [data_row(15, 11)]
+        weak = pick(rng, ALL_ROWS, 8, stubborn)
+        damage_product(draft, stubborn, weak_assignment(rng, weak, bad, 3), bad, 5, 7)
+
+        stream += draft.packet()
+        plans.append((stubborn + weak, bad, stubborn))
+
+    def check(result):
+        problems = []
+        expect(problems, len(result.outputs) == 2, "block count")
+        covered = set()
+        for b, (damaged, bad, stubborn) in enumerate(plans):
+            expect(problems, result.parse.blocks[b].config == config, f"block {b}: config")
+            expect_sets(problems, f"block {b}", result.decoded[b], damaged, bad, stubborn)
+            interpolated, muted, tail = run_lengths(result.outputs[b], config)
+            covered |= interpolated
+            expect(problems, 0 < tail <= config.limit, f"block {b}: last run {tail}")
+            expect(problems, all(tag == 0 for tag, _ in result.outputs[b].words[1:4]),
+                   f"block {b}: flagged start")
+        expect(problems, covered >= set(range(1, 16)), f"interpolated lengths {sorted(covered)}")
+        return problems
+
+    return stream, check
+
+
 CASES = [
     ("workload", 1, case_workload),
     ("formats", 2, case_formats),
@@ -537,6 +629,7 @@ CASES = [
     ("cut_short", 6, case_cut_short),
     ("resets_stream", 7, case_resets_stream),
     ("passthrough", 8, case_passthrough),
+    ("conceal", 9, case_conceal),
 ]
 
 
