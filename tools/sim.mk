@@ -53,3 +53,23 @@ xcheck-rtl:
 xcheck-netlist:
 	@test -f "$(NETLIST)" || { echo "NETLIST not found: '$(NETLIST)'"; exit 1; }
 	$(call xcheck_run,$(abspath $(NETLIST)),$(SIM_BUILD)/netlist.log)
+
+# ----------------------------------------------------------------------------
+# Netlist benches
+# ----------------------------------------------------------------------------
+
+SIM_TIMEOUT ?= 3600
+
+# $(1) bench top, $(2) bench file, $(3) netlist, $(4) argument file or
+# nothing, $(5) log, $(6) the bench's pass line. A run passes only on exit 0
+# with the pass line and no FAIL line.
+define netlist_sim
+	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
+	@test -f "$(3)" || { echo "netlist not found: '$(3)'"; exit 1; }
+	@mkdir -p $(dir $(5))
+	@timeout $(SIM_TIMEOUT) $(POPPY) sim $(POPPY_FLAGS) --top $(1) $(3) $(KIT_MODELS) $(2) \
+	  $(if $(4),-f $(4)) > $(5) 2>&1; status=$$?; \
+	  grep -v '^ *Time:' $(5) | tail -20; \
+	  test $$status -eq 0 && grep -q '^$(6)$$' $(5) && ! grep -q 'FAIL' $(5) \
+	  || { echo "$(1): FAIL (exit $$status, log $(5))"; exit 1; }
+endef
