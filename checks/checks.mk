@@ -1,0 +1,132 @@
+# ----------------------------------------------------------------------------
+# checks.mk   Project checks beyond the sign-off command
+# ----------------------------------------------------------------------------
+
+BUILD   ?= build
+RESULTS ?= $(abspath $(BUILD))/flow/results/ihp-sg13g2/mantis_chip/base
+
+# Final layout by default; CHECK_STAGE=3_place runs on the placed database
+CHECK_STAGE   ?= 6_final
+CHECK_DB      ?= $(RESULTS)/$(CHECK_STAGE).odb
+CHECK_DEF     ?= $(RESULTS)/$(if $(filter 3_place,$(CHECK_STAGE)),placed,$(CHECK_STAGE)).def
+CHECK_GDS     ?= $(RESULTS)/$(CHECK_STAGE).gds
+CHAIN_TABLE   ?= $(RESULTS)/chains.csv
+CHECK_DIR      = $(abspath $(BUILD))/checks/$(CHECK_STAGE)
+CHECK_NETLIST  = $(CHECK_DIR)/netlist.v
+
+SCAN_TB  = $(abspath tests/scan/scan_shift_tb.sv)
+MBIST_TB = $(abspath tests/mbist/mbist_tb.sv)
+
+.PHONY: own-checks check-netlist check-scan check-mbist check-implementation check-tm2 \
+  check-clock-slew shift-activity check-ir
+
+own-checks: check-scan check-mbist check-implementation check-tm2 check-clock-slew check-ir
+
+# ----------------------------------------------------------------------------
+# Netlist of the stage
+# ----------------------------------------------------------------------------
+
+# Layout files are checked in the recipes and are never prerequisites, so
+# that a check never starts the flow that builds them
+define need_file
+	@test -f "$(1)" || { echo "$@: FAIL, $(1) not found"; exit 1; }
+endef
+
+check-netlist:
+	$(call need_file,$(CHECK_DB))
+	@mkdir -p $(CHECK_DIR)
+	CHECK_DB=$(CHECK_DB) CHECK_NETLIST=$(CHECK_NETLIST) $(ROUTER) -exit checks/write_netlist.tcl \
+	  > $(CHECK_DIR)/netlist.log 2>&1 || { tail -20 $(CHECK_DIR)/netlist.log; rm -f $(CHECK_NETLIST); exit 1; }
+
+# ----------------------------------------------------------------------------
+# Scan shift through all six chains
+# ----------------------------------------------------------------------------
+
+check-scan: check-netlist
+	$(call need_file,$(CHAIN_TABLE))
+	python3 checks/chain_table.py $(CHAIN_TABLE) > $(CHECK_DIR)/scan.args
+	$(call netlist_sim,scan_shift_tb,$(SCAN_TB),$(CHECK_NETLIST),$(CHECK_DIR)/scan.args,$(CHECK_DIR)/scan.log,SCAN PASS)
+
+# ----------------------------------------------------------------------------
+# Memory BIST on all eleven macros
+# ----------------------------------------------------------------------------
+
+check-mbist: check-netlist
+	$(call netlist_sim,mbist_tb,$(MBIST_TB),$(CHECK_NETLIST),,$(CHECK_DIR)/mbist.log,MBIST PASS)
+
+# ----------------------------------------------------------------------------
+# Floorplan, scan balance, pin sides and hold-repair area
+# ----------------------------------------------------------------------------
+
+# Both parts run before the verdict, so that one failure hides no other
+check-implementation:
+	$(call need_file,$(CHECK_DEF))
+	$(call need_file,$(CHAIN_TABLE))
+	@mkdir -p $(CHECK_DIR)
+	@FLOW_SCRIPTS=flow CHECK_DEF=$(CHECK_DEF) CHECK_FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def \
+	CHECK_CHAINS=$(CHAIN_TABLE) FLOW_CONFIG=flow/config.mk FLOORPLAN_SIZE=$(BUILD)/flow/floorplan.mk \
+	  $(ROUTER) -exit flow/check_floorplan.tcl > $(CHECK_DIR)/floorplan.log 2>&1; \
+	  floorplan=$$?; \
+	  FLOW_SCRIPTS=flow CHECK_DEF=$(CHECK_DEF) \
+	  $(ROUTER) -exit checks/hold_area.tcl > $(CHECK_DIR)/hold_area.log 2>&1; \
+	  hold=$$?; \
+	  grep -E '^(ok|FAIL) |^check_floorplan' $(CHECK_DIR)/floorplan.log; \
+	  sed -n '/^master/,$$p' $(CHECK_DIR)/hold_area.log; \
+	  test $$floorplan -eq 0 && grep -q '^check_floorplan: PASS' $(CHECK_DIR)/floorplan.log \
+	  && test $$hold -eq 0 && grep -q '^hold_area: PASS' $(CHECK_DIR)/hold_area.log \
+	  || { echo "check-implementation: FAIL (logs in $(CHECK_DIR))"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# TopMetal2 spacing (TM2.bR)
+# ----------------------------------------------------------------------------
+
+# The placed stage has no GDS, so its DEF is read with the LEF views
+PYTHON     ?= $(or $(PYTHON_EXE),python3)
+TM2_LAYOUT ?= $(if $(filter 3_place,$(CHECK_STAGE)),$(CHECK_DEF),$(CHECK_GDS))
+CHECK_LEFS  = $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef \
+                sg13g2_io.lef bondpad_70x70.lef RM_IHPSG13_1P_1024x64_c2_bm_bist.lef) \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
+
+check-tm2:
+	$(call need_file,$(TM2_LAYOUT))
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) checks/tm2_spacing.py $(TM2_LAYOUT) $(if $(filter %.def,$(TM2_LAYOUT)),$(CHECK_LEFS)) \
+	  2>&1 | tee $(CHECK_DIR)/tm2.log; test $${PIPESTATUS[0]} -eq 0
+
+# ----------------------------------------------------------------------------
+# Clock-path slew, where the SDC limits it
+# ----------------------------------------------------------------------------
+
+CHECK_SPEF ?= $(RESULTS)/$(CHECK_STAGE).spef
+
+check-clock-slew:
+	@mkdir -p $(CHECK_DIR)
+	FLOW_SCRIPTS=flow CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) \
+	  python3 checks/clock_slew.py "$(ROUTER)" $(CHECK_DIR)
+
+# ----------------------------------------------------------------------------
+# Static drop at 1.25 times the heavier of shift and functional power
+# ----------------------------------------------------------------------------
+
+# Shift activity from the shift testbench, in the window where every flop
+# holds pattern bits
+shift-activity: check-netlist
+	$(call need_file,$(CHAIN_TABLE))
+	python3 checks/chain_table.py $(CHAIN_TABLE) > $(CHECK_DIR)/shift_vcd.args
+	echo "+vcd=$(CHECK_DIR)/shift.vcd" >> $(CHECK_DIR)/shift_vcd.args
+	$(call netlist_sim,scan_shift_tb,$(SCAN_TB),$(CHECK_NETLIST),$(CHECK_DIR)/shift_vcd.args,$(CHECK_DIR)/shift_vcd.log,SCAN PASS)
+
+# Functional power comes from the sign-off report; FUNCTIONAL_MW_ESTIMATE
+# stands in for it only on a layout without a workload run
+SIGNOFF_REPORT         ?= $(BUILD)/signoff/mantis_chip/report.json
+FUNCTIONAL_MW_ESTIMATE ?=
+
+check-ir: shift-activity
+	$(call need_file,$(CHECK_DEF))
+	@CHECK_CORNER=typ FLOW_SCRIPTS=flow CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) \
+	CHECK_VCD=$(CHECK_DIR)/shift.vcd CHECK_VCD_SCOPE=scan_shift_tb/dut CHECK_DIR=$(CHECK_DIR) \
+	CHECK_SIGNOFF_REPORT=$(SIGNOFF_REPORT) CHECK_FUNCTIONAL_MW=$(FUNCTIONAL_MW_ESTIMATE) \
+	  $(ROUTER) -exit checks/ir_shift.tcl > $(CHECK_DIR)/ir.log 2>&1; status=$$?; \
+	  grep -E '^(power|ir |ir_shift)' $(CHECK_DIR)/ir.log; \
+	  test $$status -eq 0 && grep -q '^ir_shift: PASS' $(CHECK_DIR)/ir.log \
+	  || { echo "check-ir: FAIL (log $(CHECK_DIR)/ir.log)"; exit 1; }
