@@ -32,6 +32,20 @@ module mantis_tb;
   // Fewer words than this at the DSP means readout still holds the block
   localparam int HELD_WORDS    = BLOCK_WORDS - 1200;
 
+  // Bursts run fe_clk far faster than the core takes bytes. A burst of
+  // ABSORBED_BYTES fits in the 16-entry in_fifo even if the core takes none,
+  // and one of OVERRUN_BYTES overruns it whatever the core takes meanwhile.
+  localparam real FAST_FE_NS     = 2.0;
+  localparam int  ABSORBED_BYTES = 15;
+  localparam int  OVERRUN_BYTES  = 24;
+  localparam int  DRAIN_CYCLES   = 60;
+
+  // Overrun start in the cut_short case, with in_fifo's pointer at 4 mod 8
+  localparam int  OVERRUN_AT     = 5004;
+
+  // A DSP faster than readout keeps concealment at the window's write pointer
+  localparam real FAST_DSP_NS    = 12.0;
+
   localparam real FE_DELAY     = 2.0;
   localparam real READY_DELAY  = 3.0;
   localparam real SAMPLE_LEAD  = 0.05;
@@ -98,6 +112,8 @@ module mantis_tb;
   real     core_period = 9.523;
   real     fe_period   = 20.0;
   real     dsp_period  = 40.0;
+  real     fe_nominal  = 20.0;
+  real     dsp_nominal = 40.0;
   real     fe_phase    = 3.217;
   real     dsp_phase   = 11.731;
   int      errors      = 0;
@@ -149,33 +165,35 @@ module mantis_tb;
     end
   endtask
 
+  // The front-end and DSP periods are read at every cycle, so that a run can
+  // change them
   task automatic run_fe_clock();
+    real period;
     real high;
-    real low;
-    high = high_time(fe_period);
-    low  = fe_period - high;
     #(fe_phase);
     forever begin
+      period = fe_period;
+      high   = high_time(period);
       fe_clk = 1'b1;
       #(high);
       fe_clk = 1'b0;
-      #(low);
+      #(period - high);
     end
   endtask
 
   // dsp_sample fires just ahead of each rising edge, when the port shows
   // what that edge transfers
   task automatic run_dsp_clock();
+    real period;
     real high;
-    real low;
-    high = high_time(dsp_period);
-    low  = dsp_period - high;
     #(dsp_phase);
     forever begin
+      period  = dsp_period;
+      high    = high_time(period);
       dsp_clk = 1'b1;
       #(high);
       dsp_clk = 1'b0;
-      #(low - SAMPLE_LEAD);
+      #(period - high - SAMPLE_LEAD);
       ->dsp_sample;
       #(SAMPLE_LEAD);
     end
@@ -417,10 +435,14 @@ module mantis_tb;
 
   // Bytes are driven after the rising edge and sampled by the next one.
   // Idle cycles carry random data to catch a byte taken without fe_valid.
+  function automatic real drive_delay();
+    return (fe_period > 4.0 * FE_DELAY) ? FE_DELAY : fe_period / 4.0;
+  endfunction
+
   task automatic drive_idle(input int cycles);
     for (int i = 0; i < cycles; i++) begin
       @(posedge fe_clk);
-      #(FE_DELAY);
+      #(drive_delay());
       fe_valid = 1'b0;
       fe_start = 1'($urandom);
       fe_erase = 1'($urandom);
@@ -430,7 +452,7 @@ module mantis_tb;
 
   task automatic drive_byte(input int index);
     @(posedge fe_clk);
-    #(FE_DELAY);
+    #(drive_delay());
     fe_valid = 1'b1;
     fe_start = in_bytes[index][9];
     fe_erase = in_bytes[index][8];
@@ -460,6 +482,34 @@ module mantis_tb;
   task automatic end_stream();
     drive_idle(1);
     close_packet();
+  endtask
+
+  // ==========================================================================
+  // Front-end bursts
+  // ==========================================================================
+
+  // Packet-less bytes at the burst rate, then idle until in_fifo is empty
+  task automatic burst_loose(input int count);
+    fe_period = FAST_FE_NS;
+    for (int i = 0; i < count; i++) begin
+      @(posedge fe_clk);
+      #(drive_delay());
+      fe_valid = 1'b1;
+      fe_start = 1'b0;
+      fe_erase = 1'($urandom);
+      fe_data  = 8'($urandom);
+      bytes_sent++;
+    end
+    fe_period = fe_nominal;
+    drive_idle(DRAIN_CYCLES);
+  endtask
+
+  // Case bytes [first, last) at the burst rate
+  task automatic burst_range(input int first, input int last);
+    fe_period = FAST_FE_NS;
+    for (int i = first; i < last; i++)
+      drive_byte(i);
+    fe_period = fe_nominal;
   endtask
 
   function automatic int segment_first(input int k);
@@ -956,7 +1006,11 @@ module mantis_tb;
 
   // Whole case at the peak input rate
   task automatic test_stream();
-    send_range(0, in_count);
+    test_stream_from(0);
+  endtask
+
+  task automatic test_stream_from(input int first);
+    send_range(first, in_count);
     end_stream();
     wait_delivered(3.0e6);
     check_idle();
@@ -975,9 +1029,18 @@ module mantis_tb;
 
   // Replays the format segments so that every change of interest happens
   // between consecutive blocks: 16-bit stereo to 24-bit six-channel, to DSD,
-  // back to LPCM, then compressed and 20-bit five-channel.
+  // back to LPCM, then compressed and 20-bit five-channel. The DSP runs fast
+  // until the six-channel block is out, so that the search for the end of a
+  // run meets window entries not yet written.
   task automatic test_formats();
     int order [6] = '{0, 2, 1, 0, 3, 4};
+    dsp_period = FAST_DSP_NS;
+    fork
+      begin
+        wait (blocks_delivered >= 2);
+        dsp_period = dsp_nominal;
+      end
+    join_none
     for (int i = 0; i < 6; i++)
       send_segment(order[i] % block_count);
     end_stream();
@@ -1003,6 +1066,27 @@ module mantis_tb;
     run_stream();
     wait_delivered(3.0e6);
     check_idle();
+  endtask
+
+  // Packet-less bursts that in_fifo holds, one at each pointer phase, then an
+  // overrun early in the block that is cut short. The overrun must be
+  // reported at once, long before the cut.
+  task automatic test_cut_short();
+    int overrun_at;
+    overrun_at = OVERRUN_AT;
+    for (int k = 0; k < 8; k++) begin
+      burst_loose(ABSORBED_BYTES);
+      if (status_shown() && scan_out[2])
+        fail($sformatf("scan_out[2] set by burst %0d of %0d bytes, which in_fifo holds", k,
+                       ABSORBED_BYTES));
+    end
+    gap_before_start = 300;
+    gap_after_start  = 300;
+    send_range(0, overrun_at);
+    burst_range(overrun_at, overrun_at + OVERRUN_BYTES);
+    expect_dropped = 1'b1;
+    schedule_status(2, 1'b1, STATUS_DELAY);
+    test_stream_from(overrun_at + OVERRUN_BYTES);
   endtask
 
   task automatic test_backpressure();
@@ -1194,6 +1278,8 @@ module mantis_tb;
     endcase
     if ($value$plusargs("dsp_ns=%f", value))
       dsp_period = value;
+    fe_nominal  = fe_period;
+    dsp_nominal = dsp_period;
     void'($urandom(seed));
     fe_phase  = 1.0 + real'($urandom_range(17000)) / 1000.0;
     dsp_phase = 1.0 + real'($urandom_range(37000)) / 1000.0;
@@ -1238,11 +1324,7 @@ module mantis_tb;
         ready_mode       = READY_BURSTS;
         test_stream();
       end
-      "cut_short": begin
-        gap_before_start = 300;
-        gap_after_start  = 300;
-        test_stream();
-      end
+      "cut_short":     test_cut_short();
       "formats":       test_formats();
       "edc", "passthrough", "capacity":
         test_stream();

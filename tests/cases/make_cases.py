@@ -406,9 +406,39 @@ def case_capacity(rng):
     stream += draft.packet()
     plan_c = (stubborn + weak, bad, stubborn, nine, eight, altered_sector)
 
+    # block D: 18 failed rows, outer errors only, every column corrected. The
+    # rows' errors lie in lane-3 columns (column mod 8 = 3) and in six columns
+    # at exactly 8 errors. Three rows that pass 1 corrects hold two errors in one
+    # group of eight Chien positions (position 181 - column), at 2 and below it,
+    # each in two of the six columns, which a missed root would take to 9.
+    draft = BlockDraft(rng, base + 48)
+    pairs = [(3, 0), (10, 1), (19, 0)]
+    full = []
+    for group, low in pairs:
+        full += [181 - 8 * group - low, 179 - 8 * group]
+    failed_d = pick(rng, ALL_ROWS, 18)
+    pair_rows = pick(rng, ALL_ROWS, len(pairs), failed_d)
+    errors = {row: set() for row in failed_d}
+    for column in full:
+        for row in pick(rng, failed_d, 8):
+            errors[row].add(column)
+    lane_three = [c for c in range(3, model.COLUMNS, 8) if c not in full]
+    usage = {c: 0 for c in lane_three}
+    for row in failed_d:
+        wanted = int(rng.integers(6, 10))
+        while len(errors[row]) < wanted:
+            column = int(rng.choice([c for c in lane_three if usage[c] < 7 and c not in errors[row]]))
+            usage[column] += 1
+            errors[row].add(column)
+        draft.corrupt(row, sorted(errors[row]))
+    for (group, low), row in zip(pairs, pair_rows):
+        draft.corrupt(row, [181 - 8 * group - low, 179 - 8 * group])
+    stream += draft.packet()
+    plan_d = (failed_d, pair_rows, full, lane_three)
+
     def check(result):
         problems = []
-        expect(problems, len(result.outputs) == 3, "block count")
+        expect(problems, len(result.outputs) == 4, "block count")
 
         corrected, failed, clean = plan_a
         decoded = result.decoded[0]
@@ -436,6 +466,18 @@ def case_capacity(rng):
         expect(problems, not sector.edc_ok and not sector.rule_flagged, "C: altered sector")
         expect(problems, all(tag == 2 for tag, _ in output.words[513 * altered + 1:513 * (altered + 1)]),
                "C: altered sector tags")
+
+        failed_d, pair_rows, full, lane_three = plan_d
+        decoded = result.decoded[3]
+        expect_sets(problems, "D", decoded, failed_d, [], [])
+        for row in pair_rows:
+            expect(problems, decoded.pass1[row].status == "corrected" and decoded.pass1[row].errors == 2,
+                   f"D row {row}: {decoded.pass1[row]}")
+        for column in full:
+            expect(problems, decoded.outer[column].erasures == 0 and decoded.outer[column].errors == 8,
+                   f"D column {column}: {decoded.outer.get(column)}")
+        expect(problems, sum(1 for c in lane_three if c in decoded.outer) >= 18, "D: lane-3 columns")
+        expect(problems, not result.outputs[3].uncorrectable, "D: uncorrectable")
         return problems
 
     return stream, check
