@@ -46,7 +46,7 @@ define flow_start
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
-	cp $(SDC_FUNC) $(RESULTS)/1_2_yosys.sdc
+	cp $(SDC_FLOW) $(RESULTS)/1_2_yosys.sdc
 endef
 
 $(RESULTS)/2_floorplan.odb: $(NETLIST) $(FLOW_DIR)/floorplan.mk $(FLOW_SOURCES) $(CONSTRAINTS)
@@ -115,3 +115,61 @@ $(EQUIV_DIR)/equiv.log: $(PLACED_DEF) tools/equiv.tcl tools/equiv.yaml tools/equ
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing, ECO and final database
+# ----------------------------------------------------------------------------
+
+CTS_ODB    = $(RESULTS)/4_cts.odb
+ROUTED_ODB = $(RESULTS)/5_3_fillcell.odb
+ECO_ODB    = $(RESULTS)/5_route.odb
+FINAL_DEF  = $(RESULTS)/6_final.def
+MERGED_GDS = $(RESULTS)/6_1_merged.gds
+CHIP_GDS   = $(RESULTS)/6_final.gds
+
+CTS_SOURCES   = flow/cts_post.tcl flow/macro_clock.tcl
+ROUTE_SOURCES = flow/fastroute.tcl flow/global_route_post.tcl flow/decap.tcl
+
+# A layout database written as DEF, for signoff and pictures
+export_def = FLOW_SCRIPTS=flow EXPORT_DB=$(1) EXPORT_DEF=$(2) \
+  $(ROUTER) -exit flow/export_def.tcl > $(FLOW_DIR)/export_$(notdir $(2)).log 2>&1
+
+# Clock tree, repair and hold at both corners
+$(CTS_ODB): $(PLACED_DEF) $(CTS_SOURCES)
+	$(call timed,cts) $(FLOW_MAKE) do-3_place.sdc do-cts > $(FLOW_DIR)/cts.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/cts.log; exit 1; }
+	@grep -h "macro clock: [0-9]" $(FLOW_DIR)/cts.log
+	$(call export_def,$@,$(RESULTS)/4_cts.def)
+
+# Global route, decaps, detailed route and fill
+$(ROUTED_ODB): $(CTS_ODB) $(ROUTE_SOURCES)
+	$(call timed,global_route) $(FLOW_MAKE) do-5_1_grt > $(FLOW_DIR)/grt.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/grt.log; exit 1; }
+	@grep -h "GRT-9010\|GRT-9011" $(FLOW_DIR)/grt.log | tail -2
+	$(call timed,detailed_route) $(FLOW_MAKE) do-5_2_route do-5_3_fillcell > $(FLOW_DIR)/route.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/route.log; exit 1; }
+	@grep -h "DRT-0199" $(FLOW_DIR)/route.log | tail -1
+
+# Last repairs on the routed database
+$(ECO_ODB): $(ROUTED_ODB) flow/eco.tcl
+	$(call timed,eco) $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	  > $(FLOW_DIR)/eco.log 2>&1 || { tail -30 $(FLOW_DIR)/eco.log; exit 1; }
+
+# Final database, DEF, netlist and parasitics
+$(FINAL_DEF): $(ECO_ODB)
+	$(call timed,final) $(FLOW_MAKE) do-finish > $(FLOW_DIR)/final.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/final.log; exit 1; }
+
+# The flow's GDS merge, then seal ring and fill in the top cell
+KLAYOUT_ENV = KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2
+CORE_AREA   = $(shell sed -n 's/^export CORE_AREA *= *//p' $(FLOW_DIR)/floorplan.mk)
+
+$(MERGED_GDS): $(FINAL_DEF)
+	$(call timed,gds_merge) $(FLOW_MAKE) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged \
+	  > $(FLOW_DIR)/gds.log 2>&1 || { tail -30 $(FLOW_DIR)/gds.log; exit 1; }
+
+$(CHIP_GDS): $(MERGED_GDS) flow/chip_gds.py
+	$(KLAYOUT_ENV) $(call timed,seal_fill) klayout -n sg13g2 -zz -rd input=$(MERGED_GDS) -rd output=$@ \
+	  -rd core="$(CORE_AREA)" -r flow/chip_gds.py > $(FLOW_DIR)/chip_gds.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/chip_gds.log; exit 1; }
+	@grep -h "chip gds:" $(FLOW_DIR)/chip_gds.log
