@@ -10,8 +10,12 @@ THREADS ?= 8
 # Sources in the order that design.json gives
 RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC     = constraints/func.sdc
+SDC_FLOW     = constraints/flow.sdc
 CONSTRAINTS  = $(wildcard constraints/*.sdc constraints/*.tcl)
-FLOW_SOURCES = $(wildcard flow/*.tcl) flow/config.mk
+# Scripts of the stages after placement, which a placement does not wait for
+LATE_SOURCES = flow/cts_post.tcl flow/macro_clock.tcl flow/fastroute.tcl flow/global_route_post.tcl \
+               flow/decap.tcl flow/eco.tcl flow/congestion_picture.tcl flow/picture.tcl
+FLOW_SOURCES = $(filter-out $(LATE_SOURCES),$(wildcard flow/*.tcl)) flow/config.mk
 
 # Build folders
 SYNTH_DIR  = $(BUILD)/synth
@@ -30,7 +34,8 @@ include tools/sim.mk
 
 SIGNOFF_CONFIG = signoff/mantis_chip.toml
 
-.PHONY: bench synth floorplan place timing-place check-floorplan early equiv ci
+.PHONY: bench synth floorplan place timing-place check-floorplan early equiv ci \
+        cts route eco final gds signoff signoff-timing
 
 # ----------------------------------------------------------------------------
 # Function
@@ -54,6 +59,18 @@ place: $(PLACED_DEF)
 
 timing-place: $(TIMING_DIR)/summary.txt
 
+# Clock trees with the flow's repair, then routing, the ECO round, the final
+# database and the chip GDS, each restarting from the one before
+cts: $(CTS_ODB)
+
+route: $(ROUTED_ODB)
+
+eco: $(ECO_ODB)
+
+final: $(FINAL_DEF)
+
+gds: $(CHIP_GDS)
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -72,3 +89,20 @@ equiv: $(EQUIV_DIR)/equiv.log
 # The sequence that CI runs after the bench
 ci: bench place timing-place check-floorplan early equiv
 	@cat $(BUILD)/stage_times.txt
+
+# Slack and electrical checks between layouts
+signoff-timing: $(FINAL_DEF)
+	$(call timed,signoff_timing) signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only slack,electrical \
+	  -j $(THREADS) --out $(BUILD)/signoff/se
+
+# The whole sign-off on the chip GDS, built from the sources as needed,
+# then the project's own checks
+signoff: $(CHIP_GDS)
+	$(call timed,signoff) signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) \
+	  --out $(BUILD)/signoff/full; status=$$?; \
+	  if grep -q "^own-checks:" checks/checks.mk 2>/dev/null; then \
+	    $(MAKE) --no-print-directory own-checks || status=1; \
+	  fi; \
+	  exit $$status
+
+-include checks/checks.mk

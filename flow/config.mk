@@ -18,11 +18,14 @@ export OR_SEED         = 1
 # Constraints
 # ----------------------------------------------------------------------------
 
-# The netlist comes from the project's synthesis step (SYNTH_NETLIST_FILES)
-export SDC_FILE        = $(PROJECT_ROOT)/constraints/func.sdc
+# The netlist comes from the project's synthesis step (SYNTH_NETLIST_FILES).
+# The layout's SDC leaves scan_en and bist_en free, so that repair sees the
+# chains and the BIST ports as well as the functional paths.
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/flow.sdc
+export FLOW_SDC        = $(SDC_FILE)
 
 # ----------------------------------------------------------------------------
-# Libraries: slow corner through placement
+# Libraries and corners
 # ----------------------------------------------------------------------------
 
 export BUFFER_MACRO    = RM_IHPSG13_1P_1024x64_c2_bm_bist
@@ -40,6 +43,7 @@ export ADDITIONAL_GDS       += $(PLATFORM_DIR)/gds/$(BUFFER_MACRO).gds \
                                $(SRAM_KIT)/gds/$(WINDOW_MACRO).gds
 
 export LIB_FILES       = $(SLOW_LIB_FILES)
+export CORNERS         = slow fast
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -86,8 +90,40 @@ export SKIP_REPORT_METRICS    = 1
 export DONT_USE_CELLS += sg13g2_IOPad*
 
 # ----------------------------------------------------------------------------
-# Routing layers
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 holds on clock nets too. A buffer distance
+# of 100 um made the tree 55 levels deep (4.2 ns); without it the tree
+# builder spaces buffers itself (14 levels, 3.0 ns).
+export CTS_CLUSTER_SIZE       = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
+
+# Macros clocked ahead of the registers around them, in ns
+export MACRO_CLOCK_LEAD       = 0.7
+
+# Hold into the SRAMs needs margin at the slow corner
+export HOLD_SLACK_MARGIN      = 0.15
+export SETUP_SLACK_MARGIN     = 0.0
+
+# ----------------------------------------------------------------------------
+# Routing
 # ----------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Per-layer capacity for global routing, set again at global route since
+# the floorplan's settings travel in the database
+export FASTROUTE_TCL        = $(FLOW_SCRIPTS)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+
+export POST_GLOBAL_ROUTE_TCL          = $(FLOW_SCRIPTS)/global_route_post.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT   = 1
+
+# Decaps go in before detailed routing; after it, plain fill only, since a
+# decap added next to routed wires breaks M1.b
+export DECAP_CELLS          = sg13g2_decap_8 sg13g2_decap_4
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/decap.tcl
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2

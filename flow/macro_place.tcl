@@ -63,9 +63,26 @@ set columns [list \
   3 R270 [expr {$core_left + 3 * $macro_width + 2 * $shared_channel}] \
   4 R90  [expr {$core_left + 4 * $macro_width + 2 * $shared_channel}]]
 
+# Columns snap to the site grid: a macro off the manufacturing grid leaves
+# its pins without router access. Columns 2 and 4 stand back to back with
+# 1 and 3 and keep a site or more from them, since the macros' edge metal
+# breaks the spacing rule at a smaller gap.
+set site_width 0.48
+set snapped {}
+set previous_right 0.0
+foreach {column orient x} $columns {
+  if {$column in {2 4}} {
+    set x [expr {ceil(($previous_right + $site_width) / $site_width) * $site_width}]
+  } else {
+    set x [expr {round($x / $site_width) * $site_width}]
+  }
+  set previous_right [expr {$x + $macro_width}]
+  lappend snapped $column $orient $x
+}
+
 # Buffer 0 flush with the north edge of the core, buffer 1 with the south,
 # both with the west edge, so that no strip of rows is left without straps
-foreach {column orient x} $columns {
+foreach {column orient x} $snapped {
   set north [dict get $buffer_macros $column]
   set south [dict get $buffer_macros [expr {$column + 5}]]
   place_macro -macro_name [$north getName] -orientation $orient \
@@ -89,6 +106,8 @@ set window_width  385.37
 set window_height 685.49
 set window_x [expr {$core_right - 150.0 - $window_width}]
 set window_y [expr {($core_bottom + $core_top - $window_height) / 2}]
+set window_x [expr {round($window_x / $site_width) * $site_width}]
+set window_y [expr {$core_bottom + round(($window_y - $core_bottom) / 3.78) * 3.78}]
 place_macro -macro_name [$window getName] -orientation R270 \
   -location [list $window_x $window_y]
 

@@ -4,15 +4,27 @@
 
 include  = "signoff/mantis_chip.limits.toml"
 design   = "design.json"
-patience = 2
+patience = 4
+
+# Build folder of the layout, so that a run can judge another copy of it
+[vars]
+build = "build"
 
 # The tester derives the three scan clocks from one source at fixed offsets
 related_clocks = [["scan_clk_a", "scan_clk_b", "scan_clk_c"]]
 
 [files]
-synth = "build/synth/mantis_chip.v"
-def   = "build/flow/results/ihp-sg13g2/mantis_chip/base/6_final.def"
-gds   = "build/flow/results/ihp-sg13g2/mantis_chip/base/6_final.gds"
+synth = "$build/synth/mantis_chip.v"
+def   = "$build/flow/results/ihp-sg13g2/mantis_chip/base/6_final.def"
+gds   = "$build/flow/results/ihp-sg13g2/mantis_chip/base/6_final.gds"
+
+# The kit's views, with the pads and bond pads: read from a DEF, the layout
+# gets no pad views otherwise
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
 # ----------------------------------------------------------------------------
 # Modes

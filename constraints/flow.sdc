@@ -1,0 +1,47 @@
+# ----------------------------------------------------------------------------
+# flow.sdc   Layout constraints covering func, mbist, capture and shift
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+source constraints/clocks_func.tcl
+source constraints/clocks_scan.tcl
+
+# test_mode, scan_en and bist_en are left free, so that one repair sees the
+# functional, BIST and scan paths. A clock mux passes either a functional or
+# a scan clock, never both, so the two sets are never timed together.
+set_clock_groups -physically_exclusive \
+  -group [get_clocks {core_clk fe_clk dsp_clk}] \
+  -group [get_clocks {scan_clk_a scan_clk_b scan_clk_c}]
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+source constraints/ports.tcl
+source constraints/ports_func.tcl
+source constraints/crossings.tcl
+
+# Tester timing in capture and shift, beside the functional budgets. With
+# test_mode high scan_out carries the chain ends alone, so status and BIST
+# registers reach it only on the functional clocks.
+set_false_path -from [get_clocks {scan_clk_a scan_clk_b scan_clk_c}] -to [get_ports {scan_out[*]}]
+
+foreach {group chains} {a {0 1} b {2 3} c {4 5}} {
+  foreach chain $chains {
+    set_input_delay  -add_delay -clock scan_clk_$group -max 10.000 [get_ports "scan_in\[$chain\]"]
+    set_input_delay  -add_delay -clock scan_clk_$group -min  0.000 [get_ports "scan_in\[$chain\]"]
+    set_output_delay -add_delay -clock scan_clk_$group -max 10.000 [get_ports "scan_out\[$chain\]"]
+    set_output_delay -add_delay -clock scan_clk_$group -min  0.000 [get_ports "scan_out\[$chain\]"]
+  }
+}
+set_input_delay  -add_delay -clock scan_clk_a -max  5.000 [get_ports scan_en]
+set_input_delay  -add_delay -clock scan_clk_a -min  0.000 [get_ports scan_en]
+set_input_delay  -add_delay -clock scan_clk_a -max 10.000 $fe_inputs
+set_input_delay  -add_delay -clock scan_clk_a -min  0.000 $fe_inputs
+set_input_delay  -add_delay -clock scan_clk_c -max 10.000 [get_ports dsp_ready]
+set_input_delay  -add_delay -clock scan_clk_c -min  0.000 [get_ports dsp_ready]
+set_output_delay -add_delay -clock scan_clk_c -max 10.000 $dsp_outputs
+set_output_delay -add_delay -clock scan_clk_c -min  0.000 $dsp_outputs

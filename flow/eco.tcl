@@ -1,0 +1,79 @@
+# ----------------------------------------------------------------------------
+# eco.tcl   Timing repair on the routed, filled database
+# ----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Routed timing at both corners
+# ----------------------------------------------------------------------------
+
+# The flow's SDC frees scan_en and bist_en, so one pass covers func, mbist
+# and the chains in shift
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
+
+# ----------------------------------------------------------------------------
+# Repair and incremental route
+# ----------------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+
+# Slew into the output pads, whose inputs allow 0.2 ns: repair leaves the
+# buffers before six DSP pads at 0.49 ns, so every pad's driver that is a
+# plain buffer becomes the strongest one
+repair_design
+set block [ord::get_db_block]
+foreach pad [$block getInsts] {
+  if {![string match sg13g2_IOPadOut* [[$pad getMaster] getName]]} continue
+  foreach iterm [[[$pad findITerm c2p] getNet] getITerms] {
+    set driver [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    replace_cell [get_cells [string map {[ \\[ ] \\]} [$driver getName]]] sg13g2_buf_16
+  }
+}
+
+# Front-end and chain inputs: the first flops behind the pads miss hold at
+# the fast corner by up to 0.1 ns, where the inputs may change right at the
+# clock's pin edge, although the layout's own extraction shows them met. A
+# delay cell behind each pad covers that; the 9 ns input budget of 20 ns and
+# the chains' 2 ns of 9.5 leave room for it.
+foreach port [get_ports {fe_data[*] fe_valid fe_erase fe_start scan_in[*]}] {
+  foreach iterm [[[$block findBTerm [get_name $port]] getNet] getITerms] {
+    set pad [$iterm getInst]
+    if {![string match sg13g2_IOPad* [[$pad getMaster] getName]]} continue
+    set core_net [string map {[ \\[ ] \\]} [[[$pad findITerm p2c] getNet] getName]]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets $core_net] \
+      -buffer_name fe_hold_delay -net_name fe_hold_net
+  }
+}
+
+# Setup a few cells at a time: a full setup repair on extracted wires
+# resizes thousands of cells for area and loses slack. Hold after it.
+repair_timing -setup -few_cells -setup_margin 0.15
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental
+filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+global_connect
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+check_placement
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+exec cp $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
