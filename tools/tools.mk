@@ -173,3 +173,22 @@ $(CHIP_GDS): $(MERGED_GDS) flow/chip_gds.py
 	  -rd core="$(CORE_AREA)" -r flow/chip_gds.py > $(FLOW_DIR)/chip_gds.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/chip_gds.log; exit 1; }
 	@grep -h "chip gds:" $(FLOW_DIR)/chip_gds.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR = $(BUILD)/handoff
+FINAL_ODB   = $(RESULTS)/6_final.odb
+
+# One session a corner, so that each timing view keeps its own delays
+$(HANDOFF_DIR)/mantis_chip.lef: $(FINAL_DEF) $(CHIP_GDS) flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	for corner in slow typ fast; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(FINAL_ODB) \
+	    $(call timed,handoff_$$corner) $(ROUTER) -exit flow/handoff.tcl \
+	    > $(HANDOFF_DIR)/$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	done
+	cp $(CHIP_GDS) $(HANDOFF_DIR)/mantis_chip.gds
+	mkdir -p $(HANDOFF_DIR)/constraints
+	cp constraints/*.sdc constraints/*.tcl $(HANDOFF_DIR)/constraints/
