@@ -35,7 +35,7 @@ include tools/sim.mk
 SIGNOFF_CONFIG = signoff/mantis_chip.toml
 
 .PHONY: bench synth floorplan place timing-place check-floorplan early equiv ci \
-        cts route eco final gds signoff signoff-timing
+        cts route eco final gds handoff signoff signoff-timing
 
 # ----------------------------------------------------------------------------
 # Function
@@ -70,6 +70,9 @@ eco: $(ECO_ODB)
 final: $(FINAL_DEF)
 
 gds: $(CHIP_GDS)
+
+# GDS, abstract, timing views by corner, netlist, parasitics and SDC
+handoff: $(HANDOFF_DIR)/mantis_chip.lef
 
 # ----------------------------------------------------------------------------
 # Checks
