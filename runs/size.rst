@@ -68,3 +68,25 @@ position per cycle in both Chien passes) misses the block budget.
 
 No logic was added to reach a size and none was cut. The core is sized from
 this netlist at 54%, which gives a 2,911 um core and a 3,651 um die.
+
+4. Outer pass length
+====================
+
+The outer decoder's unit bench measured the cycles from the start of the
+outer pass to its last correction, with every buffer request granted. The
+counts are listed below for the RTL of commit 02fffcc.
+
+.. table:: Outer pass in core cycles
+
+   ======================================  =========  ==========
+   Block                                   8 lanes    16 lanes
+   ======================================  =========  ==========
+   No erasures, no errors                  4,597      4,864
+   No erasures, 8 errors per column        4,638      5,117
+   12 erased rows, 2 errors per column     4,639      4,933
+   16 adjacent erased rows                 4,656      4,933
+   ======================================  =========  ==========
+
+At 16 lanes, lanes 8 to 15 run one row behind so that the two words of a
+cycle come from different macros, but the one key-equation ring then serves
+16 lanes and the pass is no shorter than at 8 lanes.
