@@ -30,25 +30,15 @@ report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format
 remove_fillers
 global_route -start_incremental
 
-# Slew into the output pads, whose inputs allow 0.2 ns: repair leaves the
-# buffers before six DSP pads at 0.49 ns, so every pad's driver that is a
-# plain buffer becomes the strongest one
+# Slew and load limits on the extracted wires
 repair_design
-set block [ord::get_db_block]
-foreach pad [$block getInsts] {
-  if {![string match sg13g2_IOPadOut* [[$pad getMaster] getName]]} continue
-  foreach iterm [[[$pad findITerm c2p] getNet] getITerms] {
-    set driver [$iterm getInst]
-    if {![$iterm isOutputSignal] || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
-    replace_cell [get_cells [string map {[ \\[ ] \\]} [$driver getName]]] sg13g2_buf_16
-  }
-}
 
 # Front-end and chain inputs: the first flops behind the pads miss hold at
 # the fast corner by up to 0.1 ns, where the inputs may change right at the
 # clock's pin edge, although the layout's own extraction shows them met. A
 # delay cell behind each pad covers that; the 9 ns input budget of 20 ns and
 # the chains' 2 ns of 9.5 leave room for it.
+set block [ord::get_db_block]
 foreach port [get_ports {fe_data[*] fe_valid fe_erase fe_start scan_in[*]}] {
   foreach iterm [[[$block findBTerm [get_name $port]] getNet] getITerms] {
     set pad [$iterm getInst]

@@ -4,3 +4,14 @@ place-2,2026-12-25,6a358c5,3_5 legal placement,+0.820,0.000,+0.030,,,8479744,rea
 ci-1,2026-12-25,c433d97,3_5 legal placement,+0.989,0.000,-0.486,,,8471847,clean checkout through .ci/run in 11 min 54 s; bench with mutants 472 s; hold with ideal clocks before any hold repair
 synth-1,2026-12-25,before c2329a5,synthesis,-2.48,,,,,,first full synthesis: 119794 cells 13855 registers; outer decoder with two key-equation rings
 lanes-16,2026-12-25,c433d97,synthesis,+0.05,,,,,,OUTER_LANES 16 for the count only: 123134 cells 20579 registers
+cts-1,2026-12-25,after 54499a2,4_1 clock tree,-2.340,-10.660,+0.100,,,8471942,CTS_BUF_DISTANCE 100: 55 levels and 4.13 to 4.27 ns latency; chain end to scan_out untimed by case analysis
+cts-3,2026-12-25,after 54499a2,4_1 clock tree,-0.673,-2.350,+0.100,,,8471942,no buffer distance: 14 levels and 2.9 to 3.0 ns; early macro branches lead 0.53 to 0.83 ns; layout estimate
+grt-1,2026-12-25,after 54499a2,5_1 global route,-0.205,,+0.100,1036,,8471942,layer adjustments 0.65 0.5 0.15 0.15; 485 tracks over after repair
+grt-2,2026-12-25,after 54499a2,5_1 global route,-0.180,,+0.150,12,,8471942,adjustments 0.3 0.3 0.1 0.1 set at global route; all 12 edges have free tracks
+route-1,2026-12-25,after 54499a2,5_1 pin access,,,,,,8471942,DRT-0073: 1400 pins of macros 3 4 8 9 off the manufacturing grid
+route-2,2026-12-25,after 54499a2,5_2 detailed route,,,,12,6224,8471942,back-to-back macro columns 0.02 um apart: Metal2 and Metal4 spacing
+route-3,2026-12-25,after 54499a2,5_2 detailed route,,,,12,0,8471942,columns one site apart; routed in 19 to 60 s
+se-1,2026-12-25,after 54499a2,6 final (slack electrical),+0.097,,-2.052,12,0,8471942,flow SDC without scan clocks: 1828 capture and 130 shift hold misses
+se-2,2026-12-25,after 54499a2,6 final (slack electrical clocks),-0.065,-0.068,-0.092,15,0,8471942,scan clocks in the flow SDC; clocks passed; 6 DSP pad inputs at 0.49 ns slew
+se-3,2026-12-25,after 54499a2,6 final (slack electrical),-0.065,-0.068,-0.048,15,0,8471942,ECO with fe delay cells; setup 2 endpoints at macro 0 address; scan_in[5] hold at fast
+full-1,2026-12-25,after 54499a2,6 final and GDS (whole sign-off),-0.065,-0.068,,15,0,8471942,hold met in every mode and corner; stopped out of memory after 20 min beside a second timing run; drc lvs routing ir rtl gatesim not reached

@@ -17,15 +17,16 @@ the two corners for hold).
 
 .. table:: Worst slack by run and mode
 
-   ======  ======================  =========  =========  =============  =============
-   Run     Check                   func       mbist      capture        shift
-   ======  ======================  =========  =========  =============  =============
-   se-1    setup                   +0.097     +0.097     +0.052         +6.849
-   se-1    hold                    -0.058     -0.058     -2.052 (1828)  -1.427 (130)
-   se-2    setup                   -0.065     -0.065     met            met
-   se-2    hold                    met        met        -0.092 (3)     -0.092 (3)
-   se-3    setup                   see below  see below  see below      see below
-   ======  ======================  =========  =========  =============  =============
+   ======  ======  ==========  ==========  =============  =============
+   Run     Check   func        mbist       capture        shift
+   ======  ======  ==========  ==========  =============  =============
+   se-1    setup   +0.097      +0.097      +0.052         +6.849
+   se-1    hold    -0.058      -0.058      -2.052 (1828)  -1.427 (130)
+   se-2    setup   -0.065      -0.065      met            met
+   se-2    hold    met         met         -0.092 (3)     -0.092 (3)
+   se-3    setup   -0.065      -0.065      met            met
+   se-3    hold    -0.048 (1)  -0.048 (1)  met            met
+   ======  ======  ==========  ==========  =============  =============
 
 The figure in brackets is the number of failing endpoints.
 
@@ -51,6 +52,16 @@ to 0.49 ns against their 0.2 ns limit. The ECO round (flow/eco.tcl) now runs
 repair_design, puts a delay cell behind each front-end input pad and repairs
 setup a few cells at a time before hold. The clocks check passed in se-2
 (44 of 45 items, the last being the stale pending row).
+
+In se-3 the front-end inputs met hold. The first flop of chain 5 then missed
+hold at the fast corner by 0.048 ns from ``scan_in[5]`` in ``func``, the same
+kind of pad-input path, and the repairs had neither touched the two macro
+address paths nor the six pad slews. The ECO round now also delays the six
+``scan_in`` inputs and repairs setup down to a margin of 0.15 ns; whole-run
+results follow in signoff.rst. A buffer of its own before each output pad
+(se-4, not kept) left 10 pads over the slew limit and setup at -0.33 ns,
+because the legal places for those buffers lie inside the core, far from
+the pads.
 
 3. Not checked
 ==============

@@ -26,6 +26,11 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
+# The kit's main rules only: the extra rules run on one core and take over
+# an hour on a 3.65 mm die
+[decks]
+extra_rules = false
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
@@ -186,6 +191,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "Scan flops, chains and lockup latches are added by the layout, which also moves flops between the three core clock muxes; all three carry core_clk when test_mode is 0"
+
+# Lockup latches where a chain passes from one clock tree to another
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "Lockup latches (sg13g2_dllrq_1, reset tied off) hold a chain's last bit from one tree through the high phase of its scan clock"
 
 # ----------------------------------------------------------------------------
 # Power
