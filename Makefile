@@ -41,9 +41,9 @@ SIGNOFF_CONFIG = signoff/mantis_chip.toml
 # Function
 # ----------------------------------------------------------------------------
 
-# Testbench on the RTL and the mutation check
+# Testbench on the RTL, the mutation check and coverage
 bench:
-	$(call timed,bench) signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) \
+	$(call timed,bench) signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	  --out $(BUILD)/signoff/bench
 
 # ----------------------------------------------------------------------------
