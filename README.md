@@ -8,7 +8,7 @@ descrambles, checks each sector's EDC, conceals flagged linear-PCM samples and
 streams the payload to the audio DSP over a 32-bit valid/ready port. It runs
 at 105 MHz with eleven SRAM macros inside an 86-pad ring.
 
-![Placed layout](doc/layout.png)
+![Routed layout, run full-1](doc/layout.png)
 
 The specification is in `doc/` (design specification, interface
 specification, design review). Tool versions and which tool runs each step
