@@ -15,3 +15,4 @@ se-1,2026-12-25,after 54499a2,6 final (slack electrical),+0.097,,-2.052,12,0,847
 se-2,2026-12-25,after 54499a2,6 final (slack electrical clocks),-0.065,-0.068,-0.092,15,0,8471942,scan clocks in the flow SDC; clocks passed; 6 DSP pad inputs at 0.49 ns slew
 se-3,2026-12-25,after 54499a2,6 final (slack electrical),-0.065,-0.068,-0.048,15,0,8471942,ECO with fe delay cells; setup 2 endpoints at macro 0 address; scan_in[5] hold at fast
 full-1,2026-12-25,after 54499a2,6 final and GDS (whole sign-off),-0.065,-0.068,,15,0,8471942,hold met in every mode and corner; stopped out of memory after 20 min beside a second timing run; drc lvs routing ir rtl gatesim not reached
+ci-2,2026-12-25,332af15,3_5 legal placement,+1.069,0.000,+0.013,,,8471942,clean checkout through .ci/run in 11 min 14 s with coverage; flow SDC with scan clocks
