@@ -6,12 +6,12 @@ include  = "signoff/mantis_chip.limits.toml"
 design   = "design.json"
 patience = 4
 
+# The tester derives the three scan clocks from one source at fixed offsets
+related_clocks = [["scan_clk_a", "scan_clk_b", "scan_clk_c"]]
+
 # Build folder of the layout, so that a run can judge another copy of it
 [vars]
 build = "build"
-
-# The tester derives the three scan clocks from one source at fixed offsets
-related_clocks = [["scan_clk_a", "scan_clk_b", "scan_clk_c"]]
 
 [files]
 synth = "$build/synth/mantis_chip.v"
@@ -56,24 +56,25 @@ sdc  = ["constraints/shift.sdc"]
 # ----------------------------------------------------------------------------
 
 # The kit's corners, with the pad cells' Liberty beside the standard cells;
-# the corner cells have a view only in the kit's placeholder library
+# the ring's corner and filler cells, which the kit times nowhere, have an own
+# view without arcs (the kit's placeholder library gives its pads 0.2 ns limits)
 [[corner]]
 name      = "slow_1p08V_125C"
 role      = "slow"
 extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib",
-             "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib"]
+             "signoff/pad_ring_cells.lib"]
 
 [[corner]]
 name      = "typ_1p20V_25C"
 role      = "typical"
 extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib",
-             "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib"]
+             "signoff/pad_ring_cells.lib"]
 
 [[corner]]
 name      = "fast_1p32V_m40C"
 role      = "fast"
 extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib",
-             "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib"]
+             "signoff/pad_ring_cells.lib"]
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -148,6 +149,11 @@ reason = "The 30 mA output pads drive the DSP board's 10 pF traces, which lie ab
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 
+# bist_en is asynchronous and has a two-stage synchronizer, but every mode
+# holds it by case analysis (0 in func and capture and shift, 1 in mbist), so
+# no mode sees it cross; the bench's mbist run raises it at a time unrelated
+# to core_clk and checks the march
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core.u_in_fifo.wr_gray", "u_core.u_in_fifo.rd_gray",
@@ -159,11 +165,6 @@ scheme = "synchroniser"
 from   = ["u_core.core_accept", "u_core.u_fe_capture.drop_toggle",
           "u_core.core_side_up", "u_core.u_dsp_port.dsp_side_up"]
 reason = "Level and toggle flags between the front end, core and DSP sides"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["bist_en"]
-reason = "Asynchronous pin that starts the memory BIST"
 
 [[crossing]]
 scheme = "qualified"
