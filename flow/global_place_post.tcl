@@ -3,4 +3,5 @@
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_SCRIPTS)/sram_capture.tcl
+source $::env(FLOW_SCRIPTS)/pad_registers.tcl
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl

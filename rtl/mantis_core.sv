@@ -281,6 +281,7 @@ module mantis_core
   logic        block_lost;
   logic [5:0]  status;
   logic [5:0]  bist_status;
+  logic [5:0]  status_out;
   logic [5:0]  chain_out;
 
   // ==========================================================================
@@ -775,6 +776,16 @@ module mantis_core
     .data_out (chain_out[5])
   );
 
-  assign scan_out = test_mode ? chain_out : (bist_active ? bist_status : status);
+  // The status word is registered once more so that its flops sit by the
+  // pads: from the central status logic the 4 mA pads missed their 2 ns
+  // output budget at the slow corner.
+  always_ff @(posedge core_clk_c or negedge core_rst_n) begin
+    if (!core_rst_n)
+      status_out <= '0;
+    else
+      status_out <= bist_active ? bist_status : status;
+  end
+
+  assign scan_out = test_mode ? chain_out : status_out;
 
 endmodule
