@@ -15,7 +15,19 @@ set_propagated_clock [all_clocks]
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# Extraction reaches the timer only through a SPEF: write it and read it
+# back at each corner, so that repair sees the routed wires and not the
+# estimates of global route
+proc eco_read_extraction {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  foreach corner [sta::corners] {
+    read_spef -corner [$corner name] $spef
+  }
+}
+eco_read_extraction 5_4_eco_before
 
 report_worst_slack -max
 report_tns
@@ -51,7 +63,19 @@ foreach port [get_ports {fe_data[*] fe_valid fe_erase fe_start scan_in[*]}] {
 
 # Setup a few cells at a time: a full setup repair on extracted wires
 # resizes thousands of cells for area and loses slack. Hold after it.
-repair_timing -setup -few_cells -setup_margin 0.15
+#
+# Port paths are left out of the setup repair in this session only. Sign-off
+# times them from the registers' mean clock arrival with the board loads of
+# its port budgets, while this session counts the bond pad's metal into the
+# clock port's load and the flow SDC's loads into the outputs: here scan_out
+# reads 3 ns short where sign-off reads it met, and its repair (a chain of
+# large inverters before the 4 mA pad) cost 0.6 ns at sign-off.
+#
+# The margin covers the gap to sign-off's extraction, which reads the
+# SRAM address paths up to 0.15 ns worse than this session.
+set_false_path -setup -to [all_outputs]
+set_false_path -setup -from [all_inputs]
+repair_timing -setup -few_cells -setup_margin 0.3
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
@@ -60,10 +84,12 @@ global_connect
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 check_placement
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+eco_read_extraction 5_4_eco_after
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 exec cp $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
