@@ -27,9 +27,10 @@ define_pdn_grid -name core_grid -voltage_domains CORE
 
 # Ring on the two top metals, joined to the pads' core supply pins. Lines
 # over 5 um wide on TopMetal2 keep 5 um apart where they run side by side
-# (TM2.bR), which the 5 um spacing covers.
+# (TM2.bR). At 5.0 um the links from the ring's corner to the pads landed
+# 4.95 um apart on the manufacturing grid, so the ring keeps 6 um.
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} \
-  -widths 10.0 -spacings 5.0 -core_offsets 5.0 -connect_to_pads
+  -widths 10.0 -spacings 6.0 -core_offsets 5.0 -connect_to_pads
 
 # Cell rails
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins \
