@@ -34,7 +34,7 @@ include tools/sim.mk
 
 SIGNOFF_CONFIG = signoff/mantis_chip.toml
 
-.PHONY: bench synth floorplan place timing-place check-floorplan early equiv ci \
+.PHONY: bench synth floorplan place timing-place check-floorplan chain-table early equiv ci \
         cts route eco final gds handoff signoff signoff-timing
 
 # ----------------------------------------------------------------------------
@@ -83,6 +83,13 @@ check-floorplan: $(PLACED_DEF)
 	CHECK_CHAINS=$(RESULTS)/chains.csv \
 	FLOW_CONFIG=flow/config.mk FLOORPLAN_SIZE=$(FLOW_DIR)/floorplan.mk \
 	  $(ROUTER) -exit flow/check_floorplan.tcl
+
+# Chain table for the documentation, from the stitching stage of this
+# build; RUN names the layout run in the page
+RUN ?= local
+chain-table: $(PLACED_DEF)
+	python3 flow/chain_summary.py $(RESULTS)/chains.csv $(RUN) > doc/scan_chains.rst.new
+	mv doc/scan_chains.rst.new doc/scan_chains.rst
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)

@@ -17,10 +17,10 @@ CHECK_NETLIST  = $(CHECK_DIR)/netlist.v
 SCAN_TB  = $(abspath tests/scan/scan_shift_tb.sv)
 MBIST_TB = $(abspath tests/mbist/mbist_tb.sv)
 
-.PHONY: own-checks check-netlist check-scan check-mbist check-implementation check-tm2 \
+.PHONY: own-checks check-netlist check-scan check-mbist check-xprop check-implementation check-tm2 \
   check-clock-slew shift-activity check-ir
 
-own-checks: check-scan check-mbist check-implementation check-tm2 check-clock-slew check-ir
+own-checks: check-scan check-mbist check-xprop check-implementation check-tm2 check-clock-slew check-ir
 
 # ----------------------------------------------------------------------------
 # Netlist of the stage
@@ -53,6 +53,13 @@ check-scan: check-netlist
 
 check-mbist: check-netlist
 	$(call netlist_sim,mbist_tb,$(MBIST_TB),$(CHECK_NETLIST),,$(CHECK_DIR)/mbist.log,MBIST PASS)
+
+# ----------------------------------------------------------------------------
+# Four-state run from reset: no output unknown
+# ----------------------------------------------------------------------------
+
+check-xprop: check-netlist
+	$(call netlist_sim,reset_x_tb,$(XCHECK_TB),$(CHECK_NETLIST),,$(CHECK_DIR)/xprop.log,XCHECK PASS)
 
 # ----------------------------------------------------------------------------
 # Floorplan, scan balance, pin sides and hold-repair area
@@ -118,7 +125,7 @@ shift-activity: check-netlist
 
 # Functional power comes from the sign-off report; FUNCTIONAL_MW_ESTIMATE
 # stands in for it only on a layout without a workload run
-SIGNOFF_REPORT         ?= $(BUILD)/signoff/mantis_chip/report.json
+SIGNOFF_REPORT         ?= $(BUILD)/signoff/full/report.json
 FUNCTIONAL_MW_ESTIMATE ?=
 
 check-ir: shift-activity
