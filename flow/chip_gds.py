@@ -107,25 +107,29 @@ def fill(name, number, area, size, pitch):
 # Metal fill
 # ----------------------------------------------------------------------------
 
-# Squares of 4 um at a 5 um pitch, 1 um from other metal, then squares of
-# 1.6 um in the gaps that these leave, 0.6 um from all metal. Metal1 is
-# filled in the bands alone: in the core the decap rows already carry it.
+# Three sizes of square, each pass kept 0.5 um from the metal and the fill
+# before it: 4.4 um at a 5 um pitch in the open, 2 um at 2.5 um and 1 um at
+# 1.5 um between the wires. The routed middle band leaves only such narrow
+# gaps, and needs the two small sizes to reach a quarter of each 800 um
+# window and 35% of the die on Metal2. Metal1 is filled in the bands alone:
+# in the core the decap rows already carry it.
 metals = [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]
+squares = [(4.4, 5.0), (2.0, 2.5), (1.0, 1.5)]
 for name, number in metals:
     started = time.time()
     if name == "Metal1":
         area = bands
-        existing = pya.Region()
+        taken = pya.Region()
         for strip in strips:
-            existing += flat(number, strip)
+            taken += flat(number, strip)
     else:
         area = usable
-        existing = flat(number)
+        taken = flat(number)
     if name != "Metal5":
         area = area - macros.sized(um(2.0))
     print(f"chip gds: {name} area ready ({time.time() - started:.0f} s)", flush=True)
-    large = fill(name, number, area - existing.sized(um(1.0)), 4.0, 5.0)
-    fill(name, number, area - existing.sized(um(0.6)) - large.sized(um(0.6)), 1.6, 2.2)
+    for size, pitch in squares:
+        taken += fill(name, number, area - taken.sized(um(0.5)), size, pitch)
 
 # Top metals: 5 um squares 3.5 um apart, so that no fill is wider than the
 # 5 um above which TopMetal2 needs wider spacing
