@@ -16,3 +16,8 @@ se-2,2026-12-25,after 54499a2,6 final (slack electrical clocks),-0.065,-0.068,-0
 se-3,2026-12-25,after 54499a2,6 final (slack electrical),-0.065,-0.068,-0.048,15,0,8471942,ECO with fe delay cells; setup 2 endpoints at macro 0 address; scan_in[5] hold at fast
 full-1,2026-12-25,after 54499a2,6 final and GDS (whole sign-off),-0.065,-0.068,,15,0,8471942,hold met in every mode and corner; stopped out of memory after 20 min beside a second timing run; drc lvs routing ir rtl gatesim not reached
 ci-2,2026-12-25,332af15,3_5 legal placement,+1.069,0.000,+0.013,,,8471942,clean checkout through .ci/run in 11 min 14 s with coverage; flow SDC with scan clocks
+xing-1,2026-12-26,after 10d8ca3,6 final (crossings),,,,,,8471942,related_clocks at top level: capture crossings between the scan clocks pass; bist_en entry matched nothing
+se-5,2026-12-26,after 10d8ca3,6 final (slack electrical),-0.416,-1.769,+0.164,,0,8471942,full-1 layout with ECO on extracted wires; macro address paths -0.003; six scan_out outputs -0.416; pad slews pass on the pads' own Liberty
+se-6,2026-12-26,after 10d8ca3,6 final (slack electrical),-0.416,-1.764,+0.164,,0,8471942,ECO leaves port paths to sign-off and repairs to 0.3 ns: register paths met; scan_out still -0.416
+route-4,2026-12-26,0bfe248,6 final,+0.73,0.000,+0.16,,0,8473339,from the sources: status register by the scan_out pads and pad registers moved to their pads; ring 6 um apart; slacks from the ECO round's own extraction
+se-7,2026-12-26,0bfe248,6 final (slack electrical),+0.073,0.000,+0.150,,0,8473339,route-4: every mode meets setup and hold at every corner; electrical passes

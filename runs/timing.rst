@@ -26,9 +26,18 @@ the two corners for hold).
    se-2    hold    met         met         -0.092 (3)     -0.092 (3)
    se-3    setup   -0.065      -0.065      met            met
    se-3    hold    -0.048 (1)  -0.048 (1)  met            met
+   se-5    setup   -0.416 (7)  -0.416 (7)  +1.149         +6.463
+   se-5    hold    +0.164      +0.164      +0.164         +0.164
+   se-6    setup   -0.416 (6)  -0.416 (6)  +1.010         +6.461
+   se-6    hold    +0.164      +0.164      +0.164         +0.164
+   se-7    setup   +0.073      +0.073      +0.579         +5.775
+   se-7    hold    +0.150      +0.150      +0.150         +0.150
    ======  ======  ==========  ==========  =============  =============
 
-The figure in brackets is the number of failing endpoints.
+The figure in brackets is the number of failing endpoints. se-5 and se-6
+judge the full-1 layout with a new ECO round, se-7 the layout route-4
+(commit 0bfe248), which was built from the sources with all of the fixes
+below.
 
 2. Diagnosis and fixes
 ======================
@@ -62,6 +71,32 @@ results follow in signoff.rst. A buffer of its own before each output pad
 (se-4, not kept) left 10 pads over the slew limit and setup at -0.33 ns,
 because the legal places for those buffers lie inside the core, far from
 the pads.
+
+The ECO round's own timing had read no wires at all: the router's
+extraction reaches the timer only through a SPEF, which the round never
+wrote. With the SPEF written and read at both corners (se-5) the address
+paths of macro 0 came within 0.003 ns, but the round's view of the ports was
+now far from sign-off's. It counted the bond pad's metal into the clock
+port (1.86 pF), read scan_out 3 ns short, and the earlier repairs had left
+a chain of four large inverters in front of the 4 mA pads. Sign-off then
+showed the status outputs 0.42 ns short of their 2 ns budget:
+
+.. code-block:: text
+
+   fail output_setup/func/slow_1p08V_125C: -0.41587 ns (at least 0),
+        u_core.u_mbist.bist_active$_DFF_PN0_/Q to scan_out[0]; 6 of 41 endpoints miss
+
+The round now leaves port paths to sign-off and repairs setup to a 0.3 ns
+margin (se-6: every register path met). The status word gained a register
+stage of its own, and a placement step puts every output pad's register
+and the gates between beside its pad. In se-7 every mode meets setup and
+hold at every corner, and the electrical check passes. Its only failures
+were the two stale pending rows, since removed.
+
+The six DSP pad inputs that failed at 0.49 ns against 0.2 ns in se-2 and
+se-3 were held to limits of the kit's placeholder pad library, loaded for
+the ring's corner cells. The pads' own Liberty allows 2.5 ns; the ring's
+arc-less cells now have a view of their own (signoff/pad_ring_cells.lib).
 
 3. Not checked
 ==============
