@@ -217,6 +217,20 @@ def case_workload(rng):
     return stream, check
 
 
+def replaced_bytes(output, config):
+    """Stream positions that concealment replaces in an LPCM block: flagged
+    fragment bytes and every byte of a flagged sample."""
+    samples, fragments = model.assemble_samples(output.sectors, config)
+    flags = np.concatenate([sector.flags for sector in output.sectors])
+    replaced = np.zeros(len(flags), dtype=bool)
+    for positions in fragments:
+        replaced[positions] = flags[positions]
+    for _, positions in samples:
+        if flags[positions].any():
+            replaced[positions] = True
+    return replaced
+
+
 def case_formats(rng):
     base = 0x030100
     configs = [
@@ -229,21 +243,28 @@ def case_formats(rng):
     stream = []
     plans = []
 
+    # In the six-channel block, sector 8 follows a gap of three sector numbers
+    # and starts one byte into a sample. Its first data row fails on inner
+    # parity columns alone, so the sector's EDC holds and the phase breaks, and
+    # a failed column 13 flags only the second byte of the two-byte fragment.
+    fragment_row = data_row(8, 0)
+    fragment_column = 13
+
     for b, config in enumerate(configs):
         first = base + 16 * b
+        six = config.channels == 6
         numbers = None
-        if config.channels == 6:
-            # skip one sector number halfway to break the sample phase
-            numbers = [first + s + (1 if s >= 8 else 0) for s in range(model.SECTORS)]
+        if six:
+            numbers = [first + s + (3 if s >= 8 else 0) for s in range(model.SECTORS)]
         draft = BlockDraft(rng, first, scramble=config.descramble, numbers=numbers)
 
         # single bytes, plus runs chosen per format
         if config.kind == KIND_DSD:
             start = 4 * int(rng.integers(5, 15))
             bad = [start, start + 2]
-        elif config.channels == 6:
-            start = int(rng.integers(16, 40))
-            bad = [start, start + 18, start + 36]
+        elif six:
+            start = int(rng.integers(22, 40))
+            bad = [fragment_column, start, start + 18, start + 36]
         elif config.channels == 5:
             start = int(rng.integers(16, 40))
             bad = [start, start + 15, start + 30]
@@ -254,23 +275,44 @@ def case_formats(rng):
             if all(abs(column - c) > 8 for c in bad):
                 bad.append(column)
 
-        sectors = [int(s) for s in rng.permutation(model.SECTORS)]
+        sectors = [int(s) for s in rng.permutation(model.SECTORS) if not (six and s == 8)]
         stubborn = [data_row(sectors[0], int(rng.integers(1, 11))),
                     data_row(sectors[1], int(rng.integers(1, 11)))]
         stubborn += [parity_row(s) for s in sectors[2:9]]
-        weak = pick(rng, ALL_ROWS, 8, stubborn)
+        failing = list(stubborn)
+        erased = []
+        if six:
+            parity_bad = sorted(pick(rng, range(model.DATA_COLUMNS, model.COLUMNS), 6))
+            bad += parity_bad
+            failing.append(fragment_row)
+
+            # ten erasures on wrong bytes in adjacent columns, one row starting
+            # and one ending at a failed column, where the outer pass cannot
+            # repair a wrong correction
+            data_rows = [data_row(s, k) for s in range(model.SECTORS) for k in range(12)]
+            rows = pick(rng, data_rows, 2, failing)
+            erased = [(rows[0], list(range(start + 18, start + 28))),
+                      (rows[1], list(range(start + 27, start + 37)))]
+        erased_rows = [row for row, _ in erased]
+
+        weak = pick(rng, ALL_ROWS, 8, failing + erased_rows)
         damage_product(draft, stubborn, weak_assignment(rng, weak, bad, 2), bad, 5, 7)
-        damage_light(draft, 6, stubborn + weak)
+        if six:
+            draft.corrupt(fragment_row, parity_bad)
+        for row, columns in erased:
+            draft.corrupt(row, columns, hint=True)
+        damage_light(draft, 6, failing + weak + erased_rows)
 
         stream += model.config_packet(config) + draft.packet()
-        plans.append((config, stubborn + weak, bad, stubborn))
+        plans.append((config, failing + weak, bad, failing, erased))
 
     def check(result):
         problems = []
         expect(problems, len(result.outputs) == 5, "block count")
-        for b, (config, damaged, bad, stubborn) in enumerate(plans):
+        for b, (config, damaged, bad, stubborn, erased) in enumerate(plans):
+            decoded = result.decoded[b]
             expect(problems, result.parse.blocks[b].config == config, f"block {b}: config")
-            expect_sets(problems, f"block {b}", result.decoded[b], damaged, bad, stubborn)
+            expect_sets(problems, f"block {b}", decoded, damaged, bad, stubborn)
             output = result.outputs[b]
             tags = tags_of(output)
             if config.kind == KIND_LPCM:
@@ -287,8 +329,22 @@ def case_formats(rng):
                 boundary = 8 * model.MAIN_BYTES
                 expect(problems, any(boundary - 1 in f or boundary in f for f in fragments),
                        f"block {b}: no fragment at the phase break")
+
+                # the fragment's second byte is the only replaced byte of its word
+                sector = output.sectors[8]
+                expect(problems, sector.edc_ok and sector.rule_flagged and phases[8] % 3 == 1,
+                       f"block {b}: sector 8 phase {phases[8]}, EDC {sector.edc_ok}")
+                replaced = replaced_bytes(output, config)
+                word = replaced[boundary:boundary + 4]
+                expect(problems, list(word) == [False, True, False, False]
+                       and output.words[513 * 8 + 1][0] == 2, f"block {b}: fragment word {list(word)}")
+
             if config.channels == 5:
                 expect(problems, output.interpolated_runs > 0 and output.muted_runs > 0, f"block {b}: runs")
+            for row, columns in erased:
+                outcome = decoded.pass1[row]
+                expect(problems, outcome.status == "corrected" and outcome.erasures == 10
+                       and sorted(outcome.corrections) == columns, f"block {b} row {row}: {outcome}")
         return problems
 
     return stream, check
