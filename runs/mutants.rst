@@ -55,10 +55,8 @@ behaviour at the chip's pins in any specified mode.
        sample enters, which also sets the valid, so the extra loads repeat the
        product and value already held. A sample takes its value after the
        three advances that carry it, when both designs load every stage.
-   * - BIST fail flag of one buffer macro stuck at 1, and the window's BIST
-       write enable with scan_en stuck off
-     - scan_out[1] is the OR of all eleven fail bits and no fault-free macro
-       mismatches; the per-macro bits are visible only on the scan chains
+   * - the window's BIST write enable with scan_en stuck off
+     - scan_en is low in every mode that runs the BIST
 
 3. Fragment and erasure rows
 ============================
@@ -107,7 +105,7 @@ constant that the bench also catches.
    ========  ======================  ===============================================
    default   27 of 30, 18 of 20      buf_ctrl macro enable, two lost resets, inner
                                      read valid and ingest block_buf (section 2)
-   seed 2    29 of 30, 20 of 20      the BIST fail flag of buffer macro 8 (section 2)
+   seed 2    29 of 30, 20 of 20      the BIST fail flag of buffer macro 8 (section 4)
    seed 3    25 of 30, 20 of 20      conceal_interp difference valid, three lost
                                      resets and the window's BIST write enable
                                      (section 2)
@@ -116,4 +114,10 @@ constant that the bench also catches.
 4. Open
 =======
 
-No survivor of the three draws is believed to be visible at the pins.
+The seed 2 survivor holds the value that sets buffer macro 8's BIST fail
+flag at 0, so that macro can never report a failure. It is visible on
+``scan_out[1]`` after a march over a faulty macro, but every bench run uses
+fault-free memory models, so no run shows it. It needs a run that corrupts
+one word of a macro model during the march and expects the fail bit. The
+other survivors of the three draws are not believed to be visible at the
+pins.
