@@ -83,39 +83,67 @@ for strip in strips:
 bands = bands - pads
 
 
-def fill(name, number, area, size, pitch):
-    """Squares on a grid of the given pitch, wholly inside the area, drawn
-    flat into the top cell on the layer's filler datatype."""
+def fill(name, number, area, width, height, gap, origin=None):
+    """Rectangles of the given size, the gap apart, wholly inside the area and
+    drawn flat into the top cell on the layer's filler datatype. Without an
+    origin the pattern is aligned to each piece of the area on its own, which
+    fits a column into every gap that is wide enough."""
     started = time.time()
     target = layer(number, 22)
-    square = layout.create_cell(f"fill_{name}")
-    offset = (um(pitch) - um(size)) // 2
-    square.shapes(target).insert(pya.Box(offset, offset, offset + um(size), offset + um(size)))
+    shape = pya.Box(0, 0, um(width), um(height))
+    piece = layout.create_cell(f"fill_{name}")
+    piece.shapes(target).insert(shape)
     holder = layout.create_cell(f"fill_{name}_grid")
-    holder.fill_region(area, square.cell_index(), pya.Box(0, 0, um(pitch), um(pitch)), pya.Point(0, 0))
+    holder.fill_region(area, piece.cell_index(), shape, pya.Vector(um(width + gap), 0),
+                       pya.Vector(0, um(height + gap)), origin, None, pya.Vector(0, 0), None)
     holder.flatten(False)
-    squares = pya.Region(holder.shapes(target))
+    pieces = pya.Region(holder.shapes(target))
     top.shapes(target).insert(holder.shapes(target))
     layout.delete_cell(holder.cell_index())
-    layout.delete_cell(square.cell_index())
-    share = 100.0 * squares.area() / die.area()
-    print(f"chip gds: {name} fill {squares.count()} squares of {size} um, {share:.1f}% of the die ({time.time() - started:.0f} s)", flush=True)
-    return squares
+    layout.delete_cell(piece.cell_index())
+    share = 100.0 * pieces.area() / die.area()
+    print(f"chip gds: {name} fill {pieces.count()} pieces of {width} x {height} um, "
+          f"{share:.1f}% of the die ({time.time() - started:.0f} s)", flush=True)
+    return pieces
+
+
+def report_density(name, number):
+    """Global share of the layer with its fill, and the emptiest and fullest
+    800 um window at a 400 um step, for the log. Metal1, mostly the cells' own
+    shapes, is left out for the time its merge takes."""
+    shapes = flat(number) + flat(number, datatype=22)
+    shapes.merge()
+    windows = []
+    x = die.left
+    while x + um(800.0) <= die.right:
+        y = die.bottom
+        while y + um(800.0) <= die.top:
+            window = pya.Box(x, y, x + um(800.0), y + um(800.0))
+            windows.append(100.0 * (shapes & pya.Region(window)).area() / window.area())
+            y += um(400.0)
+        x += um(400.0)
+    print(f"chip gds: {name} density {100.0 * shapes.area() / die.area():.1f}% of the die, "
+          f"windows {min(windows):.1f}% to {max(windows):.1f}%", flush=True)
 
 
 # ----------------------------------------------------------------------------
 # Metal fill
 # ----------------------------------------------------------------------------
 
-# Three sizes of square, each pass kept 0.5 um from the metal and the fill
-# before it: 4.4 um at a 5 um pitch in the open, 2 um at 2.5 um and 1 um at
-# 1.5 um between the wires. The routed middle band leaves only such narrow
-# gaps, and needs the two small sizes to reach a quarter of each 800 um
-# window and 35% of the die on Metal2. Metal1 is filled in the bands alone:
-# in the core the decap rows already carry it.
-metals = [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]
-squares = [(4.4, 5.0), (2.0, 2.5), (1.0, 1.5)]
-for name, number in metals:
+# In the open, squares on one grid; between the wires, bars along the
+# layer's routing direction (Metal2 and Metal4 upright), each column aligned
+# to its own gap. Every piece keeps 0.45 um from the metal and the fill before
+# it. Squares on a fixed grid alone reached only 19 to 23% in the 800 um
+# windows over the routed middle band, against the 25% minimum, and Metal2
+# 33.7% of the die against 35%. The open squares stand further apart on the
+# upper layers: with Metal2's spacing Metal5 came to 59.1% of the die against
+# the 60% maximum and Metal3 to 72.1% in one window against 75%. Metal1 is
+# filled in the bands alone: in the core the decap rows carry it.
+metals = [("Metal1", 8, False, 4.0, 1.0), ("Metal2", 10, True, 4.55, 0.45),
+          ("Metal3", 30, False, 4.4, 0.6), ("Metal4", 50, True, 4.4, 0.6),
+          ("Metal5", 67, False, 4.0, 1.0)]
+gap = 0.45
+for name, number, upright, square, square_gap in metals:
     started = time.time()
     if name == "Metal1":
         area = bands
@@ -128,14 +156,19 @@ for name, number in metals:
     if name != "Metal5":
         area = area - macros.sized(um(2.0))
     print(f"chip gds: {name} area ready ({time.time() - started:.0f} s)", flush=True)
-    for size, pitch in squares:
-        taken += fill(name, number, area - taken.sized(um(0.5)), size, pitch)
+    taken += fill(name, number, area - taken.sized(um(gap)), square, square, square_gap, pya.Point(0, 0))
+    for width in (2.0, 1.0):
+        size = (width, 4.55) if upright else (4.55, width)
+        taken += fill(name, number, area - taken.sized(um(gap)), *size, gap)
+    if name != "Metal1":
+        report_density(name, number)
 
 # Top metals: 5 um squares 3.5 um apart, so that no fill is wider than the
 # 5 um above which TopMetal2 needs wider spacing
 for name, number in [("TopMetal1", 126), ("TopMetal2", 134)]:
     area = usable - flat(number).sized(um(3.5))
-    fill(name, number, area, 5.0, 8.5)
+    fill(name, number, area, 5.0, 5.0, 3.5, pya.Point(0, 0))
+    report_density(name, number)
 
 # ----------------------------------------------------------------------------
 # Active fill
@@ -146,7 +179,7 @@ blocked = pya.Region()
 for box in strips:
     blocked += flat(31, box).sized(um(1.1)) + flat(1, box).sized(um(1.0))
     blocked += flat(5, box).sized(um(1.1)) + flat(6, box).sized(um(1.1))
-fill("Activ", 1, bands - blocked, 3.4, 4.4)
+fill("Activ", 1, bands - blocked, 3.4, 3.4, 1.0, pya.Point(0, 0))
 
 # ----------------------------------------------------------------------------
 # Output
