@@ -29,10 +29,6 @@ set_output_delay -clock dsp_clk -min  0.000 $dsp_outputs
 set_output_delay -clock core_clk -max 2.000 [get_ports {scan_out[*]}]
 set_output_delay -clock core_clk -min 0.000 [get_ports {scan_out[*]}]
 
-# scan_out shows status here. The chain ends reach it only with test_mode
-# high, which the case analysis cannot follow through the mapped output mux.
-set_false_path -through [get_pins {u_core.u_scan_tap_*.u_buffer/X}] -to [get_ports {scan_out[*]}]
-
 # The board holds the chain inputs still in this mode; they get the same
 # 2 ns so that the first flop of each chain is timed like any other.
 set_input_delay -clock core_clk -max 2.000 [get_ports {scan_in[*]}]
