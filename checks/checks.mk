@@ -18,9 +18,10 @@ SCAN_TB  = $(abspath tests/scan/scan_shift_tb.sv)
 MBIST_TB = $(abspath tests/mbist/mbist_tb.sv)
 
 .PHONY: own-checks check-netlist check-scan check-mbist check-xprop check-implementation check-tm2 \
-  check-clock-slew shift-activity check-ir
+  check-top-layer check-clock-slew shift-activity check-ir
 
-own-checks: check-scan check-mbist check-xprop check-implementation check-tm2 check-clock-slew check-ir
+own-checks: check-scan check-mbist check-xprop check-implementation check-tm2 check-top-layer \
+  check-clock-slew check-ir
 
 # ----------------------------------------------------------------------------
 # Netlist of the stage
@@ -99,6 +100,18 @@ check-tm2:
 	@mkdir -p $(CHECK_DIR)
 	$(PYTHON) checks/tm2_spacing.py $(TM2_LAYOUT) $(if $(filter %.def,$(TM2_LAYOUT)),$(CHECK_LEFS)) \
 	  2>&1 | tee $(CHECK_DIR)/tm2.log; test $${PIPESTATUS[0]} -eq 0
+
+# ----------------------------------------------------------------------------
+# Signal routing up to Metal5, ports above it only on the bond pads
+# ----------------------------------------------------------------------------
+
+# Stands in for sign-off's top-layer item, which counts the bond pads' own
+# TopMetal2 port pins as signal routing (signoff/pending)
+check-top-layer:
+	$(call need_file,$(CHECK_DEF))
+	@mkdir -p $(CHECK_DIR)
+	python3 checks/top_layer.py $(CHECK_DEF) Metal5 2>&1 | tee $(CHECK_DIR)/top_layer.log; \
+	  test $${PIPESTATUS[0]} -eq 0
 
 # ----------------------------------------------------------------------------
 # Clock-path slew, where the SDC limits it

@@ -65,14 +65,16 @@ set columns [list \
 
 # Columns snap to the site grid: a macro off the manufacturing grid leaves
 # its pins without router access. Columns 2 and 4 stand back to back with
-# 1 and 3 and keep a site or more from them, since the macros' edge metal
-# breaks the spacing rule at a smaller gap.
+# 1 and 3, 2.4 um apart. Each macro's n-well reaches its edge, 0.225 um
+# past the LEF outline on one side, and the p-well between two wells of
+# different nets must be 1.8 um wide (NW.b1).
 set site_width 0.48
+set back_to_back 2.4
 set snapped {}
 set previous_right 0.0
 foreach {column orient x} $columns {
   if {$column in {2 4}} {
-    set x [expr {ceil(($previous_right + $site_width) / $site_width) * $site_width}]
+    set x [expr {ceil(($previous_right + $back_to_back) / $site_width) * $site_width}]
   } else {
     set x [expr {round($x / $site_width) * $site_width}]
   }
