@@ -42,12 +42,12 @@ plusargs runs of the top-level testbench (``+test=NAME``).
      - high
      - No output pad's Liberty limit admits 10 pF (30 mA: 2.63 pF and 2.5 ns at slow), so every DSP output fails capacitance and slew
      - 30 mA pads, each loaded pad pin listed as a board load and held to the pad tables' range
-     - sign-off electrical and slack in func and mbist at both corners (runs se-1 to se-3 in the routed-layout timing record; the pad input slew of six DSP pads is still open there)
+     - sign-off electrical and slack in func and mbist at every corner, passing on layout route-4 in runs se-7 and full-2
    * - R3
      - medium
      - The plan's grid directions contradict the kit, so the turned macros' Metal4 supply pins get no via
      - kit directions; vertical TopMetal1 straps cross the macro pins over the bands
-     - flow through global placement (unconnected supply fails, CI); sign-off macros, grid and ir on the routed layout
+     - flow through global placement (unconnected supply fails, CI); sign-off macros, grid and ir, passing on layout route-4 in run full-2
    * - R4
      - high
      - One configuration served two blocks in flight: a packet for DSD after a 16-bit block changed the earlier block's format during its readout
@@ -57,7 +57,7 @@ plusargs runs of the top-level testbench (``+test=NAME``).
      - high
      - A macro has 350 signal pins on one edge, 143 of them BIST; a 120 um channel offers 500 tracks for 700 pins
      - local BIST data in each wrapper (about 20 BIST nets per channel); channels of 180 um and 100 um, east strip of 350 um
-     - global route runs grt-1 and grt-2 in the routing record (12 edges over the adjusted capacity, all with room), detailed route run route-3 with no violation
+     - global route runs grt-1 and grt-2 in the routing record (12 edges over the adjusted capacity, all with room), detailed route with no violation in runs route-3 and route-4, sign-off routing in run full-2
    * - R6
      - high
      - A sector's EDC result came after its bytes had left, so about 240 words of a failed sector went untagged
@@ -82,7 +82,7 @@ plusargs runs of the top-level testbench (``+test=NAME``).
      - medium
      - A chain leaving its group's clock loses or adds a bit at the 33.3 ns stagger
      - whole fe_clk side in group a, every flop in exactly one group, no chain leaves its group, lockup latches only within one scan clock
-     - the own scan shift simulation through all six chains (passes on the placed netlist); the chain table from the layout flow
+     - the own scan shift simulation through all six chains, passing on the final netlist of layout route-4; the chain table of that layout (scan chain table); sign-off structure with the two lockup latches listed, run full-2
    * - R11
      - medium
      - A reset carried across a FIFO cleared the far side's pointer while the skid stage kept running
@@ -92,12 +92,12 @@ plusargs runs of the top-level testbench (``+test=NAME``).
      - medium
      - Groups fixed by unit cannot be balanced: outer_dec grows from about 3,000 to 5,000 flops with its lanes
      - groups drawn by location and balanced by flop count after placement
-     - the scan stitching script and the floorplan check fail outside 5% of the mean and 2% of the longest chain (CI run ci-1: three groups of 4,508 flops)
+     - the scan stitching script and the floorplan check fail outside 5% of the mean and 2% of the longest chain (CI run ci-1: three groups of 4,508 flops; layout route-4: three groups of 4,510 flops, six chains of 2,255)
    * - R13
      - medium
      - The SRAM read path leaves about 1.0 ns, and the macros' 1.0 ns input hold needs about 1,400 delay cells
      - every macro clocked about 0.7 ns ahead of its flops
-     - clock-tree run cts-3 (macros clocked 0.53 to 0.83 ns ahead of their leaves); setup and hold at every macro pin in func and mbist; the own hold-buffer area check
+     - clock-tree run cts-3 (macros clocked 0.53 to 0.83 ns ahead of their leaves); setup and hold at every macro pin in func and mbist and the clocks check, passing in run full-2; the own hold-buffer area check on layout route-4 (2.29% of cell area)
    * - D1
      - high
      - The EDC rule flagged whole sectors: a few isolated row-and-column flags also fail the EDC, so all 2,048 bytes were muted instead of interpolating a few samples

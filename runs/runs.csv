@@ -21,3 +21,6 @@ se-5,2026-12-26,after 10d8ca3,6 final (slack electrical),-0.416,-1.769,+0.164,,0
 se-6,2026-12-26,after 10d8ca3,6 final (slack electrical),-0.416,-1.764,+0.164,,0,8471942,ECO leaves port paths to sign-off and repairs to 0.3 ns: register paths met; scan_out still -0.416
 route-4,2026-12-26,0bfe248,6 final,+0.73,0.000,+0.16,,0,8473339,from the sources: status register by the scan_out pads and pad registers moved to their pads; ring 6 um apart; slacks from the ECO round's own extraction
 se-7,2026-12-26,0bfe248,6 final (slack electrical),+0.073,0.000,+0.150,,0,8473339,route-4: every mode meets setup and hold at every corner; electrical passes
+full-2,2026-12-26,0bfe248,6 final and GDS (whole sign-off),+0.073,0.000,+0.150,,0,8473339,26 checks pass; exceptions (one unmatched false path) routing (bond-pad ports counted above Metal5) drc (density M2.j and windows; NW.b1 between back-to-back macros) and record fail; 91 min
+route-5,2026-12-26,4d3dad4,6 final and GDS,+0.78,0.000,+0.17,,0,8473339,back-to-back macros 2.4 um apart; bars in the fill: Metal2 37.4% with windows 26.1 to 54.9%; slacks from the ECO round's own extraction
+se-8,2026-12-26,4d3dad4,6 final (slack electrical),,,,,0,8473339,route-5: slack and electrical pass in every mode and corner

@@ -1,61 +1,117 @@
 .. ----------------------------------------------------------------------------
-.. signoff.rst   Whole sign-off run on the chip GDS
+.. signoff.rst   Whole sign-off runs on the chip GDS
 .. ----------------------------------------------------------------------------
 
 ===============================
 Whole Sign-off on the Chip GDS
 ===============================
 
-1. Run
-======
+1. Runs
+=======
 
-``signoff run signoff/mantis_chip.toml --out build/signoff/full`` judged the
-layout that ``make gds`` built: the ECO round with delay cells behind the
-front-end and chain inputs, the flow's GDS merge, the kit's seal ring and
-the metal and active fill of flow/chip_gds.py. The run was stopped by the
-kernel for want of memory after 20 minutes (16 GB in the sign-off process,
-with a second timing run beside it), while the decks, routing trace and
-extraction were running. Its judged checks are listed below.
+Each run is ``signoff run signoff/mantis_chip.toml`` on the chip GDS that
+``make gds`` builds: routed layout, ECO round, the flow's GDS merge, the
+kit's seal ring and the fill of flow/chip_gds.py. The runs are listed below.
 
-.. table:: Checks judged before the run stopped
+.. table:: Whole sign-off runs
 
-   ==============================================  ============================================
-   Result                                          Checks
-   ==============================================  ============================================
-   pass                                            lock, design, size, bench, coverage, sdc,
-                                                   constrained, exceptions
-   pass, pending row stale                         placement, antenna, grid, equiv, parasitics,
-                                                   corners, macros, clocks, power
-   fail                                            structure, crossings, slack, electrical
-   not reached                                     rtl, gatesim, routing, ir, drc, lvs
-   ==============================================  ============================================
+   ======  ===========================  =========  ====================================
+   Run     Layout                       Time       Result
+   ======  ===========================  =========  ====================================
+   full-1  route-3 (after 54499a2)      20 min     stopped for want of memory
+   full-2  route-4 (0bfe248)            91 min     26 checks pass, 4 fail
+   ======  ===========================  =========  ====================================
 
-2. Failures
-===========
+full-1 ran beside a second timing run and was stopped by the kernel after
+20 minutes. It found the lockup latches unlisted, 146,891 crossings between
+the scan clocks in capture, two SRAM address paths at -0.065 ns and six DSP
+pad inputs over a 0.2 ns slew limit. Its fixes are described in the timing
+record and below.
 
-The report's lines are quoted below.
+2. full-2
+=========
 
-::
+full-2 ran alone with eight jobs and peaked at about 40 GB with the DRC,
+LVS and routing trace side by side. Its summary lines are quoted below.
 
-   fail setup/func/slow_1p08V_125C: -0.064611 ns, u_core.u_outer_dec.issue_b[6]$_DFFE_PN0P_/Q
-        to u_core.u_buf_ctrl.gen_macro[0].u_sram.u_macro/A_ADDR[8]; 2 of 29376 endpoints miss
-   fail slew/func/slow_1p08V_125C: 6 pins over; worst u_pad_dsp_valid.u_pad/c2p 0.4913 ns (at most 0.2)
-   fail latch: 2 latches not listed under [[allow]]: scan_lockup_0_0, scan_lockup_4_1
-   fail unlisted/capture: 146891 crossings with no [[crossing]] entry
+.. code-block:: text
 
-Hold is met in every mode at every corner. The setup misses are the price of
-the early macro clock on macro 0's address pins, which the layout's own
-extraction does not show. The slew misses come from DSP port flops that
-drive their pad and their own logic directly. The lockup latches are now
-listed under ``[[allow]]``. In capture the layout's moves of clock units
-between the three group muxes turn functional paths into crossings between
-the scan clocks, which no entry covers.
+   PASS  lock design size bench structure placement antenna crossings coverage
+         grid equiv parasitics electrical slack corners macros clocks
+         constrained sdc power gatesim ir mutants lvs rtl goals
+   FAIL  exceptions   2 of 3 items passed, 1062 s
+         fail paths: 1 of 24 exceptions match no path in any mode:
+              set_false_path at constraints/ports_func.tcl:34
+   FAIL  routing      5 of 6 items passed, 4094 s
+         fail top_layer: 70 nets above Metal5: bist_en on TopMetal2 at 481.000 105.000 um,
+              core_clk on TopMetal2 at 105.000 404.000 um, ... and 65 more
+   FAIL  drc          3 of 9 items passed, 4211 s
+         fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.'
+         fail rule/M2Fil.h: 9, M3Fil.h: 7, M4Fil.h: 3, M5Fil.h: 2 (800 um windows under 25%)
+         fail rule/NW.b1: 3521 of '5.1.NW.b1 : Min. PWell width between NWell regions
+              (different net) is 1.8 um' at (2258.91, 3105.51) ...
+   ERROR record       0 of 1 items passed, 0 s
+         error run: runs/signoff.csv has no row for mantis_chip: run once with --record
+   SIGNOFF FAIL mantis_chip (not signed off): 26 passed; failed: routing, drc, exceptions, record
 
-3. Not checked
+The main figures of the run are listed below.
+
+.. table:: full-2 figures
+
+   ==============================  ====================
+   Figure                          Value
+   ==============================  ====================
+   Setup slack, every mode         +0.073 ns
+   Hold slack, every mode          +0.150 ns
+   Synthesized cells               91,850
+   Placed cells                    112,754
+   Utilization (cells and macros)  56.2%
+   Wire length                     8.39 m
+   Workload power                  47.0 mW (11.7 mW in the pads)
+   Static drop                     0.23%
+   Lines and branches covered      99.7%, 98.7%
+   Mutants caught                  90%, 90% in control
+   ==============================  ====================
+
+3. Diagnosis
+============
+
+**exceptions.** The status register added before route-4 changed how the
+scan_out mux is mapped. Its select now comes from gates that the case
+analysis follows, so in func and mbist the chain ends no longer reach
+``scan_out`` and the false path named no path. The exception moved to the
+layout SDC, which leaves test_mode free.
+
+**routing.** The 70 nets are the signal ports. Each port pin is the 70 um
+TopMetal2 square of its bond pad, joined to its I/O cell by abutment, and the
+check counts it as a signal net above Metal5. The router draws no wire above
+Metal5. This is a finding on the check rather than on the layout, so it
+stands in signoff/pending with a reason that starts with 'tool:', and
+``check-top-layer`` (checks/top_layer.py) stands in. It reads the final DEF
+and passes only if every signal wire and via lies on Metal1 to Metal5 and
+every port above Metal5 lies on a bond pad. On route-4 it counted 2.09
+million wire segments, none above Metal5, and 86 port pins on 86 bond pads.
+
+**drc, density.** The fill placed squares on one fixed grid. Between the
+routed wires of the middle band only a few fit, so eight 800 um windows held
+19 to 23% of Metal2 against the 25% minimum, and Metal2 reached 33.7% of the
+die against 35%. flow/chip_gds.py now fills those gaps with bars along each
+layer's routing direction, each column aligned to its own gap. On the route-4
+layout Metal2 rose to 37.5% with every window between 26.1% and 54.7%, and
+the upper layers stayed under their 60% and 75% maxima.
+
+**drc, NW.b1.** The markers lie inside the two pairs of buffer macros that
+stand back to back, one site apart. Each macro's n-well reaches its edge, so
+the p-well between two macros was 0.5 um wide against 1.8 um. The back-to-back
+columns now stand 2.4 um apart (flow/macro_place.tcl).
+
+**record.** The project had no recorded figures. The next whole run records
+them with ``--record``.
+
+4. Not checked
 ==============
 
-DRC with density, LVS, the routing trace, static drop, the RTL comparison and
-gate-level simulation were not reached. The main rules alone now run
-(``extra_rules = false``). The fill script reports its share of each layer:
-with the existing metal Metal2 comes to about 30% of the die, under the 35%
-global minimum, so M2Fil and M2.j are expected to fail.
+The kit's extra DRC rules were not run, as in a release of over 10,000
+cells. The macros, pads and bond pads are black boxes to DRC and LVS. The rtl
+check compared 349 of 43,540 points by 20,000 random cycles and not by proof
+(the interpolator's product registers).
