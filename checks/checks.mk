@@ -18,10 +18,10 @@ SCAN_TB  = $(abspath tests/scan/scan_shift_tb.sv)
 MBIST_TB = $(abspath tests/mbist/mbist_tb.sv)
 
 .PHONY: own-checks check-netlist check-scan check-mbist check-xprop check-implementation check-tm2 \
-  check-top-layer check-clock-slew shift-activity check-ir
+  check-top-layer check-clock-tree check-clock-slew shift-activity check-ir
 
 own-checks: check-scan check-mbist check-xprop check-implementation check-tm2 check-top-layer \
-  check-clock-slew check-ir
+  check-clock-tree check-clock-slew check-ir
 
 # ----------------------------------------------------------------------------
 # Netlist of the stage
@@ -114,10 +114,27 @@ check-top-layer:
 	  test $${PIPESTATUS[0]} -eq 0
 
 # ----------------------------------------------------------------------------
-# Clock-path slew, where the SDC limits it
+# Insertion delay and skew per clock, mode and corner
 # ----------------------------------------------------------------------------
 
-CHECK_SPEF ?= $(RESULTS)/$(CHECK_STAGE).spef
+CHECK_SPEF      ?= $(RESULTS)/$(CHECK_STAGE).spef
+CLOCK_TREE_SDCS ?= constraints/func.sdc constraints/mbist.sdc constraints/capture.sdc constraints/shift.sdc
+
+check-clock-tree:
+	$(call need_file,$(CHECK_DEF))
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/clock_tree.txt; status=0; \
+	for sdc in $(CLOCK_TREE_SDCS); do for corner in slow typ fast; do \
+	  log=$(CHECK_DIR)/clock_tree_$$(basename $$sdc .sdc)_$$corner.log; \
+	  FLOW_SCRIPTS=flow CHECK_CORNER=$$corner CHECK_SDC=$$sdc CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) \
+	    $(ROUTER) -exit checks/clock_tree.tcl > $$log 2>&1 && grep -q '^clock_tree: PASS' $$log || status=1; \
+	  grep -E '^clock.tree' $$log | grep -v PASS >> $(CHECK_DIR)/clock_tree.txt; \
+	done; done; cat $(CHECK_DIR)/clock_tree.txt; \
+	test $$status -eq 0 || { echo "check-clock-tree: FAIL (logs in $(CHECK_DIR))"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Clock-path slew, where the SDC limits it
+# ----------------------------------------------------------------------------
 
 check-clock-slew:
 	@mkdir -p $(CHECK_DIR)
