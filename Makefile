@@ -34,7 +34,7 @@ include tools/sim.mk
 
 SIGNOFF_CONFIG = signoff/mantis_chip.toml
 
-.PHONY: bench synth floorplan place timing-place check-floorplan chain-table early equiv ci \
+.PHONY: bench synth floorplan place timing-place check-floorplan chain-table picture early equiv ci \
         cts route eco final gds handoff signoff signoff-timing
 
 # ----------------------------------------------------------------------------
@@ -90,6 +90,11 @@ RUN ?= local
 chain-table: $(PLACED_DEF)
 	python3 flow/chain_summary.py $(RESULTS)/chains.csv $(RUN) > doc/scan_chains.rst.new
 	mv doc/scan_chains.rst.new doc/scan_chains.rst
+
+# Layout picture of the final DEF for the README
+picture: $(FINAL_DEF)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=doc/layout.png PICTURE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
+	  $(or $(PYTHON_EXE),python3) flow/picture.py > $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; exit 1; }
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
