@@ -1,20 +1,49 @@
 ..
    --------------------------------------------------------------------------
-   own_checks.rst   Project checks on the placed layout
+   own_checks.rst   Project checks on the placed and routed layouts
    --------------------------------------------------------------------------
 
-Project checks on the placed layout
-===================================
+Project checks on the layout
+============================
 
 The checks of ``checks/checks.mk`` cover the targets that the sign-off command
 does not measure. ``make own-checks`` runs them on the final layout
-(``6_final``). Until the layout is routed they were run on the placed database
-with ``make own-checks CHECK_STAGE=3_place``, which writes the netlist of
-``3_place.odb`` and reads ``placed.def``, ``chains.csv`` and
-``2_floorplan.def``. Each check was also run once on a bad input, to see it
-fail.
+(``6_final``), and ``make signoff`` runs them after the whole sign-off run,
+whose report gives the functional power. Before the layout was routed they
+were run on the placed database with ``make own-checks CHECK_STAGE=3_place``.
+Each check was also run once on a bad input, to see it fail.
 
-1. Results on the placed layout
+1. Results on the routed layout
+-------------------------------
+
+The checks were run on layout route-5 (commit 4d3dad4), the layout of the
+whole sign-off run full-3, with ``make own-checks``. The results
+are listed below.
+
+====================  ===========================================  ==============
+Check                 Figure                                       Verdict
+====================  ===========================================  ==============
+check-scan            six chains of 2,255 flops, delay 2,255,      pass
+                      0 mismatches in 300 bits each
+check-mbist           done after 10,248 core cycles, fail 0        pass
+check-xprop           271 samples from 45 ns, none unknown         pass
+check-implementation  utilization 54.0%, chains 6 x 2,255, pads    pass
+                      on their sides
+check-implementation  hold cells 5,047, 39,973 um2 of 1,865,786    pass
+                      um2, 2.14%
+check-tm2             0 violations on the chip GDS                 pass
+check-top-layer       0 signal wires above Metal5 in 2.12          pass
+                      million segments, 86 ports on bond pads
+check-clock-tree      core_clk 2.12 to 2.33 ns, skew 0.207 ns,     measured
+                      macros 0.57 to 0.79 ns ahead (func, slow)
+check-clock-slew      no clock-path limit in the SDC               not required
+check-ir              VDD 0.20%, VSS 0.17% at 1.25 x 37.6 mW       pass
+                      of shift, over the workload's 35.7 mW
+====================  ===========================================  ==============
+
+The clock-tree figures of every clock, mode and corner are in section 9.
+
+2. Results on the placed layout
 -------------------------------
 
 The results of the run on the placed database are listed below.
@@ -35,11 +64,11 @@ check-ir              VDD 3.02%, VSS 2.90% at 1.25 x 103 mW        fail (estimat
 ====================  ===========================================  ==============
 
 The hold figure is that of placement only. Hold is repaired with the clock
-tree, so the figure means something only on the final layout. With the
-default ``CHECK_STAGE`` every check failed with a "not found" line, because
-there is no final layout yet.
+tree. The TopMetal2 finding was fixed in the grid script (section 6), and
+the drop estimate, made without a clock tree or extracted wires, did not
+hold on the routed layout (section 8).
 
-2. Scan shift
+3. Scan shift
 -------------
 
 The simulator runs the netlist from X, with the kit's cell models at zero
@@ -59,7 +88,7 @@ removed:
    chain 2  group 1  length  2253  compared   301  mismatches   161  unknown     0  best delay 2254
    SCAN FAIL
 
-3. Memory BIST
+4. Memory BIST
 --------------
 
 With ``test_mode`` low, ``bist_en`` is raised 20 core cycles after the reset
@@ -75,7 +104,7 @@ data was disconnected and tied low:
    ERROR: mbist_tb.sv:114: BIST reports a failing macro at 97896.440 ns (cycle 10247): scan_out 000011
    MBIST FAIL
 
-4. Floorplan and hold-repair area
+5. Floorplan and hold-repair area
 ---------------------------------
 
 ``check-implementation`` runs the CI floorplan check (utilization at the
@@ -94,7 +123,7 @@ keep-outs:
    hold cells 13679, 223364 um2 of 1875426 um2 standard-cell area, 11.91% (limit 8.0%)
    hold_area: FAIL
 
-5. TopMetal2 spacing
+6. TopMetal2 spacing
 --------------------
 
 ``checks/tm2_spacing.py`` reads TopMetal2 (134/0 and its fill, 134/22),
@@ -112,12 +141,14 @@ core ring. Two 13.33 um connections from the ring towards the east pads run
    space 4.950 um at (3300.800, 369.040) to (3351.000, 373.990)
    TM2.bR: 1 violations (space < 5.0 um, width > 5.0 um, parallel run > 50.0 um)
 
-This is a finding on the power grid and is left to the grid script. The
+The links came from the core ring's corner, whose two rings stood 5 um apart
+and landed 4.95 um apart on the manufacturing grid. The rings now stand 6 um
+apart (flow/pdn.tcl), and the chip GDS of route-5 has no violation. The
 check was also run on ``tests/cases/tm2_spacing_case.py``, a layout with two
 violations and four legal pairs (short run, narrow lines, exactly 5 um space,
 exactly 5 um width). It reported exactly the two violations.
 
-6. Clock-path slew
+7. Clock-path slew
 ------------------
 
 ``checks/clock_slew.py`` reads the SDC of every mode, with the files that it
@@ -136,7 +167,7 @@ tree, so the unbuffered scan clock nets reach 97.7 ns at the slow corner:
    at u_core.u_buf_ctrl.gen_macro[0].u_sram.u_macro/A_CLK, 13588 over 0.500 ns
    clock_slew: FAIL, 3 of 3 runs
 
-7. Static drop in shift
+8. Static drop in shift
 -----------------------
 
 The shift testbench dumps the nets of the netlist once the longest chain
@@ -169,9 +200,94 @@ The grid as placed misses the limit by about half. This run is the check's
 failing case. Without the sign-off report's ``power_mw`` and without an
 estimate, the check fails with a line that names the missing figure.
 
-8. Not yet checked
-------------------
+On the routed layout route-5 the check read the SPEF of the layout, the
+shift activity of its final netlist and the workload power of run full-3.
+Shift draws a little more than the workload, so the drop is scaled by 1.25:
 
-The final netlist, final DEF, GDS and SPEF do not exist yet, so no check has
-run on the final layout. The drop figures must be repeated on the routed
-database with extracted parasitics and the sign-off workload's power.
+.. code-block:: text
+
+   power: shift 37.60 mW (extracted), functional 35.68 mW (sign-off workload), analysed at 1.25 x shift
+   ir VDD: 103 sources, 428564 pins, worst 1.87 mV at shift power, 2.34 mV (0.20%) scaled, limit 2.0%
+   ir VSS: 106 sources, 428553 pins, worst 1.67 mV at shift power, 2.09 mV (0.17%) scaled, limit 2.0%
+   ir_shift: PASS
+
+The placed estimate had no clock tree and took the estimated wires and a
+functional power of 103 mW, about three times the workload's, and counted
+1,401 cells that draw no current from VSS. The routed figures are those of
+record; doc/power.rst lists them beside sign-off's own drop.
+
+
+9. Clock trees
+--------------
+
+``checks/clock_tree.tcl`` reads the final DEF with the layout's SPEF in each
+mode's SDC at the slow, typical and fast corners. For every clock it takes
+the arrival at the clock pin of every register and macro, less the arrival
+at the core side of the clock's pad. The port nets carry the bond pads'
+metal, which the layout's extraction counts and sign-off's does not. The
+figures of route-5 are listed below (ns). mbist and shift repeat func and
+capture.
+
+.. table:: Insertion delay from the clock pad and skew, route-5
+
+   =======  ======  ===========  =========  ===============  ======  ============
+   Mode     Corner  Clock        Registers  Insertion        Skew    Macros ahead
+   =======  ======  ===========  =========  ===============  ======  ============
+   func     slow    core_clk     13,208     2.124 to 2.331   0.207   0.568 to 0.791
+   func     slow    fe_clk       197        1.009 to 1.082   0.072   none
+   func     slow    dsp_clk      127        1.401 to 1.477   0.076   none
+   func     typ     core_clk     13,208     1.403 to 1.525   0.123   0.306 to 0.486
+   func     fast    core_clk     13,208     0.990 to 1.063   0.073   0.160 to 0.329
+   capture  slow    scan_clk_a   4,511      2.007 to 2.194   0.187   none
+   capture  slow    scan_clk_b   4,510      2.061 to 2.202   0.141   0.600 to 0.823
+   capture  slow    scan_clk_c   4,511      1.638 to 2.035   0.398   0.714
+   capture  fast    scan_clk_c   4,511      0.777 to 0.925   0.148   0.301
+   =======  ======  ===========  =========  ===============  ======  ============
+
+The three core sub-trees are balanced as one clock in func, at 0.207 ns of
+skew at the slow corner. The macros lead their flops by about 0.7 ns at the
+slow corner, as the specification asks, and by less at the faster corners,
+where every delay shrinks. In capture scan_clk_c spreads most, because it
+carries the DSP port flops on their short tree beside the east pads as well
+as the group's core flops. The check fails where a clock of the SDC reaches
+no register. It was seen to fail on a copy of ``func.sdc`` with an extra
+clock on ``fe_erase``:
+
+.. code-block:: text
+
+   clock_tree: FAIL, dead_clk reaches no register in func
+   check-clock-tree: FAIL (logs in /work/main/build/clock_tree_bad)
+
+10. Four-state run from reset
+-----------------------------
+
+``check-xprop`` runs ``tests/xcheck/reset_x_tb.sv`` on the final netlist from
+X, with the kit's cell models, asserts both resets and samples every output
+at every edge from 45 ns on. Every output must be known. On route-5 it took
+271 samples with none unknown. It was seen to fail on a copy of the netlist
+in which the ``dsp_valid`` pad's input was tied to X:
+
+.. code-block:: text
+
+   checked 271 samples from 45.0 ns, 271 with unknown outputs
+   XCHECK FAIL
+
+11. Top routing layer
+---------------------
+
+Sign-off's routing check counts the 70 signal ports as nets above Metal5,
+because each port pin is the TopMetal2 square of its bond pad. That item
+stands in signoff/pending, and ``checks/top_layer.py`` stands in for it. It
+reads the final DEF and fails on any signal wire or via above Metal5, and on
+any port pin above Metal5 that does not lie on a bond pad. On route-5 it
+found 2.12 million wire segments, none above Metal5, and 86 port pins on 86
+bond pads. It was seen to fail on two copies of the route-4 DEF, one with a
+single Metal5 wire moved to TopMetal1 and one with a port pin moved off its
+bond pad:
+
+.. code-block:: text
+
+   net _000005_ wire on TopMetal1 (line 576669)
+   top_layer: FAIL, 1 shapes above Metal5 outside the bond pads
+   pin dsp_data[0] on TopMetal2 off every bond pad (line 430111)
+   top_layer: FAIL, 1 shapes above Metal5 outside the bond pads

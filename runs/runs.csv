@@ -23,4 +23,6 @@ route-4,2026-12-26,0bfe248,6 final,+0.73,0.000,+0.16,,0,8473339,from the sources
 se-7,2026-12-26,0bfe248,6 final (slack electrical),+0.073,0.000,+0.150,,0,8473339,route-4: every mode meets setup and hold at every corner; electrical passes
 full-2,2026-12-26,0bfe248,6 final and GDS (whole sign-off),+0.073,0.000,+0.150,,0,8473339,26 checks pass; exceptions (one unmatched false path) routing (bond-pad ports counted above Metal5) drc (density M2.j and windows; NW.b1 between back-to-back macros) and record fail; 91 min
 route-5,2026-12-26,4d3dad4,6 final and GDS,+0.78,0.000,+0.17,,0,8473339,back-to-back macros 2.4 um apart; bars in the fill: Metal2 37.4% with windows 26.1 to 54.9%; slacks from the ECO round's own extraction
-se-8,2026-12-26,4d3dad4,6 final (slack electrical),,,,,0,8473339,route-5: slack and electrical pass in every mode and corner
+se-8,2026-12-26,4d3dad4,6 final (slack electrical),+0.715,0.000,+0.147,,0,8473339,route-5: slack and electrical pass in every mode and corner
+full-3,2026-12-26,4d3dad4,6 final and GDS (whole sign-off),+0.715,0.000,+0.147,,0,8473339,route-5 with --record: 28 checks pass with DRC density and LVS; routing open (bond-pad ports counted above Metal5; pending tool row); 83 min
+own-1,2026-12-26,4d3dad4,6 final and GDS (own checks),,,,,,8473339,route-5: scan shift mbist four-state floorplan hold area 2.14% TM2.bR top layer clock trees pass; IR 0.20% VDD at 1.25 x 37.6 mW

@@ -20,6 +20,7 @@ kit's seal ring and the fill of flow/chip_gds.py. The runs are listed below.
    ======  ===========================  =========  ====================================
    full-1  route-3 (after 54499a2)      20 min     stopped for want of memory
    full-2  route-4 (0bfe248)            91 min     26 checks pass, 4 fail
+   full-3  route-5 (4d3dad4)            83 min     28 checks pass, routing open
    ======  ===========================  =========  ====================================
 
 full-1 ran beside a second timing run and was stopped by the kernel after
@@ -105,13 +106,64 @@ stand back to back, one site apart. Each macro's n-well reaches its edge, so
 the p-well between two macros was 0.5 um wide against 1.8 um. The back-to-back
 columns now stand 2.4 um apart (flow/macro_place.tcl).
 
-**record.** The project had no recorded figures. The next whole run records
-them with ``--record``.
+**record.** The project had no recorded figures. full-3 recorded them with
+``--record``.
 
-4. Not checked
+4. full-3
+=========
+
+full-3 ran on layout route-5, built from commit 4d3dad4 with the fixes
+above, with ``--record``, which wrote the run's main figures to
+runs/signoff.csv (a file that the command generates). Its summary lines are
+quoted below.
+
+.. code-block:: text
+
+   PASS  lock design size bench placement structure antenna crossings coverage
+         equiv grid parasitics electrical slack corners macros exceptions
+         constrained clocks sdc power gatesim ir rtl drc mutants lvs goals
+   OPEN  routing      5 of 6 items passed, 4179 s
+         fail top_layer: 70 nets above Metal5: bist_en on TopMetal2 at 481.000 105.000 um,
+              core_clk on TopMetal2 at 105.000 404.000 um, ... [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 3691 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN mantis_chip (not signed off): 28 passed; open: routing
+
+Every check but one passes, DRC with the kit's density rules and LVS
+included. The routing item is the bond-pad finding of full-2, which stands in
+signoff/pending as a tool finding; check-top-layer passes on the same layout.
+The main figures are listed below.
+
+.. table:: full-3 figures
+
+   ==============================  ======================================
+   Figure                          Value
+   ==============================  ======================================
+   Setup slack, func and mbist     +0.715 ns (macro 6 address, slow)
+   Setup slack, capture and shift  +3.281 ns, +6.630 ns
+   Hold slack                      +0.147 ns (func, fast)
+   Clock latency, skew             2.65 ns, 0.64 ns (sign-off's figures)
+   Port skew                       0.283 ns
+   Clock-pin slew                  55.6 ps at the typical corner
+   Placed cells                    113,837 (86,782 logic, 13,530 registers)
+   Utilization (cells and macros)  56.3%
+   Wire length, vias               8.39 m, 878,652
+   Workload power                  47.3 mW (11.7 mW in the pads)
+   Static drop                     0.23% (VDD)
+   Lines and branches covered      99.7%, 98.7%
+   Mutants caught                  90%, 90% in control
+   ==============================  ======================================
+
+The own checks ran on the same layout after the run (own_checks.rst); all
+pass.
+
+5. Not checked
 ==============
 
 The kit's extra DRC rules were not run, as in a release of over 10,000
 cells. The macros, pads and bond pads are black boxes to DRC and LVS. The rtl
-check compared 349 of 43,540 points by 20,000 random cycles and not by proof
-(the interpolator's product registers).
+check compared 349 of 43,540 points in full-2, and 342 in full-3, by 20,000
+random cycles and not by proof (the interpolator's product registers). The
+antenna check reads the LEF's antenna values only: the bond pads and pad
+cells have none, and the stricter copy of the kit's antenna deck, which
+shows protection missing at the SRAM edges, was not run.

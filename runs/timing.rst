@@ -32,12 +32,17 @@ the two corners for hold).
    se-6    hold    +0.164      +0.164      +0.164         +0.164
    se-7    setup   +0.073      +0.073      +0.579         +5.775
    se-7    hold    +0.150      +0.150      +0.150         +0.150
+   se-8    setup   +0.715      +0.715      +3.281         +6.630
+   se-8    hold    +0.147      +0.147      +0.161         +0.161
    ======  ======  ==========  ==========  =============  =============
 
 The figure in brackets is the number of failing endpoints. se-5 and se-6
 judge the full-1 layout with a new ECO round, se-7 the layout route-4
 (commit 0bfe248), which was built from the sources with all of the fixes
-below.
+below, and se-8 the layout route-5 (commit 4d3dad4), whose back-to-back
+macros stand 2.4 um apart. There the worst setup path in func moved from
+macro 0's address (+0.073 ns) to macro 6's (+0.715 ns); the exceptions check
+passed too.
 
 2. Diagnosis and fixes
 ======================

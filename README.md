@@ -8,56 +8,78 @@ descrambles, checks each sector's EDC, conceals flagged linear-PCM samples and
 streams the payload to the audio DSP over a 32-bit valid/ready port. It runs
 at 105 MHz with eleven SRAM macros inside an 86-pad ring.
 
-![Routed layout, run full-1](doc/layout.png)
+![Routed layout, run route-5](doc/layout.png)
 
 The specification is in `doc/` (design specification, interface
-specification, design review). Tool versions and which tool runs each step
-are in `tools/README.rst`.
+specification, design review, scan chain table, power and static drop).
+Tool versions and which tool runs each step are in `tools/README.rst`.
+
+## RTL freeze
+
+The RTL is frozen at commit 77f21fe, the last change to `rtl/` (a register
+stage for the status word beside the `scan_out` pads, from the output
+budget miss of run se-6). From here on an RTL change needs a reason from a
+report, a review or a failing test, named in its commit message. CI runs
+the coverage check with the testbench.
 
 ## Targets and results
 
 Each figure names the run and the commit it comes from. Runs are listed in
-`runs/runs.csv` and described in `runs/`.
+`runs/runs.csv` and described in `runs/`. route-5 is the layout that
+`make gds` builds from commit 4d3dad4 and later (the commits since change
+documents, checks and records only); full-3 is the whole sign-off run on it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core_clk setup, slow corner, func and mbist | 105 MHz, WNS >= 0 | -0.065 ns on the routed layout (2 endpoints, SRAM address pins) | se-3, after 54499a2 |
-| Setup in capture and shift, all corners | WNS >= 0 | met | se-3, after 54499a2 |
-| Hold, slow and fast corners, every mode | >= 0 | met in the whole run; -0.048 ns at one chain input in se-3 before its ECO | full-1, se-3 |
-| Placed timing within 5% of the period | WNS >= -0.48 ns, func and mbist | +0.99 ns after placement, ideal clocks | ci-1, c433d97 |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 6 DSP pad inputs at 0.49 ns slew against 0.2 ns (fails) | full-1, after 54499a2 |
-| Block budget (`bench_block_cycles`) | 40,000 cycles | 38,821 | bench workload, 02fffcc |
-| MBIST length | about 10,300 cycles | 10,247 | bench mbist, 02fffcc |
-| Mutants caught, CI draw | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | ci-1, c433d97 |
-| RTL coverage | 90% of lines and branches | passes | coverage run, c433d97 |
-| Standard cells | about 31,000 (estimate); 93,000 at most after synthesis | 91,928 after synthesis (13,524 flops) | ci-1, c433d97 |
-| Utilization at the floorplan | 54% | 54.1% | ci-1, c433d97 |
-| Scan groups and chains | groups within 5%, chains within 2% | 3 x 4,508 flops, 6 chains of 2,254 or 2,255 | ci-1, c433d97 |
-| Equivalence, placed netlist to RTL | proved | equivalent | ci-1, c433d97 |
-| Routing | no violation | 0 after detailed route | route-3, after 54499a2 |
-| Hold buffers | under 8% of cell area | 0.02% on the placed layout; not measured on the routed one | own checks, placed layout |
-| Static IR drop | 2% per rail at 1.25 x peak power | 3.0% on VDD by a placement estimate (fails) | own checks, placed layout |
-| TopMetal2 spacing (TM2.bR) | 5 um | one pair of ring-to-pad links at 4.95 um on the placed grid (fails) | own checks, placed layout |
-| DRC, LVS, density | clean | not reached by the whole run | full-1 |
+| Whole sign-off | SIGNOFF PASS | OPEN: 28 checks pass, routing open on a tool finding (below) | full-3, 4d3dad4 |
+| core_clk setup, slow corner, func and mbist | 105 MHz, WNS >= 0 | +0.715 ns | full-3, 4d3dad4 |
+| Setup in capture and shift | WNS >= 0 | +3.281 ns, +6.630 ns | full-3, 4d3dad4 |
+| Hold, every mode and corner | >= 0 | +0.147 ns | full-3, 4d3dad4 |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | pass | full-3, 4d3dad4 |
+| Clock trees, func, slow corner | macros about 0.7 ns early | core_clk 2.12 to 2.33 ns from its pad, skew 0.207 ns, macros 0.57 to 0.79 ns ahead | own-1, 4d3dad4 |
+| DRC with the kit's density rules, LVS | clean | pass (extra rules not run, as at a release) | full-3, 4d3dad4 |
+| Metal2 density | 35% of the die, 25% a window | 37.4%, windows 26.1 to 54.9% | route-5, 4d3dad4 |
+| Static drop, each rail | 2% at 1.25 x the heavier power | 0.20% VDD, 0.17% VSS at 1.25 x 37.6 mW (shift); sign-off 0.23% at the workload's 35.7 mW | own-1, full-3 |
+| RTL against the final netlist, gate-level simulation | pass | pass (342 of 43,540 points by random runs) | full-3, 4d3dad4 |
+| Block budget (`bench_block_cycles`) | 40,000 cycles | 38,820 | full-3, 4d3dad4 |
+| MBIST length | about 10,300 cycles | 10,248 | full-3, 4d3dad4 |
+| RTL coverage | 90% of lines and branches | 99.7%, 98.7% | full-3, 4d3dad4 |
+| Mutants caught, CI draw | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | full-3, 4d3dad4 |
+| Standard cells | about 31,000 (estimate); 93,000 at most after synthesis | 91,850 after synthesis (13,530 flops) | full-3, 4d3dad4 |
+| Utilization at the floorplan | 54% | 54.0% | own-1, 4d3dad4 |
+| Scan groups and chains | groups within 5%, chains within 2% | 3 x 4,510 flops, 6 chains of 2,255 | own-1, 4d3dad4 |
+| Scan shift, MBIST, four-state reset on the final netlist | pass | pass | own-1, 4d3dad4 |
+| Hold buffers | under 8% of cell area | 2.14% | own-1, 4d3dad4 |
+| TopMetal2 spacing (TM2.bR) on the GDS | 5 um | no violation | own-1, 4d3dad4 |
+| Routing | no violation, signals on Metal1 to Metal5 | 0 violations; no signal wire above Metal5 | full-3, own-1 |
 
 ## Status
 
-The design is not signed off. Closed: the specification and review table,
-the reference model and cases, the full RTL, the self-checking testbench
-(twelve runs, all passing on the RTL and on the synthesized netlist), the
-constraints for all four modes, the flow through placement with scan, clock
-trees with early macro branches, routing with no violation, and the chip GDS
-with seal ring and fill.
+The design is not signed off: the whole run full-3 ends SIGNOFF OPEN with
+28 checks passing and one open item, listed in `signoff/pending`.
 
-Open, each with its figure in `signoff/pending`: two setup endpoints at
--0.065 ns and six pad input slews, unlisted crossings between the scan clocks
-in capture, Metal2 density, the static drop estimate and one TopMetal2
-spacing, and the checks that the whole sign-off run did not reach (DRC, LVS,
-routing trace, IR, RTL comparison, gate-level simulation of the final
-netlist). The synthesized design is three times the 31,000-cell estimate,
-mostly in the outer decoder (about 47,000 cells), whose throughput at eight
-lanes needs a parallel key equation, root check and correction search; the
-cell-count record in `runs/` gives the figures.
+Open:
+
+- The routing check's top-layer item counts the 70 signal ports as nets above
+  Metal5. Each port pin is the TopMetal2 square of its bond pad, joined to the
+  I/O cell by abutment, and the router draws nothing above Metal5. This is a
+  finding on the check, so its pending row starts with 'tool:', and
+  `check-top-layer` (checks/top_layer.py) stands in for it and passes.
+
+Noted and not closed:
+
+- The synthesized design is three times the 31,000-cell estimate, mostly in
+  the outer decoder (about 47,000 cells); `runs/size.rst` gives the figures.
+- The mutation draw of seed 3 catches 25 of 30, under the 26 that the check
+  asks of a draw; CI runs the default draw (27 of 30). One survivor, a buffer
+  macro's BIST fail flag that can never be set, needs a run with a faulty
+  memory word, which the testbench lacks (`runs/mutants.rst`).
+- The testbench's runs take 34 to 55 s together on a loaded machine, against
+  the 40 s aim.
+- The kit's extra DRC rules were not run, and the macros, pads and bond pads
+  are black boxes to DRC and LVS. The stricter antenna deck for the SRAM
+  edges was not run.
+- The layout picture still shows the names of the abstract pad cells.
 
 ## Build
 
@@ -72,13 +94,19 @@ The test command, which CI runs:
 It runs the testbench with the mutation and coverage checks, synthesis, the
 flow through placement, placed timing, the floorplan and scan check, the
 early sign-off and equivalence of the placed netlist with the RTL, in about
-13 minutes.
+15 minutes.
 
 The rest of the build, outside CI:
 
     make gds          # clock trees, routing, ECO, final database, chip GDS
+    make signoff      # the whole sign-off run, then the project's own checks
+    make own-checks   # scan shift, MBIST, four-state reset, floorplan and hold
+                      # area, TM2.bR, top layer, clock trees, clock slew, IR
+    make chain-table  # doc/scan_chains.rst from the stitching stage
     make handoff      # GDS, LEF, Liberty and SPEF by corner, netlist, SDC
-    make signoff      # the whole sign-off run and the project's own checks
-    make own-checks   # scan shift, MBIST, hold area, TM2.bR, clock slew, IR
 
-The whole sign-off run needs about an hour and 20 GB, run alone.
+`make signoff` builds the chip GDS as needed (about 30 minutes, most of
+it the fill), then runs the whole sign-off, which took 83 to 91 minutes and
+up to 40 GB with eight jobs and must run alone, and then the own checks
+(about 10 minutes). For route-5 and full-3 these steps were run one at a
+time in one build folder, not as one `make signoff` from a clean checkout.
