@@ -26,3 +26,4 @@ route-5,2026-12-26,4d3dad4,6 final and GDS,+0.78,0.000,+0.17,,0,8473339,back-to-
 se-8,2026-12-26,4d3dad4,6 final (slack electrical),+0.715,0.000,+0.147,,0,8473339,route-5: slack and electrical pass in every mode and corner
 full-3,2026-12-26,4d3dad4,6 final and GDS (whole sign-off),+0.715,0.000,+0.147,,0,8473339,route-5 with --record: 28 checks pass with DRC density and LVS; routing open (bond-pad ports counted above Metal5; pending tool row); 83 min
 own-1,2026-12-26,4d3dad4,6 final and GDS (own checks),,,,,,8473339,route-5: scan shift mbist four-state floorplan hold area 2.14% TM2.bR top layer clock trees pass; IR 0.20% VDD at 1.25 x 37.6 mW
+ci-3,2026-12-26,e8b9338,3_4 placement repair,+1.076,0.000,-0.431,,,8473339,clean checkout through .ci/run in 15 min 5 s (exit 0); bench runs 45 s under load; hold with ideal clocks before any hold repair
