@@ -13,9 +13,13 @@ The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it: pad and area counts against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. A second review of the plan added cases D1 to D3.
-The review confirmed the pad count and sides on a 3.3 mm die, the core size at
-54%, the band heights, the buffer address map, the MBIST length, the static
-drop limit and hold across the staggered scan groups.
+The review confirmed the pad count and sides, the core size at 54%, the band
+heights, the buffer address map, the MBIST length, the static
+drop limit and hold across the staggered scan groups. It worked the ring on
+the planned die of about 3.3 mm, which was estimated from 31,000 cells. The
+die is now 3,652 um square, sized at 54% from the 92,000 cells that synthesis
+gives (Mantis-ECC Design Specification, section 7.1), and the pad count and
+sides hold on it unchanged.
 
 2. Findings
 ===========

@@ -20,7 +20,7 @@ through with their flags. Configuration arrives as in-band packets on the
 input stream.
 
 The chip is one flat level (``mantis_chip``) holding the 86-pad ring, the core
-``mantis_core`` of about 31,000 standard cells, ten 1024x64 single-port SRAM
+``mantis_core`` of about 92,000 standard cells, ten 1024x64 single-port SRAM
 macros for two block buffers and one 1024x32 two-port macro for the
 concealment window. Ports, packets, words and status are specified in the
 Mantis-ECC Interface Specification. This document gives the
@@ -316,7 +316,8 @@ registers on the chains.
 -------------
 
 The core is sized at 54% utilization, counted as standard-cell and macro area
-over core area. The estimate is listed below.
+over core area. The planning estimate, made before any synthesis, is listed
+below.
 
 .. table:: Area estimate
 
@@ -331,8 +332,30 @@ over core area. The estimate is listed below.
    Core at 54%                             7.0 mm2, 2.64 mm square
    ======================================  ===============
 
-With pads, bond pads, rings and the seal ring the die is about 3.3 mm square.
-The core is resized from the first synthesis.
+With pads, bond pads, rings and the seal ring the die was estimated at about
+3.3 mm square.
+
+The estimate of 31,000 cells was low by a factor of three. Synthesis at
+OUTER_LANES = 8, the smallest setting that meets the block budget, gives
+about 92,000 cells, most of them in the outer decoder. The planned size is
+corrected to that figure, and the core is sized from the synthesized
+netlist. The sizes that the layout uses are listed below (run full-3, commit
+4d3dad4).
+
+.. table:: Core and die from the synthesized netlist
+
+   ======================================  ===============
+   Item                                    Value
+   ======================================  ===============
+   Cells after synthesis                   91,850 (13,530 flops)
+   Standard-cell area after synthesis      1.67 mm2 (1.87 mm2 after layout)
+   Macro area                              2.90 mm2
+   Core at 54%                             8.47 mm2, 2,911 um square
+   Die with the pad ring and seal ring     13.34 mm2, 3,652 um square
+   ======================================  ===============
+
+The die outline is fixed at this size from the RTL freeze on, and the
+sign-off holds it to at most 13,340,000 um2.
 
 7.2 Bands and channels
 ----------------------
