@@ -2,16 +2,18 @@
 # mantis_chip.toml   Sign-off configuration of the Mantis-ECC chip
 # ----------------------------------------------------------------------------
 
-include  = "signoff/mantis_chip.limits.toml"
+include  = ["signoff/mantis_chip.limits.toml", "signoff/decks_$decks.toml"]
 design   = "design.json"
 patience = 4
 
 # The tester derives the three scan clocks from one source at fixed offsets
 related_clocks = [["scan_clk_a", "scan_clk_b", "scan_clk_c"]]
 
-# Build folder of the layout, so that a run can judge another copy of it
+# Build folder of the layout, so that a run can judge another copy of it,
+# and the DRC rule set: "main", or "extra" for the kit's extra rules too
 [vars]
 build = "build"
+decks = "main"
 
 [files]
 synth = "$build/synth/mantis_chip.v"
@@ -25,11 +27,6 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
-
-# The kit's main rules only: the extra rules run on one core and take over
-# an hour on a 3.65 mm die
-[decks]
-extra_rules = false
 
 # ----------------------------------------------------------------------------
 # Modes
