@@ -111,13 +111,16 @@ signoff-timing: $(FINAL_DEF)
 	  -j $(THREADS) --out $(BUILD)/signoff/se
 
 # The whole sign-off on the chip GDS, built from the sources as needed,
-# then the project's own checks
-signoff: $(CHIP_GDS)
-	$(call timed,signoff) signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) \
-	  --out $(BUILD)/signoff/full; status=$$?; \
-	  if grep -q "^own-checks:" checks/checks.mk 2>/dev/null; then \
-	    $(MAKE) --no-print-directory own-checks || status=1; \
-	  fi; \
-	  exit $$status
+# then the project's own checks whatever its verdict. The run's exit status
+# is kept in a file, so that the line that calls make for the checks holds
+# no run: make -n executes such a line.
+SIGNOFF_STATUS = $(BUILD)/signoff/full.status
 
--include checks/checks.mk
+signoff: $(CHIP_GDS)
+	@mkdir -p $(BUILD)/signoff
+	$(call timed,signoff) signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) \
+	  --out $(BUILD)/signoff/full; echo $$? > $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory -k own-checks
+	@test "$$(cat $(SIGNOFF_STATUS))" = 0 || { echo "signoff: the sign-off run did not pass"; exit 1; }
+
+include checks/checks.mk
