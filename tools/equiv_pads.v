@@ -10,6 +10,10 @@ module sg13g2_IOPadOut30mA (inout iovdd, inout iovss, inout vdd, inout vss, outp
   assign pad = c2p;
 endmodule
 
+module sg13g2_IOPadOut16mA (inout iovdd, inout iovss, inout vdd, inout vss, output pad, input c2p);
+  assign pad = c2p;
+endmodule
+
 module sg13g2_IOPadOut4mA (inout iovdd, inout iovss, inout vdd, inout vss, output pad, input c2p);
   assign pad = c2p;
 endmodule
