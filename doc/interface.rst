@@ -19,7 +19,7 @@ the same rules bit for bit.
 ========
 
 The signal ports are listed below. Every port passes through a pad. Inputs
-use sg13g2_IOPadIn, the DSP outputs sg13g2_IOPadOut30mA and ``scan_out``
+use sg13g2_IOPadIn, the DSP outputs sg13g2_IOPadOut16mA and ``scan_out``
 sg13g2_IOPadOut4mA.
 
 .. table:: Signal ports

@@ -400,15 +400,16 @@ The budgets that shape the implementation are listed below.
    SRAM read           about 1.0 ns, 1.7 ns with the early clock   read register at the macro pin edge
    SRAM inputs         about 1.0 ns hold                           macros clocked 0.7 ns early
    Core logic          about 8.0 ns of logic                       GF multiply and sum trees pipelined
-   DSP outputs         14 ns from the dsp_clk pad to a 10 pF pad   flop at each pad, 30 mA pads
+   DSP outputs         14 ns from the dsp_clk pad to a 10 pF pad   flop at each pad, 16 mA pads
    dsp_ready           arrives 26 ns after the edge, held 2 ns     pad straight to load enables
    Front end           9 ns of 20, minimum 0 ns                    capture flops beside the pads
    Shift               50 ns, groups 16.667 ns apart               stagger covers hold across groups
    ==================  ==========================================  =====================================
 
 The DSP output path is estimated at 0.5 ns pad input, 1.0 ns tree, 0.5 ns
-clock to output, 0.3 ns wire and 4.1 ns for a 30 mA pad into 10 pF, about
-6.7 ns with derate, against the 14 ns that the board leaves. No output pad's
-Liberty limit admits 10 pF (2.6 pF and 2.5 ns for the 30 mA pad at the slow
-corner), although its tables reach 30 pF, so each loaded pad pin is a listed
-board load held to the tables' range.
+clock to output, 0.3 ns wire and 5.0 ns for a 16 mA pad into 10 pF, about
+7.6 ns with derate, against the 14 ns that the board leaves. The 16 mA pad is
+the weakest that keeps the setup margin, and it draws about half the
+switching current of the 30 mA pad (Mantis-ECC Design Review, finding L2). No output pad's Liberty limit admits 10 pF (2.1 pF for the 16 mA
+pad at the slow corner), although its tables reach 30 pF, so each loaded pad
+pin is a listed board load held to the tables' range.

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// mantis_pad_out.sv   Output pad wrapper, 30 mA
+// mantis_pad_out.sv   Output pad wrapper, 16 mA
 // ----------------------------------------------------------------------------
 
 module mantis_pad_out
@@ -11,7 +11,7 @@ module mantis_pad_out
 
   // supply pins exist in the layout only
   // verilator lint_off PINMISSING
-  sg13g2_IOPadOut30mA u_pad (
+  sg13g2_IOPadOut16mA u_pad (
     .pad (pad),
     .c2p (from_core)
   );
