@@ -4,7 +4,6 @@
 
 set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_lib     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set io_lib       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 
 # Standard cells, pads, buffer macro, window macro
 set corner_libs {
@@ -27,5 +26,7 @@ read_liberty $platform_lib/$io.lib
 read_liberty $platform_lib/$buffer_macro.lib
 read_liberty $sram_lib/$window_macro.lib
 
-# Corner pads have a view only in the kit's placeholder library
-read_liberty $io_lib/sg13g2_io_dummy.lib
+# Corner and filler cells: the project's view without arcs, as in sign-off.
+# The kit's placeholder library must not be read here, since a later view of
+# a pad replaces the corner's and gives every pad its fixed 1 ns delay.
+read_liberty signoff/pad_ring_cells.lib
