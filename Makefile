@@ -14,7 +14,7 @@ SDC_FLOW     = constraints/flow.sdc
 CONSTRAINTS  = $(wildcard constraints/*.sdc constraints/*.tcl)
 # Scripts of the stages after placement, which a placement does not wait for
 LATE_SOURCES = flow/cts_post.tcl flow/macro_clock.tcl flow/fastroute.tcl flow/global_route_post.tcl \
-               flow/decap.tcl flow/eco.tcl flow/congestion_picture.tcl flow/picture.tcl
+               flow/decap.tcl flow/eco.tcl flow/congestion_picture.tcl
 FLOW_SOURCES = $(filter-out $(LATE_SOURCES),$(wildcard flow/*.tcl)) flow/config.mk
 
 # Build folders
@@ -34,7 +34,7 @@ include tools/sim.mk
 
 SIGNOFF_CONFIG = signoff/mantis_chip.toml
 
-.PHONY: bench synth floorplan place timing-place check-floorplan chain-table picture early equiv ci \
+.PHONY: bench synth floorplan place timing-place check-floorplan chain-table pinout picture early equiv ci \
         cts route eco final gds handoff signoff signoff-timing
 
 # ----------------------------------------------------------------------------
@@ -90,6 +90,11 @@ RUN ?= local
 chain-table: $(PLACED_DEF)
 	python3 flow/chain_summary.py $(RESULTS)/chains.csv $(RUN) > doc/scan_chains.rst.new
 	mv doc/scan_chains.rst.new doc/scan_chains.rst
+
+# Pad table for the integration notes, from the final DEF of this build
+pinout: $(FINAL_DEF)
+	python3 flow/pinout_table.py $(FINAL_DEF) $(RUN) > doc/pinout.rst.new
+	mv doc/pinout.rst.new doc/pinout.rst
 
 # Layout picture of the final DEF for the README
 picture: $(FINAL_DEF)

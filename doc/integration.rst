@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. integration.rst   Mantis-ECC integration notes
+.. integration.rst   Mantis-ECC integration and test notes
 .. ----------------------------------------------------------------------------
 
 ============================
@@ -9,68 +9,159 @@ Mantis-ECC Integration Notes
 1. Package and pads
 ===================
 
-Mantis-ECC is delivered as one flat die with its own pad ring, seal ring
-and fill. The ring holds 86 pads: 70 signal pads, 6 VDD and 6 VSS core supply
-pads and 2 IOVDD and 2 IOVSS pads, with a corner cell at each corner and a
-70 um bond pad outside every pad. The core runs at 1.2 V and the pads at
-3.3 V.
+Mantis-ECC is delivered as one flat die, 3,652 um square, complete with pad
+ring, seal ring and fill. The ring holds 86 pads: 70 signal pads, 6 VDD and
+6 VSS core supply pads and 2 IOVDD and 2 IOVSS pads, with a corner cell at
+each corner and a 70 um bond pad outside every pad. The core runs at 1.2 V
+and the pads at 3.3 V. Inputs use sg13g2_IOPadIn, the DSP outputs
+sg13g2_IOPadOut16mA and ``scan_out`` sg13g2_IOPadOut4mA.
 
-The pad order on each side is listed below, west and east from south to
-north, north and south from west to east. A dash is an I/O filler.
+.. figure:: layout.png
+   :width: 700px
 
-.. list-table:: Pad order
-   :header-rows: 1
-   :widths: 10 90
+   Layout route-5. Signal pads are dark grey and supply pads dark red,
+   with pad fillers and corner cells in light grey and the bond pads in
+   yellow. The SRAM macros are tan, the standard cells blue (fill and decap
+   cells left out) and the power grid on Metal5, TopMetal1 and TopMetal2
+   light red.
 
-   * - Side
-     - Pads in order
-   * - West
-     - core_clk, rst_n, VDD, VSS, fe_start, fe_erase, fe_valid, fe_data[0],
-       VDD, VSS, fe_clk, fe_data[1] to fe_data[7]
-   * - South
-     - test_mode, bist_en, scan_en, scan_clk_a, scan_in[0], scan_out[0],
-       scan_in[1], scan_out[1], scan_clk_b, scan_in[2], scan_out[2],
-       scan_in[3], scan_out[3], VDD, VSS, scan_clk_c, scan_in[4],
-       scan_out[4], scan_in[5], scan_out[5], dsp_data[31] down to dsp_data[24]
-   * - East
-     - dsp_data[23] down to dsp_data[20], IOVDD, IOVSS, dsp_data[19] down to
-       dsp_data[16], dsp_tag[1], dsp_tag[0], dsp_valid, VDD, VSS, dsp_ready,
-       dsp_clk, dsp_rst_n, dsp_data[15] down to dsp_data[12], VDD, VSS,
-       dsp_data[11] down to dsp_data[8]
-   * - North
-     - five fillers, IOVDD, IOVSS, six fillers, VDD, VSS, five fillers,
-       dsp_data[0] to dsp_data[7]
+The pads are placed from the order that the floorplan script holds, and the
+table below is read back from the final layout.
 
-The floorplan script (flow/pad_ring.tcl) holds the same order and places the
-pads from it.
+.. include:: pinout.rst
 
-2. Board requirements
-=====================
+2. Clocks and resets
+====================
 
-The board conditions that the timing assumes are listed below.
+2.1 Clocks
+----------
+
+The clocks are listed below. The three functional clocks are asynchronous to
+each other, and each enters on its own pad. The scan clocks replace them
+while ``test_mode`` is high.
+
+.. table:: Clocks
+
+   ============  =========  ========  ===============================================
+   Clock         Frequency  Period    Registers
+   ============  =========  ========  ===============================================
+   core_clk      105 MHz    9.523 ns  the core and all eleven SRAM macros
+   fe_clk        50 MHz     20 ns     the input registers, forwarded with fe_data
+   dsp_clk       25 MHz     40 ns     the DSP port, the DSP's board clock
+   scan_clk_a    20 MHz     50 ns     scan group a in capture and shift
+   scan_clk_b    20 MHz     50 ns     scan group b, rising 16.667 ns after group a
+   scan_clk_c    20 MHz     50 ns     scan group c, rising 33.333 ns after group a
+   ============  =========  ========  ===============================================
+
+2.2 Resets
+----------
+
+Both resets are active low and asserted asynchronously. Every domain
+releases them through a two-stage synchronizer. The resets are listed
+below.
+
+.. table:: Resets
+
+   ==========  ===========  ==================================================================
+   Reset       Minimum low  Effect
+   ==========  ===========  ==================================================================
+   rst_n       120 ns       clears the front-end, core and DSP domains, returns configuration
+                            and status to their reset values and loses every buffered block
+   dsp_rst_n   120 ns       clears the DSP domain, while the core abandons the block being read
+                            out, releases its buffer and counts it lost, and decoding continues
+   ==========  ===========  ==================================================================
+
+At power-up ``rst_n``, which clears all three domains, is held low for at
+least 120 ns (three dsp_clk periods). The testbenches hold ``dsp_rst_n`` low
+with it and release both together. All three functional clocks must run
+while a reset is released. The DSP domain then stays in reset for at least
+two further dsp_clk edges, so that the core always completes the
+synchronous clear of its output path. Each side waits for the other's
+synchronized up flag, so the two resets may be released in either order.
+Link up (``scan_out[5]``) rises once both sides are out of reset, and no
+word is offered on the DSP port before it.
+
+``dsp_rst_n`` can be asserted alone at any time. The block being read out is
+then lost, and the next block starts at its first header with the
+discontinuity bit set.
+
+In capture and shift the resets reach the flops straight from the pads,
+without the synchronizers. The tester must change them only while the scan
+clocks are stopped. The reset is timed to settle within 25 ns, half the
+scan period.
+
+3. Board conditions
+===================
+
+The board conditions that the timing assumes are listed below. They are the
+port budgets of the functional mode.
 
 .. table:: Board conditions
 
    ===========================  ===================================================
    Item                         Requirement
    ===========================  ===================================================
-   fe_data, fe_valid,           valid from 0 ns to 9 ns after the rising fe_clk
-   fe_erase, fe_start           edge at the pin
-   dsp_ready                    from 2 ns to 26 ns after the rising dsp_clk edge
-   DSP outputs                  at most 10 pF each; the board and the DSP take
-                                26 ns of the 40 ns period
+   fe_data, fe_valid,           change no earlier than the rising fe_clk edge at
+   fe_erase, fe_start           the pin and are stable 9 ns after it
+   dsp_ready                    changes no earlier than 2 ns after the rising
+                                dsp_clk edge and is stable 26 ns after it
+   DSP outputs                  at most 10 pF each, with 26 ns of the 40 ns
+                                period taken by the board and the DSP
+   scan_out                     at most 0.5 pF each, as a short trace to the host
+                                or the tester channel
    Input drive                  at least that of a sg13g2_buf_4
-   core_clk, fe_clk, dsp_clk    asynchronous to each other; all three running
-                                while a reset is released
-   Resets                       low for at least 120 ns
    ===========================  ===================================================
 
-3. Constraints
+The 10 pF of the DSP outputs lies beyond the output pads' Liberty limit
+(2.1 pF for the 16 mA pad at the slow corner) but within the range of their
+delay tables, which reach 30 pF. The 0.5 pF on ``scan_out`` keeps inside the
+0.66 pF limit of the 4 mA pad.
+
+4. Status word
+==============
+
+With ``test_mode`` and ``bist_en`` low, ``scan_out`` shows the status bits
+listed below. They are core_clk registers placed beside the ``scan_out``
+pads. A bit changes at most once a block, and the host samples the pins on
+its own copy of core_clk, keeping 2 ns of the period for its trace and
+setup.
+
+.. table:: Status on scan_out
+
+   ======  ==================  =======================================================
+   Bit     Name                Behaviour
+   ======  ==================  =======================================================
+   0       block done          toggles at every block release
+   1       uncorrectable       the last released block had a marked column or a
+                               failed sector
+   2       input dropped       set by a dropped byte or a discarded block, cleared
+                               when a block packet completes whole into a buffer
+   3       config error        set by an invalid configuration packet or an unknown
+                               type, cleared by a valid configuration packet
+   4       busy                a buffer is not free
+   5       link up             both sides of the DSP port are out of reset
+   ======  ==================  =======================================================
+
+Bits 1 to 5 clear asynchronously while ``rst_n`` is low.
+
+5. DSP port timing
+==================
+
+The figures of this section come from the closure run of the sign-off
+layout.
+
+6. Board conditions of the output drive
+=======================================
+
+The figures of this section come from the closure run of the sign-off
+layout.
+
+7. Constraints
 ==============
 
 One SDC file set per mode is delivered in constraints/. The files are listed
 below. Each mode's top file sets the case analysis and sources the shared
-clock, port and crossing files.
+clock and port files, and func and mbist also source the crossing file.
 
 .. table:: Constraint files
 
@@ -81,23 +172,156 @@ clock, port and crossing files.
    mbist       mbist.sdc            memory BIST at 105 MHz
    capture     capture.sdc          scan capture, three scan clocks staggered by 16.667 ns
    shift       shift.sdc            scan shift at 20 MHz
+   all four    flow.sdc             layout repair of all modes at once, test pins free
    ==========  ===================  =======================================================
 
 Crossings between the three functional clocks are bounded with
 ``set_max_delay -ignore_clock_latency`` and have no hold relation, each with
 its reason in constraints/crossings.tcl.
 
-4. Test
-=======
+8. Scan test
+============
 
-The six scan chains run from ``scan_in[i]`` to ``scan_out[i]``, two per
-scan clock group. Group a holds the front-end domain and the west part of the
-core, group c the DSP domain and the east part. In shift the tester pulses
-``scan_clk_a``, ``scan_clk_b`` and ``scan_clk_c`` at 0, 16.667 and 33.333 ns
-of each 50 ns cycle. The chain table, with each chain's group, scan clock,
-length and first and last flop, is generated by the layout flow with the
-final layout.
+8.1 Chains
+----------
 
-Memory BIST runs when ``bist_en`` is raised with ``test_mode`` low. The
-result is read on ``scan_out[0]`` (done) and ``scan_out[1]`` (fail) after
-about 10,300 core_clk cycles.
+Every flop is a scan flop on one of six chains, two per scan group. Chain i
+runs from ``scan_in[i]`` to ``scan_out[i]``. Group a holds the front-end
+domain and the west part of the core, group c the DSP domain and the east
+part, and group b the centre. The chains of layout route-5 are listed below.
+The Scan Chains document, generated from the same layout, gives each
+chain's first and last flop.
+
+.. table:: Chains of layout route-5
+
+   ========  =====  ==========  =============  ==============
+   Chains    Group  Scan clock  Flops each     Lockup latches
+   ========  =====  ==========  =============  ==============
+   0 and 1   a      scan_clk_a  2,255          one in chain 0
+   2 and 3   b      scan_clk_b  2,255          none
+   4 and 5   c      scan_clk_c  2,255          one in chain 4
+   ========  =====  ==========  =============  ==============
+
+A lockup latch sits where a chain passes between two clock trees of its
+scan clock and adds no shift cycle. A full load or unload therefore takes
+2,255 shift cycles, 112.75 us at 20 MHz.
+
+8.2 Pins and clocks
+-------------------
+
+The test pins are held as listed below in the two scan modes.
+
+.. table:: Scan modes
+
+   =========  =========  =======  =======  ==================================
+   Mode       test_mode  bist_en  scan_en  Clocks
+   =========  =========  =======  =======  ==================================
+   shift      1          0        1        scan_clk_a, scan_clk_b, scan_clk_c
+   capture    1          0        0        scan_clk_a, scan_clk_b, scan_clk_c
+   =========  =========  =======  =======  ==================================
+
+The three scan clocks run at 20 MHz with the same waveform in shift and in
+capture. They are staggered by a third of the period to spread the shift
+current, and the offset also covers hold between groups. The waveforms are
+listed below (ns within each 50 ns cycle).
+
+.. table:: Scan clock waveforms
+
+   ============  ======  =======
+   Clock         Rises   Falls
+   ============  ======  =======
+   scan_clk_a    0       25
+   scan_clk_b    16.667  41.667
+   scan_clk_c    33.333  8.333
+   ============  ======  =======
+
+8.3 Tester timing
+-----------------
+
+The tester's port timing in shift and capture is listed below. Each time is
+taken from the rising edge of the pin's own scan clock.
+
+.. table:: Tester timing
+
+   ======================  ===========  ==========================================
+   Pins                    Clock        Timing
+   ======================  ===========  ==========================================
+   scan_in[0], scan_in[1]  scan_clk_a   changes from 0 ns, stable by 10 ns
+   scan_in[2], scan_in[3]  scan_clk_b   changes from 0 ns, stable by 10 ns
+   scan_in[4], scan_in[5]  scan_clk_c   changes from 0 ns, stable by 10 ns
+   scan_out[i]             its group's  valid from 40 ns to the next rising edge
+   scan_en                 scan_clk_a   changes from 0 ns, stable by 5 ns
+   fe_data, fe_valid,      scan_clk_a   changes from 0 ns, stable by 10 ns
+   fe_erase, fe_start
+   dsp_ready               scan_clk_c   changes from 0 ns, stable by 10 ns
+   DSP outputs             scan_clk_c   valid from 40 ns to the next rising edge
+   ======================  ===========  ==========================================
+
+``scan_en`` changes only after a rising scan_clk_a edge, so the buffer tree has
+11.7 ns to reach every group b flop before the next group b edge. In run
+full-3 the worst setup slack was +3.281 ns in capture and +6.630 ns in
+shift, and in run se-8 on the same layout the worst hold slack was +0.161 ns
+in both.
+
+8.4 Shift check
+---------------
+
+The shift was simulated on the final netlist of layout route-5 (run own-1),
+with the kit's cell models at zero delay, so it shows chain order and length
+but not the timing above. Both resets were pulsed for 100 ns with the scan
+clocks stopped, and the clocks then started. Each chain received a 32-bit
+marker and a PRBS-23 stream 300 bits longer than the chain. Every
+``scan_out[i]`` repeated its stream after exactly 2,255 cycles, with no
+mismatch and no unknown bit. Capture was timed in sign-off but was not
+simulated by the project's testbenches.
+
+9. Memory BIST
+==============
+
+The memory BIST runs March C- on all eleven macros in parallel at 105 MHz,
+on core_clk. The pins are held as listed below while the three functional
+clocks run.
+
+.. table:: BIST pins
+
+   =============  ===========================================================
+   Pin            Use
+   =============  ===========================================================
+   test_mode      0
+   scan_en        0
+   bist_en        1 for the run, held until the result is read
+   scan_out[0]    BIST done
+   scan_out[1]    BIST fail, valid once done is high
+   scan_out[5:2]  0 while ``bist_en`` is high
+   =============  ===========================================================
+
+In the BIST check both resets are pulsed low for 120 ns, and ``bist_en``
+rises 20 core cycles after their release. ``bist_en`` passes a synchronizer
+and a register before ``scan_out`` shows the BIST. ``scan_out[0]`` rises 10,248
+core_clk cycles (97.6 us) after ``bist_en``, the figure of the testbench in
+run full-3. The final netlist of layout route-5 gave the same count in run
+own-1. The check accepts done between 10,240 and 11,500 cycles, and the
+result stays on the pins for as long as ``bist_en`` is high. The results are
+listed below.
+
+.. table:: BIST result
+
+   ===========  ===========  ==========================================
+   scan_out[0]  scan_out[1]  Result
+   ===========  ===========  ==========================================
+   0            any          running
+   1            0            done, every macro passed
+   1            1            done, at least one macro failed
+   ===========  ===========  ==========================================
+
+A netlist with one read-data bit of a macro tied low ended with
+``scan_out`` = 000011, the failing case of the BIST check. The per-macro
+fail bits are registers on the scan chains, but reading them out after a
+failing run was not simulated. While ``bist_en`` is high the functional
+units are idle and input bytes are dropped, and when it falls both buffers
+are free.
+
+10. Hand-off views
+==================
+
+The views of this section come from the closure run of the sign-off layout.

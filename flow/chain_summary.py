@@ -2,15 +2,6 @@
 # ----------------------------------------------------------------------------
 # chain_summary.py   Table of the scan chains for the documentation
 # ----------------------------------------------------------------------------
-#
-# Reads the chain table that the stitching stage writes (chains.csv: chain,
-# position, instance, master, group, tree) and prints a reStructuredText page
-# with one line a chain: its group, scan clock, length in flops, lockup
-# latches, first and last flop, and the group balance against the
-# specification's limits (groups within 5% of their mean, chains within 2%
-# of the longest). Exits 1 on a table it cannot read.
-#
-# usage: chain_summary.py CHAINS_CSV RUN_NAME > doc/scan_chains.rst
 
 import csv
 import re
