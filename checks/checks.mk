@@ -18,10 +18,10 @@ SCAN_TB  = $(abspath tests/scan/scan_shift_tb.sv)
 MBIST_TB = $(abspath tests/mbist/mbist_tb.sv)
 
 .PHONY: own-checks check-netlist check-scan check-mbist check-xprop check-implementation check-tm2 \
-  check-top-layer check-clock-tree check-clock-slew shift-activity check-ir
+  check-top-layer check-clock-tree check-clock-slew shift-activity check-ir check-antenna check-port-timing
 
 own-checks: check-scan check-mbist check-xprop check-implementation check-tm2 check-top-layer \
-  check-clock-tree check-clock-slew check-ir
+  check-clock-tree check-clock-slew check-ir check-antenna check-port-timing
 
 # ----------------------------------------------------------------------------
 # Netlist of the stage
@@ -114,6 +114,27 @@ check-top-layer:
 	  test $${PIPESTATUS[0]} -eq 0
 
 # ----------------------------------------------------------------------------
+# Antennas with a driver counted only where it joins at or below the layer
+# ----------------------------------------------------------------------------
+
+# The strict deck is generated from the kit's own in the check folder; it
+# takes about half an hour on the chip GDS
+ANTENNA_KIT_DECK ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_THREADS  ?= $(THREADS)
+
+check-antenna:
+	$(call need_file,$(CHECK_GDS))
+	@mkdir -p $(CHECK_DIR)/antenna
+	python3 checks/strict_antenna.py $(ANTENNA_KIT_DECK) $(CHECK_DIR)/antenna/strict_antenna.drc
+	@rm -f $(CHECK_DIR)/antenna/antenna.lyrdb
+	cd $(CHECK_DIR)/antenna && klayout -b -r strict_antenna.drc -rd input=$(abspath $(CHECK_GDS)) \
+	  -rd topcell=mantis_chip -rd report=$(CHECK_DIR)/antenna/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) \
+	  -rd log=$(CHECK_DIR)/antenna/deck.log > $(CHECK_DIR)/antenna/klayout.log 2>&1 \
+	  || { tail -5 $(CHECK_DIR)/antenna/klayout.log; echo "check-antenna: FAIL, the deck stopped"; exit 1; }
+	python3 checks/antenna_markers.py $(CHECK_DIR)/antenna/antenna.lyrdb 2>&1 | tee $(CHECK_DIR)/antenna/markers.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# ----------------------------------------------------------------------------
 # Insertion delay and skew per clock, mode and corner
 # ----------------------------------------------------------------------------
 
@@ -167,3 +188,28 @@ check-ir: shift-activity
 	  grep -E '^(power|ir |ir_shift)' $(CHECK_DIR)/ir.log; \
 	  test $$status -eq 0 && grep -q '^ir_shift: PASS' $(CHECK_DIR)/ir.log \
 	  || { echo "check-ir: FAIL (log $(CHECK_DIR)/ir.log)"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Worst path of each interface, setup at slow and hold at fast
+# ----------------------------------------------------------------------------
+
+# Parasitics of the whole sign-off run, one file a corner
+PORT_SPEF_DIR ?= $(BUILD)/signoff/full/parasitics
+PORT_SDCS     ?= constraints/func.sdc constraints/mbist.sdc constraints/capture.sdc constraints/shift.sdc
+PORT_LOGS      = $(foreach sdc,$(PORT_SDCS),$(foreach corner,slow fast,$(CHECK_DIR)/port_timing_$(basename $(notdir $(sdc)))_$(corner).log))
+
+check-port-timing:
+	$(call need_file,$(CHECK_DB))
+	$(call need_file,$(PORT_SPEF_DIR)/slow_1p08V_125C.spef)
+	$(call need_file,$(PORT_SPEF_DIR)/fast_1p32V_m40C.spef)
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	for run in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do for sdc in $(PORT_SDCS); do \
+	  corner=$${run%%:*}; log=$(CHECK_DIR)/port_timing_$$(basename $$sdc .sdc)_$$corner.log; \
+	  CHECK_CORNER=$$corner CHECK_SDC=$$sdc CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(PORT_SPEF_DIR)/$${run#*:}.spef \
+	    $(ROUTER) -exit checks/port_timing.tcl > $$log 2>&1 && grep -q '^port_timing: PASS' $$log || status=1; \
+	  grep '^port_timing: FAIL,' $$log; \
+	done; done; \
+	python3 checks/port_table.py $(PORT_LOGS) > $(CHECK_DIR)/port_timing.rst || status=1; \
+	cat $(CHECK_DIR)/port_timing.rst; \
+	test $$status -eq 0 || { echo "check-port-timing: FAIL (logs in $(CHECK_DIR))"; exit 1; }

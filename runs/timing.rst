@@ -108,3 +108,159 @@ arc-less cells now have a view of their own (signoff/pad_ring_cells.lib).
 
 Port skew and clock slew were judged in se-2 only. The typical corner is
 judged by the sign-off alone; the layout repairs the slow and fast corners.
+
+4. Port Timing by Interface
+===========================
+
+Run ports-1 times each interface of the chip on its own, on the final
+database of layout route-5 (commit 4d3dad4). The check
+(checks/port_timing.tcl) runs in the router's timer, one session for each
+mode and corner, and reads the mode's SDC with the parasitics that the
+sign-off run full-3 extracted from the same layout. Setup and recovery are
+timed at the slow corner with its maximum RC, hold at the fast corner with
+its minimum RC. Clocks are propagated and the analysis is on-chip variation,
+as in the sign-off.
+
+The port entries of the sign-off configuration are bounds on the drivers,
+loads and port delays of the SDCs, and the mode SDCs already set them to
+those values (sg13g2_buf_4 on every input, 10 pF on the DSP outputs, 0.5 pF
+on ``scan_out``, the tester's delays in capture and shift). The check
+therefore reads the SDCs as they stand. The constraints held by the timer
+in each of the eight sessions, written back as SDC, equal those that full-3
+timed for the same mode and corner, apart from units and rounding.
+
+4.1 Results
+-----------
+
+Each row of the table below is the worst path from or to the ports of one
+interface in one mode. A mode that times an interface but yields no path
+fails the check, as does a path in a mode that the check does not list for
+the interface, and a negative slack. The table was generated from the eight
+logs by checks/port_table.py.
+
+.. table:: Worst path of each interface, run ports-1 (ns)
+
+   ===========  =======  ======  ============  ==========  ================  ==============================================================  ==================================================================
+   Interface    Mode     Corner  Check         Slack (ns)  Window used (ns)  Startpoint                                                      Endpoint
+   ===========  =======  ======  ============  ==========  ================  ==============================================================  ==================================================================
+   fe_inputs    func     slow    setup         +4.914      -                 ``fe_data[7]``                                                  ``u_core.u_fe_capture.data_reg[7]$_DFF_PN0_/D``
+   fe_inputs    func     fast    hold          +0.770      -                 ``fe_data[6]``                                                  ``u_core.u_fe_capture.data_reg[6]$_DFF_PN0_/D``
+   fe_inputs    mbist    slow    setup         +4.914      -                 ``fe_data[7]``                                                  ``u_core.u_fe_capture.data_reg[7]$_DFF_PN0_/D``
+   fe_inputs    mbist    fast    hold          +0.770      -                 ``fe_data[6]``                                                  ``u_core.u_fe_capture.data_reg[6]$_DFF_PN0_/D``
+   fe_inputs    capture  slow    setup         +33.993     -                 ``fe_data[7]``                                                  ``u_core.u_fe_capture.data_reg[7]$_DFF_PN0_/D``
+   fe_inputs    capture  fast    hold          +0.315      -                 ``fe_data[6]``                                                  ``u_core.u_fe_capture.data_reg[6]$_DFF_PN0_/D``
+   fe_inputs    shift    slow    setup         +33.993     -                 ``fe_data[7]``                                                  ``u_core.u_fe_capture.data_reg[7]$_DFF_PN0_/D``
+   fe_inputs    shift    fast    hold          +0.315      -                 ``fe_data[6]``                                                  ``u_core.u_fe_capture.data_reg[6]$_DFF_PN0_/D``
+   dsp_ready    func     slow    setup         +7.249      -                 ``dsp_ready``                                                   ``u_core.u_dsp_port.dsp_data[1]$_DFFE_PN0P_/D``
+   dsp_ready    func     fast    hold          +2.366      -                 ``dsp_ready``                                                   ``u_core.u_dsp_port.skid_count[1]$_DFFE_PN0P_/D``
+   dsp_ready    mbist    slow    setup         +7.249      -                 ``dsp_ready``                                                   ``u_core.u_dsp_port.dsp_data[1]$_DFFE_PN0P_/D``
+   dsp_ready    mbist    fast    hold          +2.366      -                 ``dsp_ready``                                                   ``u_core.u_dsp_port.skid_count[1]$_DFFE_PN0P_/D``
+   dsp_ready    capture  slow    setup         +33.183     -                 ``dsp_ready``                                                   ``u_core.u_dsp_port.dsp_data[1]$_DFFE_PN0P_/D``
+   dsp_ready    capture  fast    hold          +0.226      -                 ``dsp_ready``                                                   ``u_core.u_dsp_port.skid_count[1]$_DFFE_PN0P_/D``
+   dsp_ready    shift    slow    setup         +33.183     -                 ``dsp_ready``                                                   ``u_core.u_dsp_port.dsp_data[1]$_DFFE_PN0P_/D``
+   dsp_ready    shift    fast    hold          +0.226      -                 ``dsp_ready``                                                   ``u_core.u_dsp_port.skid_count[1]$_DFFE_PN0P_/D``
+   dsp_outputs  func     slow    output setup  +5.106      7.694 of 14       ``u_core.u_dsp_port.dsp_data[19]$_DFFE_PN0P_/Q``                ``dsp_data[19]``
+   dsp_outputs  func     fast    output hold   +2.261      -                 ``u_core.u_dsp_port.dsp_data[14]$_DFFE_PN0P_/Q``                ``dsp_data[14]``
+   dsp_outputs  mbist    slow    output setup  +5.106      7.694 of 14       ``u_core.u_dsp_port.dsp_data[19]$_DFFE_PN0P_/Q``                ``dsp_data[19]``
+   dsp_outputs  mbist    fast    output hold   +2.261      -                 ``u_core.u_dsp_port.dsp_data[14]$_DFFE_PN0P_/Q``                ``dsp_data[14]``
+   dsp_outputs  capture  slow    output setup  +30.547     7.953 of 40       ``u_core.u_dsp_port.dsp_data[19]$_DFFE_PN0P_/Q``                ``dsp_data[19]``
+   dsp_outputs  capture  fast    output hold   +2.387      -                 ``u_core.u_dsp_port.dsp_data[14]$_DFFE_PN0P_/Q``                ``dsp_data[14]``
+   dsp_outputs  shift    slow    output setup  +30.547     7.953 of 40       ``u_core.u_dsp_port.dsp_data[19]$_DFFE_PN0P_/Q``                ``dsp_data[19]``
+   dsp_outputs  shift    fast    output hold   +2.387      -                 ``u_core.u_dsp_port.dsp_data[14]$_DFFE_PN0P_/Q``                ``dsp_data[14]``
+   status       func     slow    output setup  +0.860      -                 ``u_core.status_out[2]$_DFF_PN0_/Q``                            ``scan_out[2]``
+   status       func     fast    output hold   +1.938      -                 ``u_core.status_out[1]$_DFF_PN0_/Q``                            ``scan_out[1]``
+   status       mbist    slow    output setup  +0.860      -                 ``u_core.status_out[2]$_DFF_PN0_/Q``                            ``scan_out[2]``
+   status       mbist    fast    output hold   +1.938      -                 ``u_core.status_out[1]$_DFF_PN0_/Q``                            ``scan_out[1]``
+   scan_in      func     slow    setup         +1.286      -                 ``scan_in[4]``                                                  ``u_core.u_dsp_port.dsp_data[23]$_DFFE_PN0P_/SCD``
+   scan_in      func     fast    hold          +0.431      -                 ``scan_in[5]``                                                  ``u_core.u_conceal.u_packer.of_data[33]$_DFFE_PN0P_/SCD``
+   scan_in      mbist    slow    setup         +1.286      -                 ``scan_in[4]``                                                  ``u_core.u_dsp_port.dsp_data[23]$_DFFE_PN0P_/SCD``
+   scan_in      mbist    fast    hold          +0.431      -                 ``scan_in[5]``                                                  ``u_core.u_conceal.u_packer.of_data[33]$_DFFE_PN0P_/SCD``
+   scan_in      capture  slow    setup         +34.177     -                 ``scan_in[4]``                                                  ``u_core.u_dsp_port.dsp_data[23]$_DFFE_PN0P_/SCD``
+   scan_in      capture  fast    hold          +0.574      -                 ``scan_in[5]``                                                  ``u_core.u_conceal.u_packer.of_data[33]$_DFFE_PN0P_/SCD``
+   scan_in      shift    slow    setup         +34.177     -                 ``scan_in[4]``                                                  ``u_core.u_dsp_port.dsp_data[23]$_DFFE_PN0P_/SCD``
+   scan_in      shift    fast    hold          +0.574      -                 ``scan_in[5]``                                                  ``u_core.u_conceal.u_packer.of_data[33]$_DFFE_PN0P_/SCD``
+   scan_out     capture  slow    output setup  +29.323     -                 ``u_core.u_buf_ctrl.gen_macro[3].u_sram.rdata[2]$_DFF_PN0_/Q``  ``scan_out[5]``
+   scan_out     capture  fast    output hold   +2.180      -                 ``u_core.u_outer_dec.u_check.omega_out[361]$_DFF_PN0_/Q``       ``scan_out[0]``
+   scan_out     shift    slow    output setup  +29.323     -                 ``u_core.u_buf_ctrl.gen_macro[3].u_sram.rdata[2]$_DFF_PN0_/Q``  ``scan_out[5]``
+   scan_out     shift    fast    output hold   +2.180      -                 ``u_core.u_outer_dec.u_check.omega_out[361]$_DFF_PN0_/Q``       ``scan_out[0]``
+   scan_en      capture  slow    setup         +3.281      -                 ``scan_en``                                                     ``u_core.u_outer_dec.u_chien.omega_term[1012]$_DFF_PN0_/SCE``
+   scan_en      capture  fast    hold          +0.460      -                 ``scan_en``                                                     ``u_core.u_outer_dec.u_ring.slot[4][242]$_DFF_PN0_/SCE``
+   rst_n        func     slow    recovery      +6.024      -                 ``rst_n``                                                       ``u_core.u_dsp_reset_sync.u_release.stage1_reg$_DFF_PN0_/RESET_B``
+   rst_n        mbist    slow    recovery      +6.024      -                 ``rst_n``                                                       ``u_core.u_dsp_reset_sync.u_release.stage1_reg$_DFF_PN0_/RESET_B``
+   rst_n        capture  slow    recovery      +17.769     -                 ``rst_n``                                                       ``u_core.u_outer_dec.u_chien.sigma_term[512]$_DFF_PN0_/RESET_B``
+   rst_n        shift    slow    recovery      +17.769     -                 ``rst_n``                                                       ``u_core.u_outer_dec.u_chien.sigma_term[512]$_DFF_PN0_/RESET_B``
+   dsp_rst_n    func     slow    recovery      +7.566      -                 ``dsp_rst_n``                                                   ``u_core.u_dsp_reset_sync.u_release.stage1_reg$_DFF_PN0_/RESET_B``
+   dsp_rst_n    mbist    slow    recovery      +7.566      -                 ``dsp_rst_n``                                                   ``u_core.u_dsp_reset_sync.u_release.stage1_reg$_DFF_PN0_/RESET_B``
+   dsp_rst_n    capture  slow    recovery      +20.952     -                 ``dsp_rst_n``                                                   ``u_core.u_dsp_port.dsp_data[31]$_DFFE_PN0P_/RESET_B``
+   dsp_rst_n    shift    slow    recovery      +20.952     -                 ``dsp_rst_n``                                                   ``u_core.u_dsp_port.dsp_data[31]$_DFFE_PN0P_/RESET_B``
+   ===========  =======  ======  ============  ==========  ================  ==============================================================  ==================================================================
+
+Every interface is met in every mode that times it. The closest are the
+status outputs on ``scan_out`` (0.860 ns at the slow corner, behind the
+4 mA pad) and the hold of ``dsp_ready`` and the front-end inputs in the
+scan modes, where the tester holds them 0 ns (0.226 and 0.315 ns).
+
+The DSP outputs use 7.694 ns of the 14 ns window at the slow corner, from
+the edge at the ``dsp_clk`` pad to the loaded ``dsp_data[19]`` pad, which
+leaves 5.106 ns after the 1.2 ns clock uncertainty. The clock reaches the
+output register 1.954 ns after the edge, the register takes 0.918 ns and
+the 30 mA pad into 10 pF takes 4.822 ns. In capture and shift the tester strobes
+the same outputs on ``scan_clk_c`` 10 ns before the next edge, which leaves
+a 40 ns window. route-5 was built with the 30 mA pads. The DSP outputs have
+since moved to 16 mA pads (commit c9c9a8d), so these figures change with
+the next layout.
+
+Two bounds on the pad resets are not in the table. The SDCs set a false
+path for hold from ``rst_n`` and ``dsp_rst_n``, so no removal check is
+timed. Their max-delay bound also ends at the bypass input of each reset
+synchronizer (``u_bypass/A1``), which test_mode cuts off by case analysis in
+func and mbist, so no clock captures there. The check skips such ends
+(full-3 lists the worst at 5.839 ns from ``rst_n``).
+
+4.2 Agreement with the sign-off
+-------------------------------
+
+full-3 records the worst path to each endpoint. Where that path starts at
+the same port or register as a row above (44 of the 50 rows), the two slacks
+differ by at most 0.003 ns. A sample of them is compared below.
+
+.. table:: Port slacks of ports-1 and full-3 on route-5 (ns)
+
+   ===========  =======  ======  ==================================================================  =======  =======
+   Interface    Mode     Corner  Endpoint                                                            ports-1  full-3
+   ===========  =======  ======  ==================================================================  =======  =======
+   dsp_outputs  func     slow    ``dsp_data[19]``                                                    +5.106   +5.106
+   dsp_outputs  func     fast    ``dsp_data[14]``                                                    +2.261   +2.260
+   fe_inputs    func     slow    ``u_core.u_fe_capture.data_reg[7]$_DFF_PN0_/D``                     +4.914   +4.913
+   dsp_ready    func     slow    ``u_core.u_dsp_port.dsp_data[1]$_DFFE_PN0P_/D``                     +7.249   +7.250
+   dsp_ready    capture  fast    ``u_core.u_dsp_port.skid_count[1]$_DFFE_PN0P_/D``                   +0.226   +0.226
+   status       func     slow    ``scan_out[2]``                                                     +0.860   +0.857
+   scan_in      func     fast    ``u_core.u_conceal.u_packer.of_data[33]$_DFFE_PN0P_/SCD``           +0.431   +0.431
+   scan_en      capture  slow    ``u_core.u_outer_dec.u_chien.omega_term[1012]$_DFF_PN0_/SCE``       +3.281   +3.281
+   scan_out     shift    slow    ``scan_out[5]``                                                     +29.323  +29.320
+   rst_n        func     slow    ``u_core.u_dsp_reset_sync.u_release.stage1_reg$_DFF_PN0_/RESET_B``  +6.024   +6.025
+   ===========  =======  ======  ==================================================================  =======  =======
+
+For the other six rows full-3's worst path to the same endpoint starts
+elsewhere, so it holds no figure for the port's own path. ``rst_n`` reaches
+the registers of the ``dsp_rst_n`` rows later than ``dsp_rst_n`` does
+(full-3: 6.025 ns in func and mbist, 19.410 ns in capture and shift), and
+the hold of ``skid_count[1]`` in func and mbist is set by the counter's own
+feedback (0.300 ns).
+
+4.3 Failures and limits
+-----------------------
+
+The first version of the check listed the front-end inputs and
+``dsp_ready`` as untimed in shift and failed there, because the scan flops
+keep the checks on their data pins with scan_en high. On bad inputs the
+check fails: a missing mode SDC, a func SDC without the DSP output delays
+("dsp_outputs has no timed path in func (max)") and a port pattern that
+matches nothing (``dsp_tags[*]``) each ended with exit status 1, and the
+formatter refused the failed log.
+
+The typical corner, hold at the slow corner and setup at the fast corner
+were not timed. The timer finds 70 nets without parasitics in full-3's
+SPEF, the port nets from the bond pads among them; the sign-off reads the
+same file. The clock ports, test_mode and bist_en are not timed as
+interfaces.
