@@ -117,3 +117,24 @@ plusargs runs of the top-level testbench (``+test=NAME``).
      - Sample alignment across sectors and lost blocks was undefined: 18-byte frames split at sector and block boundaries, and a lost block shifted later samples
      - phase recomputed at every sector from its sector number; samples cut by a block boundary are fragments, muted when flagged
      - bench formats (24-bit six-channel frames split at sector and block boundaries); bench cut_short
+
+3. Findings on the layout
+=========================
+
+The layout of route-5 was reviewed for what the sign-off command does not
+see. The findings are listed below with their case, fix and covering run.
+
+.. list-table:: Findings on the layout
+   :header-rows: 1
+   :widths: 5 8 29 29 29
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L2
+     - high
+     - The 35 DSP outputs on 30 mA pads switch together into 10 pF on two IOVDD and two IOVSS pads, and the sign-off does not see that current. At an assumed 5 nH a supply lead a quiet line reaches 1.22 V at the fast corner (0.88 V typical), over the DSP's 0.8 V input low level, and the ring swings by about 1.3 V
+     - 16 mA pads, the weakest that keep setup (+4.16 ns at the DSP's levels, slow) and hold (+2.03 ns, fast) with their margins. The quiet line falls to 0.91 V (fast) and settles within 11 ns, long before the DSP samples. The ring's two pairs still exceed the 0.33 V bounce margin, which stays open (signoff/pending, dsp_bounce) with the board and package conditions in the integration notes
+     - run dsp-1 (checks/dsp_drive.tcl at slow, typical and fast with each pad on route-5, and a circuit simulation of one pad with the shared supply inductance); the closure run's port timing

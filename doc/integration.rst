@@ -153,8 +153,46 @@ layout.
 6. Board conditions of the output drive
 =======================================
 
-The figures of this section come from the closure run of the sign-off
-layout.
+The 35 DSP outputs (``dsp_data``, ``dsp_valid`` and ``dsp_tag``) can all
+change on one rising ``dsp_clk`` edge, and the ring carries their current
+on two IOVDD and two IOVSS pads. They use the 16 mA pad, the weakest that
+keeps the timing margins of the 14 ns window (run dsp-1, Mantis-ECC Design
+Review, finding L2). The conditions that the board and package must meet
+are listed below.
+
+.. table:: Output drive and I/O supply
+
+   =======================  ====================================================
+   Item                     Requirement
+   =======================  ====================================================
+   DSP outputs              sg13g2_IOPadOut16mA, at most 10 pF each, edges of
+                            1.6 to 3.7 ns (10 to 90%) over the corners; the
+                            board and the DSP take 26 ns of the 40 ns period,
+                            counted at the DSP's 0.8 V and 2.0 V levels
+   I/O supply decoupling    at each IOVDD and IOVSS lead pair a 100 nF and a
+                            1 nF ceramic capacitor within 2 mm of the leads,
+                            each with its own vias to the planes, and 10 uF
+                            bulk on each side of the package
+   Package inductance       as low as the package allows on the IOVDD and
+                            IOVSS leads (double bonds where the pads take
+                            them); 5 nH a lead is assumed below
+   DSP sampling             the 35 lines are sampled on ``dsp_clk`` only, and
+                            none serves as a clock or asynchronous input
+   =======================  ====================================================
+
+Each supply pair delivers up to 0.63 nC on an edge (17.5 outputs at 36 pC),
+so 100 nF keeps the board side within about 10 mV. The bounce on the die is
+set by the package inductance, not by the board's decoupling. With two pairs
+at 5 nH a lead, the circuit simulation of run dsp-1 gives a quiet DSP line
+up to 0.91 V at the fast corner and 0.60 V at the typical corner, which dies
+out within 11 ns of the rising ``dsp_clk`` edge, long before the DSP
+samples. The same swing reaches the chip's own inputs on the ring
+(``core_clk``, ``fe_clk``, ``rst_n`` and ``dsp_rst_n``), which are
+asynchronous to ``dsp_clk``. Their noise margin under it was not simulated,
+and the item stays open in signoff/pending (``dsp_bounce``). A bounce within
+0.33 V at the fast corner needs about 12 pairs at 5 nH a lead, or about
+0.8 nH a lead on the two pairs that the 86-pad ring holds. These figures are
+estimates from an assumed package.
 
 7. Constraints
 ==============
