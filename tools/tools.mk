@@ -180,15 +180,16 @@ $(CHIP_GDS): $(MERGED_GDS) flow/chip_gds.py
 
 HANDOFF_DIR = $(BUILD)/handoff
 FINAL_ODB   = $(RESULTS)/6_final.odb
+FINAL_SPEF  = $(RESULTS)/6_final.spef
 
-# One session a corner, so that each timing view keeps its own delays
-$(HANDOFF_DIR)/mantis_chip.lef: $(FINAL_DEF) $(CHIP_GDS) flow/handoff.tcl
-	@mkdir -p $(HANDOFF_DIR)
+# One session a corner, so that each timing view keeps its own delays; the
+# slow one also writes the abstract, the netlist and the SDC of each mode
+$(HANDOFF_DIR)/mantis_chip.lef: $(FINAL_DEF) $(CHIP_GDS) flow/handoff.tcl $(CONSTRAINTS)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
 	for corner in slow typ fast; do \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(FINAL_ODB) \
-	    $(call timed,handoff_$$corner) $(ROUTER) -exit flow/handoff.tcl \
-	    > $(HANDOFF_DIR)/$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(FINAL_ODB) HANDOFF_SPEF=$(FINAL_SPEF) \
+	    $(call timed,handoff_$$corner) $(ROUTER) -threads $(THREADS) -exit flow/handoff.tcl \
+	    > $(HANDOFF_DIR)/$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$$corner.log; rm -f $@; exit 1; }; \
 	done
-	cp $(CHIP_GDS) $(HANDOFF_DIR)/mantis_chip.gds
-	mkdir -p $(HANDOFF_DIR)/constraints
-	cp constraints/*.sdc constraints/*.tcl $(HANDOFF_DIR)/constraints/
+	cp $(CHIP_GDS) $(HANDOFF_DIR)/mantis_chip.gds || { rm -f $@; exit 1; }
