@@ -213,3 +213,22 @@ check-port-timing:
 	python3 checks/port_table.py $(PORT_LOGS) > $(CHECK_DIR)/port_timing.rst || status=1; \
 	cat $(CHECK_DIR)/port_timing.rst; \
 	test $$status -eq 0 || { echo "check-port-timing: FAIL (logs in $(CHECK_DIR))"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Hand-off views read back by other tools
+# ----------------------------------------------------------------------------
+
+.PHONY: check-handoff
+
+# Synthesis reads each timing view beside the final netlist, the timer reads
+# the SDC of each mode and times the views against the flat layout, and
+# KLayout compares the GDS and the abstract
+HANDOFF_CHECK_DIR = $(abspath $(BUILD))/checks/handoff
+TIMER            ?= sta
+
+check-handoff:
+	$(call need_file,$(HANDOFF_DIR)/mantis_chip.lef)
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	$(PYTHON) checks/handoff_readback.py --handoff $(HANDOFF_DIR) --build $(BUILD) --out $(HANDOFF_CHECK_DIR) \
+	  --timer "$(TIMER)" --synthesis "$(SYNTH_TOOL)" --jobs $(THREADS) 2>&1 | tee $(HANDOFF_CHECK_DIR)/readback.log; \
+	  test $${PIPESTATUS[0]} -eq 0

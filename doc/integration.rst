@@ -362,4 +362,101 @@ are free.
 10. Hand-off views
 ==================
 
-The views of this section come from the closure run of the sign-off layout.
+The views for integration are written from the final layout by
+``make handoff`` into the folder ``handoff`` of the build. The chip GDS is a
+copy of the file that sign-off judges. The abstract, the netlist and the
+constraints of each mode are written once. The timing view and the parasitics
+are written for each corner, each in a session of its own, because a session
+that holds several corners gives the fast view the slow delays.
+
+Each view is listed below with its file, the target that builds it and what
+read it back. Every view was read back by ``make check-handoff`` with tools
+other than the router that wrote it, in run handoff-1 on layout route-5.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 12 28 10 50
+
+   * - View
+     - File in ``handoff/``
+     - Target
+     - Read back in handoff-1
+   * - Chip GDS
+     - mantis_chip.gds
+     - handoff
+     - Same SHA-256 as sign-off's GDS. KLayout finds the single top cell
+       mantis_chip and a die of 3652 x 3652 um, as in the final DEF.
+   * - Abstract
+     - mantis_chip.lef
+     - handoff
+     - KLayout finds an outline equal to the die of the GDS and 86 pin shapes
+       on TopMetal2, each equal in place and name to a pin shape and label of
+       the GDS. The pins are the 70 ports of the netlist and VDD, VSS, IOVDD
+       and IOVSS.
+   * - Timing view
+     - mantis_chip_slow.lib, mantis_chip_typ.lib, mantis_chip_fast.lib
+     - handoff
+     - Synthesis reads each view beside the final netlist and finds 70 pins
+       with the names and directions of its ports. OpenSTA times each view
+       against the flat layout, as given below.
+   * - Netlist
+     - mantis_chip.v
+     - handoff
+     - Read and linked by synthesis and by OpenSTA with the kit's views.
+   * - Parasitics
+     - mantis_chip_slow.spef, mantis_chip_typ.spef, mantis_chip_fast.spef
+     - handoff
+     - Read by OpenSTA on the final netlist with every node found.
+   * - Constraints
+     - mantis_chip_func.sdc, mantis_chip_mbist.sdc, mantis_chip_capture.sdc,
+       mantis_chip_shift.sdc
+     - handoff
+     - Read by OpenSTA on the final netlist, from a folder outside the
+       project, without a message.
+
+Each mode's SDC holds the mode file of constraints/ with the files that it
+sources written in at their place, and propagates the clocks through the
+built trees. The netlist holds every cell that has a signal pin, so that the
+SPEF finds all of its nodes. Bond pads and antenna diodes are therefore
+included, while fill and decap cells, the ring's corner and filler cells and
+the bond pads of the supply pads are left out. The kit has no model of the
+bond pad, so a simulation of the netlist needs an empty module
+``bondpad_70x70`` with the inout pin ``pad``.
+
+The parasitics are the final extraction of the layout. The kit's extraction
+rules hold one RC model, so the slow and fast files take its capacitance 12%
+up and down, as the RC corners of sign-off do. The port nets include the
+metal of the bond pads, which the timing view gives as the capacitance of
+each output pin.
+
+The timing view is written in mode func without the board's driving cells,
+so its arcs are tables over the input transition and the output load that
+the board gives. Its delays carry no on-chip variation, and the integrator's
+derates apply to them. Its setup and hold values already hold the 5% derates
+of the constraints.
+
+In the read-back, OpenSTA times each view as one cell on a board with the
+func constraints and compares it with flat timing of the final netlist, with
+the same constraints and the SPEF of the corner. The values compared at the
+three corners are listed below with the largest difference found.
+
+.. table:: Timing views against flat timing, run handoff-1
+
+   ==================================================  ======  ==========
+   Arcs                                                Values  Largest
+   ==================================================  ======  ==========
+   Clock to output of the 41 outputs, rise and fall,   492     0.56%
+   late and early, at the board loads
+   Setup of 16 data inputs, rise and fall              96      0.09%
+   Hold of the same inputs                             96      0.19%
+   Insertion delay of core_clk, fe_clk and dsp_clk     36      0.27%
+   ==================================================  ======  ==========
+
+The minimum period and pulse width arcs were not compared. The view cannot
+express a bound set by ``set_max_delay -ignore_clock_latency``, because each
+of its arcs holds the clock's insertion delay. The paths from rst_n,
+dsp_rst_n, scan_in[0] and scan_in[4] are bounded so in flat timing and were
+not compared. On these paths the view shows 0.5 to 1.5 ns more slack than
+flat timing, and it has no arc for the falling reset inputs. The view also
+leaves out the bounds of the clock crossings. These paths are timed on the
+flat layout by sign-off.
