@@ -73,3 +73,7 @@ define netlist_sim
 	  test $$status -eq 0 && grep -q '^$(6)$$' $(5) && ! grep -q 'FAIL' $(5) \
 	  || { echo "$(1): FAIL (exit $$status, log $(5))"; exit 1; }
 endef
+
+# Arguments that write the activity of scope $(2) into the SAIF file $(1),
+# from $(3) us to the end of the run
+sim_activity = --activity $(1) --activity-scope $(2) --activity-from $(3)000000
