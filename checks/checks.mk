@@ -18,7 +18,8 @@ SCAN_TB  = $(abspath tests/scan/scan_shift_tb.sv)
 MBIST_TB = $(abspath tests/mbist/mbist_tb.sv)
 
 .PHONY: own-checks check-netlist check-scan check-mbist check-xprop check-implementation check-tm2 \
-  check-top-layer check-clock-tree check-clock-slew shift-activity check-ir check-antenna check-port-timing
+  check-top-layer check-clock-tree check-clock-slew shift-activity check-ir check-antenna check-port-timing \
+  workload-activity ir-map
 
 own-checks: check-scan check-mbist check-xprop check-implementation check-tm2 check-top-layer \
   check-clock-tree check-clock-slew check-ir check-antenna check-port-timing
@@ -174,20 +175,48 @@ shift-activity: check-netlist
 	echo "+vcd=$(CHECK_DIR)/shift.vcd" >> $(CHECK_DIR)/shift_vcd.args
 	$(call netlist_sim,scan_shift_tb,$(SCAN_TB),$(CHECK_NETLIST),$(CHECK_DIR)/shift_vcd.args,$(CHECK_DIR)/shift_vcd.log,SCAN PASS)
 
-# Functional power comes from the sign-off report; FUNCTIONAL_MW_ESTIMATE
-# stands in for it only on a layout without a workload run
-SIGNOFF_REPORT         ?= $(BUILD)/signoff/full/report.json
-FUNCTIONAL_MW_ESTIMATE ?=
+# Workload activity from the chip testbench's sustained workload, one run a
+# start in microseconds. Each run ends with the bench, so that a window is
+# the difference of two runs; a start of 0 also gives the whole run.
+WORKLOAD_TB     ?= $(abspath tb/mantis_tb.sv)
+WORKLOAD_STARTS ?= 0 600 1200 1800 2400
+WORKLOAD_SAIFS   = $(foreach start,$(WORKLOAD_STARTS),$(CHECK_DIR)/workload_$(start).saif)
 
-check-ir: shift-activity
+workload-activity: $(addprefix workload-activity-,$(WORKLOAD_STARTS))
+
+workload-activity-%: check-netlist
+	echo "+test=workload $(call sim_activity,$(CHECK_DIR)/workload_$*.saif,mantis_tb.dut,$*)" \
+	  > $(CHECK_DIR)/workload_$*.args
+	@rm -f $(CHECK_DIR)/workload_$*.saif
+	$(call netlist_sim,mantis_tb,$(WORKLOAD_TB),$(CHECK_NETLIST),$(CHECK_DIR)/workload_$*.args,$(CHECK_DIR)/workload_$*.log,BENCH PASS)
+
+# The whole workload's power is the higher of the router's and the sign-off
+# report's; an empty SIGNOFF_REPORT leaves the router's alone
+SIGNOFF_REPORT ?= $(BUILD)/signoff/full/report.json
+
+# $(1) activity, $(2) its files, $(3) the design's scope, $(4) the mode
+define ir_drop
+	@CHECK_CORNER=typ FLOW_SCRIPTS=flow CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_DIR=$(CHECK_DIR) \
+	IR_NAME=$(1) IR_ACTIVITY="$(2)" IR_STARTS="$(WORKLOAD_STARTS)" IR_SCOPE=$(3) IR_SDC=$(4) \
+	  $(ROUTER) -exit checks/ir_drop.tcl > $(CHECK_DIR)/ir_$(1).log 2>&1; status=$$?; \
+	  grep -E '^(sources|activity|power|ir_drop)' $(CHECK_DIR)/ir_$(1).log; \
+	  test $$status -eq 0 && grep -q '^ir_drop: DONE $(1)$$' $(CHECK_DIR)/ir_$(1).log \
+	  || { echo "check-ir: FAIL (log $(CHECK_DIR)/ir_$(1).log)"; exit 1; }
+endef
+
+check-ir: shift-activity workload-activity
 	$(call need_file,$(CHECK_DEF))
-	@CHECK_CORNER=typ FLOW_SCRIPTS=flow CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) \
-	CHECK_VCD=$(CHECK_DIR)/shift.vcd CHECK_VCD_SCOPE=scan_shift_tb/dut CHECK_DIR=$(CHECK_DIR) \
-	CHECK_SIGNOFF_REPORT=$(SIGNOFF_REPORT) CHECK_FUNCTIONAL_MW=$(FUNCTIONAL_MW_ESTIMATE) \
-	  $(ROUTER) -exit checks/ir_shift.tcl > $(CHECK_DIR)/ir.log 2>&1; status=$$?; \
-	  grep -E '^(power|ir |ir_shift)' $(CHECK_DIR)/ir.log; \
-	  test $$status -eq 0 && grep -q '^ir_shift: PASS' $(CHECK_DIR)/ir.log \
-	  || { echo "check-ir: FAIL (log $(CHECK_DIR)/ir.log)"; exit 1; }
+	@rm -f $(CHECK_DIR)/ir_power_*.json $(CHECK_DIR)/ir_voltage_*.csv $(CHECK_DIR)/ir_result.json
+	$(call ir_drop,shift,$(CHECK_DIR)/shift.vcd,scan_shift_tb/dut,constraints/shift.sdc)
+	$(call ir_drop,workload,$(WORKLOAD_SAIFS),mantis_tb/dut,constraints/func.sdc)
+	python3 checks/ir_verdict.py $(CHECK_DIR) shift workload $(addprefix workload_,$(WORKLOAD_STARTS)) \
+	  $(if $(SIGNOFF_REPORT),--signoff-report workload=$(SIGNOFF_REPORT)) 2>&1 | tee $(CHECK_DIR)/ir.txt; \
+	  test $${PIPESTATUS[0]} -eq 0 || { echo "check-ir: FAIL (logs in $(CHECK_DIR))"; exit 1; }
+
+# Drop map of the worst rail and activity, for the power document
+ir-map:
+	$(call need_file,$(CHECK_DIR)/ir_result.json)
+	python3 checks/ir_map.py $(CHECK_DIR) doc/ir_map.png 400
 
 # ----------------------------------------------------------------------------
 # Worst path of each interface, setup at slow and hold at fast
