@@ -31,3 +31,4 @@ dsp-1,2026-12-26,4d3dad4,6 final (DSP output drive),+4.941,,+2.300,,,8473339,rou
 ports-1,2026-12-26,4d3dad4,6 final (port timing),+0.860,,+0.226,,,8473339,route-5: worst path of each interface in four modes; setup at slow and hold at fast on full-3's parasitics; within 0.003 ns of full-3 on 44 of 50 rows
 handoff-1,2026-12-26,16c3191,6 final (hand-off views),,,,,,8473339,route-5: views written by corner and mode and read back by other tools; 720 arc values within 0.56% of flat timing; four bounded inputs not compared
 ir-1,2026-12-26,4d3dad4,6 final (own IR check),,,,,,8473339,route-5: static drop of shift and workload (whole run and five windows) at 1.25 x 37.6 mW; worst VDD 0.51% at the window macro's VDD! pin in the drain window; VSS 0.27%; 22 min
+antenna-1,2026-12-26,4d3dad4,6 final and GDS (strict antenna deck),,,,,0,8473339,route-5: strict copy of the kit's antenna deck: 0 markers in 31 rules (73 min); the test layout with a diode joined through Metal3 gives 6 markers, the kit's deck none
