@@ -133,6 +133,11 @@ see. The findings are listed below with their case, fix and covering run.
      - Failing case
      - Fix
      - Covered by
+   * - L1
+     - medium
+     - Long channel routes into the macros' inputs, and the nets from their outputs to the gates they drive, are judged only by the antenna values of the macro views, and the kit's deck takes any driver as a diode even where only a higher metal joins it, so a wire joined too late passes both
+     - The kit's views of both macros carry gate area on every input and diffusion area on every output, so the router's repair after global routing protects these nets (eight repairs on route-5) and no diode is added. A strict copy of the kit's deck, in which a diode counts only where it joins at or below the layer, is an own check of make signoff (check-antenna)
+     - run antenna-1 (route-5: no marker in 31 rules; the test layout with a diode joined through Metal3 fails the strict deck and passes the kit's); the closure run's check-antenna
    * - L2
      - high
      - The 35 DSP outputs on 30 mA pads switch together into 10 pF on two IOVDD and two IOVSS pads, and the sign-off does not see that current. At an assumed 5 nH a supply lead a quiet line reaches 1.22 V at the fast corner (0.88 V typical), over the DSP's 0.8 V input low level, and the ring swings by about 1.3 V
