@@ -32,3 +32,4 @@ ports-1,2026-12-26,4d3dad4,6 final (port timing),+0.860,,+0.226,,,8473339,route-
 handoff-1,2026-12-26,16c3191,6 final (hand-off views),,,,,,8473339,route-5: views written by corner and mode and read back by other tools; 720 arc values within 0.56% of flat timing; four bounded inputs not compared
 ir-1,2026-12-26,4d3dad4,6 final (own IR check),,,,,,8473339,route-5: static drop of shift and workload (whole run and five windows) at 1.25 x 37.6 mW; worst VDD 0.51% at the window macro's VDD! pin in the drain window; VSS 0.27%; 22 min
 antenna-1,2026-12-26,4d3dad4,6 final and GDS (strict antenna deck),,,,,0,8473339,route-5: strict copy of the kit's antenna deck: 0 markers in 31 rules (73 min); the test layout with a diode joined through Metal3 gives 6 markers, the kit's deck none
+routing-2,2026-12-26,4d3dad4,6 final (sign-off routing only),,,,,0,8473339,route-5 with signoff 1.6d: 5 of 6 routing items pass; top_layer still counts the 70 bond-pad port pins on TopMetal2 (pending tool row kept); 51 min
