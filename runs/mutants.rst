@@ -16,53 +16,205 @@ missed. The scores are listed below.
 
 .. table:: Mutants caught
 
-   ========  ======================  ======================  ======================  ======================
-   Draw      First bench             After reset checks      After FIFO, window      After fragment and
-                                     and conceal case        and decoder cases       erasure rows
-   ========  ======================  ======================  ======================  ======================
-   default   25 of 30, 17 of 20      27 of 30, 18 of 20      27 of 30, 18 of 20      27 of 30, 18 of 20
-   seed 2    not run                 25 of 30, 20 of 20      29 of 30, 20 of 20      29 of 30, 20 of 20
-   seed 3    not run                 24 of 30, 19 of 20      24 of 30, 19 of 20      25 of 30, 20 of 20
-   ========  ======================  ======================  ======================  ======================
+   ========  ======================  ======================  ======================  ======================  ======================
+   Draw      First bench             After reset checks      After FIFO, window      After fragment and      After stale-word
+                                     and conceal case        and decoder cases       erasure rows            marches
+   ========  ======================  ======================  ======================  ======================  ======================
+   default   25 of 30, 17 of 20      27 of 30, 18 of 20      27 of 30, 18 of 20      27 of 30, 18 of 20      27 of 30, 18 of 20
+   seed 2    not run                 25 of 30, 20 of 20      29 of 30, 20 of 20      29 of 30, 20 of 20      30 of 30, 20 of 20
+   seed 3    not run                 24 of 30, 19 of 20      24 of 30, 19 of 20      25 of 30, 20 of 20      26 of 30, 20 of 20
+   ========  ======================  ======================  ======================  ======================  ======================
 
-2. Survivors that no pin can show
-=================================
+The last column comes from runs mut-6 (default), mut-5 (seed 2) and mut-4
+(seed 3), listed in section 5.
 
-These survivors were reasoned about and not tested, because they change no
-behaviour at the chip's pins in any specified mode.
+2. Equivalent survivors
+=======================
 
-.. list-table:: Survivors with no visible effect
+The check counts an output in every cycle, valid or not, and under any input,
+including ``scan_en`` or ``test_mode`` high outside their modes. The survivors
+below change no output under that rule. Their proofs did not finish in the
+check's time, so they are reasoned here.
+
+.. list-table:: Equivalent survivors
    :header-rows: 1
    :widths: 40 60
 
    * - Mutant
      - Reason
-   * - lost reset of inner_p2_syndrome job_buf, inner_p1_syndrome
-       pending_locators, outer_check term, readout_phase residue,
-       outer_dec fold_group
-     - each register is written before any use after reset
-   * - buf_ctrl macro enable stuck at 1
-     - an idle macro reads address 0, and no client takes read data that it
-       did not request
-   * - ingest block_buf inverted
-     - wrong only on even byte positions of a block, where no word write or
-       row end falls
-   * - inner_p2_syndrome read valid stuck at 1
-     - a granted read always returns two cycles later in the functional and
-       BIST modes
-   * - conceal_interp difference valid stuck at 1
-     - the difference, weight and previous registers change only when a
-       sample enters, which also sets the valid, so the extra loads repeat the
-       product and value already held. A sample takes its value after the
-       three advances that carry it, when both designs load every stage.
-   * - the window's BIST write enable with scan_en stuck off
-     - scan_en is low in every mode that runs the BIST
+   * - lost reset of inner_p2_syndrome job_buf (default)
+     - written when the reader leaves idle. Before that it reaches the buffer
+       controller only as the buffer of client 1, whose request, grant and
+       read return are all low, and the inner decoder takes it only from a
+       ready job.
+   * - lost reset of inner_p1_syndrome pending_locators (default)
+     - slots above the row's erasure count hold values of earlier rows in
+       the design as well, and the Berlekamp-Massey unit uses a slot only
+       below that count. Slot 0 is loaded into its scale register at every
+       start, but a row without erasures overwrites the scale before any
+       update. With ``scan_en`` high the bank loads the accumulator, which
+       is reset in both.
+   * - lost reset of outer_check term (seed 3)
+     - loaded at every check load. A search clocked under ``scan_en`` before
+       that changes the root counts, which the next load clears before the
+       Chien stage can take the lane results.
+   * - lost reset of readout_phase residue (seed 3)
+     - cleared at the start of every sector's division, which the sector's
+       ID word starts before its EDC can finish and take the channel and
+       offset
+   * - lost reset of outer_dec fold_group (seed 3)
+     - cleared at the start of every block, before any read returns
+   * - buf_ctrl macro enable stuck at 1 (default)
+     - an idle macro reads word 0 into its read register. A client takes
+       that register only two cycles after its own grant. The BIST compare
+       can run up to two cycles after ``bist_en`` falls, but the functional
+       read lands one cycle after the compared word.
+   * - conceal_interp difference valid stuck at 1 (seed 3)
+     - the difference, weight and previous registers load only when a
+       sample enters, which also sets the valid, so the extra product and
+       value loads repeat what is held. Under ``scan_en`` every stage loads
+       in both designs, and a flagged sample is taken after the three
+       advances that carry it, at which both designs have loaded it.
 
-3. Fragment and erasure rows
+3. Survivors that are not equivalent
+====================================
+
+Two survivors of the default draw change an output only under inputs that
+no bench run applies. They stay open.
+
+The inner_p2_syndrome read valid stuck at 1 lets the pass-2 reader count a
+word two cycles after it issued the read, whether or not the buffer
+controller returns one. On one clock the controller always returns it. In
+``test_mode`` the inner decoder runs on ``scan_clk_a`` and the buffers on
+``scan_clk_b``, so a ``scan_clk_a`` pulse alone after a granted read loses
+the word. The design then waits for it without end and the mutant reads on.
+A test would have to expect the decoder to stall, which the specification
+does not describe.
+
+The ingest block_buf inverted makes the buffer bit toggle at every byte after
+the first of a block, so even byte positions carry the other buffer. Word
+writes and row ends fall on odd positions, so the functional modes show
+nothing. With ``scan_en`` high the clock gates of the pass-1 feed open, and a
+row end that waits for the inner decoder can take the wrong buffer bit into
+its pending job. The same cycles overwrite that row's syndromes in both
+designs. No input was found that shows the difference at the pins, and none
+was proved absent.
+
+4. Stale-word marches
+=====================
+
+The seed 2 survivor holds the value that sets buffer macro 8's BIST fail flag
+at 0. A march over fault-free memory never sets a flag, so the bench could not
+see it. A stuck cell forced into the macro's simulation model through a
+``bind`` on the kit's model was tried first (run mut-2). The design check
+refuses a bench that reaches into the design that way.
+
+.. code-block:: text
+
+   fail bench/inside: 2 places where the bench reaches inside the design: tb/macro_fault.sv:86 bind RM_IHPSG13_1P_1024x64_c2_bm_bist, tb/macro_fault.sv:87 bind RM_IHPSG13_2P_1024x32_c2_bm_bist
+
+The faulty word is now made at the pins. The wrappers gate every macro
+enable with ``scan_en``, so a march write skipped under it leaves the word
+that was there. After the first march of the mbist run every macro holds
+zeros. The DSP side is then held in reset, so that no readout writes the
+window, and a block of zeros is sent. It is still decoding in buffer 0 when
+the next block arrives, which therefore goes to buffer 1. That block stops
+after its row 3, and only row 3 carries data. Row 3 of buffer 1 lies in
+macro 8 at words 0 to 22. A march started with ``scan_en`` high skips its
+first 40 writes, so only macro 8 reads back a word other than zero. The run
+expects ``scan_out[1:0]`` at 00 before the first read of element 1 and at 10
+after the read of word 22. The RTL has no chains, so the flag of macro 8 is
+not read at the pins. A local simulation that printed the eleven flags showed
+only that of macro 8 set.
+
+The seed 2 draw of run mut-5 no longer holds this mutant. The output pad
+wrapper changed with the 16 mA pads, and the mutant drawn to replace a
+set-aside one is now a pad bit. The mutant's effect was therefore simulated
+outside the sign-off, with a copy of buf_ctrl that masks flag 8, and the
+mbist run fails as below.
+
+.. code-block:: text
+
+   ERROR 907619.084 ns  stale word in macro 8: scan_out[1:0] = 00 after the stale words are read, expected 10
+
+The seed 3 survivor removes ``scan_en`` from the window's BIST write enable.
+``scan_en`` is low in every mode that runs the BIST, but the check applies
+any input. After the functional block of the mbist run the window holds
+samples at every word, while buffer words above 965 (row 207, word 22 is the
+last that a block uses) still hold the zeros of a march. A march with
+``scan_en`` high over the writes to words 975 to 1015 fails only in the
+window. With the mutant the window writes anyway and the run fails (run
+mut-4, mutant 11).
+
+.. code-block:: text
+
+   ERROR 2090099.517 ns  stale words in the window: scan_out[1:0] = 00 after the stale words are read, expected 10
+
+On the layout's netlist ``scan_en`` makes every flop shift, so neither march
+can run there. The mbist run therefore starts by shifting ones in through
+the chains in ``test_mode``, which shows at ``scan_out`` only where chains
+exist, and leaves both marches out when it finds any. This was simulated
+outside the sign-off on the final and the synthesized netlists of route-5,
+taken from the gatesim folders of full-3. On the final netlist the run
+reported ``scan chains found (scan_out 101111)`` and passed. Chain 4 starts in
+the DSP domain, which is held in reset during the probe. On the synthesized
+netlist both marches ran and passed, from all ones and from a random start.
+
+The march with the zero block cuts into its decoding. Without a reset after
+that march, the workload block that followed came out with 13 wrong words in
+its first sectors, so the run resets the chip there.
+
+.. code-block:: text
+
+   ERROR 1703981.942 ns  block 1 (packet 0) word 22: expected 00_2e3ce6c0, observed 00_863ce6c0
+
+5. Runs
+=======
+
+The runs of this round are listed below. Each was run with ``-j 4`` from
+the working tree, with the out folder given. The draws of seeds 2 and 3 were
+not run again before the change, so their earlier scores are those of the
+record in section 1.
+
+.. table:: Runs
+
+   ======  ==========================  ================================  =========================================
+   Run     Checks                      Out folder                        Result
+   ======  ==========================  ================================  =========================================
+   mut-1   lock design bench mutants   /var/cache/mantis/mut/m1-before   default draw before the change: 27 of 30,
+                                                                         18 of 20, bench runs 53 s in all
+   mut-2   lock design bench           /var/cache/mantis/mut/bench       bench with the bound macro model, design
+                                                                         fails on bench/inside (folder reused)
+   mut-3   lock design bench           /var/cache/mantis/mut/bench       final bench passes, runs 64 s in all
+   mut-4   lock design bench mutants   /var/cache/mantis/mut/m3          seed 3: 26 of 30, 20 of 20
+   mut-5   lock design bench mutants   /var/cache/mantis/mut/m2          seed 2: 30 of 30, 20 of 20
+   mut-6   lock design bench mutants   /var/cache/mantis/mut/m1          default draw: 27 of 30, 18 of 20
+   mut-7   lock design bench coverage  /var/cache/mantis/mut/cov         lines 99.8%, branches 98.8% (pass)
+   ======  ==========================  ================================  =========================================
+
+mut-1 read the sources before commit c9c9a8d (16 mA output pads), the other
+runs after it. The bench runs took 53 s in mut-1 and 54 to 64 s in the later
+runs, with a load average of 11 to 17 on the machine. The mbist run grew
+from 1.8 s to 2.0 to 4.1 s of that.
+
+6. Not checked
+==============
+
+The sign-off gatesim was not run on the new bench. Only the mbist run was
+simulated on the netlists of route-5, as section 4 describes, and these
+netlists predate the 16 mA pads. On the layout's netlist the mbist run leaves
+both stale-word marches out, so neither fault is looked for there. The two
+survivors of section 3 stay open. The per-macro fail flags are read at the
+pins only after the layout has stitched the chains, and no bench run reads
+them there. A march entered while a block decodes leaves the next block
+wrong unless the chip is reset, although the specification only says that
+both buffers are free when ``bist_en`` falls. This was not analysed further.
+
+7. Fragment and erasure rows
 ============================
 
 Three survivors of the seed 3 draw were thought visible and had no test. Two
-of them are now caught by the formats run, and the third was shown to change
+of them were caught by the formats run, and the third was shown to change
 no pin (section 2).
 
 Merged class bit 9 of conceal_packer is the class of the second byte of an
@@ -92,32 +244,3 @@ sector fails and the whole sector is flagged.
 
    ERROR 1725353.942 ns  block 1 (packet 2) word 7695: expected 11_00030132, observed 11_80030132
    ERROR 1727165.942 ns  block 1 (packet 2) word 7696: expected 00_f4f3063b, observed 10_00000000
-
-The draws were run again after the change, as listed below. Between the seed
-3 runs the status register added at the pads in mantis_core replaced one
-drawn mutant (an out_fifo synchronizer bit, caught before) with a status
-constant that the bench also catches.
-
-.. table:: Draws after the fragment and erasure rows
-
-   ========  ======================  ===============================================
-   Draw      Score                   Survivors
-   ========  ======================  ===============================================
-   default   27 of 30, 18 of 20      buf_ctrl macro enable, two lost resets, inner
-                                     read valid and ingest block_buf (section 2)
-   seed 2    29 of 30, 20 of 20      the BIST fail flag of buffer macro 8 (section 4)
-   seed 3    25 of 30, 20 of 20      conceal_interp difference valid, three lost
-                                     resets and the window's BIST write enable
-                                     (section 2)
-   ========  ======================  ===============================================
-
-4. Open
-=======
-
-The seed 2 survivor holds the value that sets buffer macro 8's BIST fail
-flag at 0, so that macro can never report a failure. It is visible on
-``scan_out[1]`` after a march over a faulty macro, but every bench run uses
-fault-free memory models, so no run shows it. It needs a run that corrupts
-one word of a macro model during the march and expects the fail bit. The
-other survivors of the three draws are not believed to be visible at the
-pins.

@@ -1202,6 +1202,7 @@ module mantis_tb;
     longint cycles;
     status_model     = 1'b0;
     default_required = 1'b0;
+    probe_chains();
 
     // March C- on every macro
     #(1000.0);
@@ -1238,6 +1239,9 @@ module mantis_tb;
       fail("BIST result not held");
     wait (bytes_sent >= 3000);
     end_stream();
+    stop_march();
+    if (!chains_found)
+      test_stale_word();
 
     // functional again, buffers free
     bist_en    = 1'b0;
@@ -1256,6 +1260,178 @@ module mantis_tb;
     wait_delivered(3.0e6);
     status_model     = 1'b0;
     check_idle();
+
+    if (!chains_found)
+      test_window_skip();
+  endtask
+
+  // ==========================================================================
+  // March C- over stale words
+  // ==========================================================================
+
+  // scan_en idles every macro, so a march write skipped under it leaves the
+  // word a block wrote there. Only a macro whose stale word differs from the
+  // march data fails.
+
+  // Core cycles from the bist_en edge to the first write of the march, and
+  // from a read to its fail flag on scan_out
+  localparam int MARCH_LEAD   = 4;
+  localparam int FAIL_LAG     = 5;
+  localparam int FAIL_MARGIN  = 3;
+  localparam int MARCH_WORDS  = 1024;
+
+  // Row 3 of a block in buffer 1 lies in macro 8 at words 0 to 22
+  localparam int ROW_BYTES    = 182;
+  localparam int STALE_ROW    = 3;
+  localparam int STALE_WORDS  = 23;
+  localparam int SKIP_WORDS   = 40;
+
+  // Buffer words above the last one a block uses (row 207, word 22)
+  localparam int UNUSED_FIRST = 975;
+  localparam int UNUSED_LAST  = 1015;
+
+  // Shifts that fill every chain of the layout's netlist
+  localparam int  PROBE_SHIFTS = 2400;
+  localparam real SCAN_HALF    = 5.0;
+
+  longint march_start  = 0;
+  bit     chains_found = 1'b0;
+
+  // The layout's netlist has scan chains, and there scan_en shifts every flop
+  // instead of idling the macros, so the stale-word marches cannot run on
+  // it. Ones shifted in show at scan_out only where chains exist. The DSP
+  // side stays in reset, so that its flops cannot raise dsp_valid.
+  task automatic probe_chains();
+    dsp_rst_n       = 1'b0;
+    reset_fall_time = $realtime;
+    test_mode       = 1'b1;
+    scan_en         = 1'b1;
+    scan_in         = '1;
+    repeat (PROBE_SHIFTS) begin
+      #(SCAN_HALF);
+      {scan_clk_a, scan_clk_b, scan_clk_c} = '1;
+      #(SCAN_HALF);
+      {scan_clk_a, scan_clk_b, scan_clk_c} = '0;
+    end
+    #(SCAN_HALF);
+    chains_found = (scan_out != 6'b000000);
+    scan_en      = 1'b0;
+    scan_in      = '0;
+    test_mode    = 1'b0;
+    if (chains_found)
+      $display("scan chains found (scan_out %06b): stale-word marches left out", scan_out);
+
+    rst_n           = 1'b0;
+    reset_fall_time = $realtime;
+    #(RESET_NS);
+    rst_n           = 1'b1;
+    dsp_rst_n       = 1'b1;
+    quiet_samples   = 3;
+    wait_link(5000.0);
+  endtask
+
+  task automatic start_march();
+    @(posedge core_clk);
+    #(1.0);
+    bist_en     = 1'b1;
+    bist_quiet  = 1'b1;
+    march_start = core_cycle;
+  endtask
+
+  task automatic stop_march();
+    @(posedge core_clk);
+    #(1.0);
+    bist_en = 1'b0;
+    repeat (20)
+      @(posedge core_clk);
+    bist_quiet = 1'b0;
+  endtask
+
+  task automatic wait_march(input longint cycles);
+    while (core_cycle < march_start + cycles)
+      @(posedge core_clk);
+    #(1.0);
+  endtask
+
+  // The fail flag must be clear until the first stale read and set after the
+  // last one, with the march still running
+  task automatic expect_fail(input string what, input longint first_read, input longint last_read);
+    wait_march(first_read + FAIL_LAG - FAIL_MARGIN);
+    if (scan_out[1:0] != 2'b00)
+      fail($sformatf("%s: scan_out[1:0] = %02b before the stale words are read", what, scan_out[1:0]));
+    wait_march(last_read + FAIL_LAG + FAIL_MARGIN);
+    if (scan_out[1:0] != 2'b10)
+      fail($sformatf("%s: scan_out[1:0] = %02b after the stale words are read, expected 10", what,
+                     scan_out[1:0]));
+  endtask
+
+  // reads of element 1 (up r0 w1)
+  function automatic longint read_zero_cycle(input int address);
+    return MARCH_LEAD + MARCH_WORDS + 2 * address;
+  endfunction
+
+  // Bytes outside the case files and the block bookkeeping
+  task automatic drive_raw(input bit start, input logic [7:0] data);
+    @(posedge fe_clk);
+    #(drive_delay());
+    fe_valid = 1'b1;
+    fe_start = start;
+    fe_erase = 1'b0;
+    fe_data  = data;
+    bytes_sent++;
+  endtask
+
+  // After a march every macro holds zeros. A block of zeros keeps buffer 0
+  // busy, so the next block goes to buffer 1, and only its row 3 carries
+  // data. The DSP side stays in reset, so that no readout writes the window.
+  task automatic test_stale_word();
+    string what;
+    what = "stale word in macro 8";
+
+    dsp_rst_n       = 1'b0;
+    reset_fall_time = $realtime;
+    drive_raw(1'b1, 8'hB5);
+    repeat (BLOCK_BYTES)
+      drive_raw(1'b0, 8'h00);
+    drive_raw(1'b1, 8'hB5);
+    for (int i = 0; i < (STALE_ROW + 1) * ROW_BYTES; i++)
+      drive_raw(1'b0, (i < STALE_ROW * ROW_BYTES) ? 8'h00 : 8'($urandom_range(255, 1)));
+    drive_idle(DRAIN_CYCLES);
+
+    // scan_en rises with bist_en, so no functional write slips in either
+    scan_en = 1'b1;
+    start_march();
+    wait_march(MARCH_LEAD + SKIP_WORDS);
+    scan_en = 1'b0;
+    expect_fail(what, read_zero_cycle(0), read_zero_cycle(STALE_WORDS - 1));
+    stop_march();
+
+    // The march cut into the decoding of the zero block. Without a reset the
+    // next block came out with wrong bytes, so both resets clear it here.
+    rst_n           = 1'b0;
+    reset_fall_time = $realtime;
+    #(RESET_NS);
+    rst_n           = 1'b1;
+    dsp_rst_n       = 1'b1;
+    quiet_samples   = 3;
+    expect_dropped  = 1'b0;
+    expect_config   = 1'b0;
+    wait_link(5000.0);
+  endtask
+
+  // Held over the first writes to words that no block uses, scan_en leaves
+  // the buffers at the zeros of an earlier march and the window with its
+  // sample data, so only the window fails.
+  task automatic test_window_skip();
+    string what;
+    what = "stale words in the window";
+    start_march();
+    wait_march(MARCH_LEAD + UNUSED_FIRST);
+    scan_en = 1'b1;
+    wait_march(MARCH_LEAD + UNUSED_LAST);
+    scan_en = 1'b0;
+    expect_fail(what, read_zero_cycle(UNUSED_FIRST), read_zero_cycle(UNUSED_LAST));
+    stop_march();
   endtask
 
   // ==========================================================================
