@@ -71,10 +71,21 @@ foreach port [get_ports {fe_data[*] fe_valid fe_erase fe_start scan_in[*]}] {
 # reads 3 ns short where sign-off reads it met, and its repair (a chain of
 # large inverters before the 4 mA pad) cost 0.6 ns at sign-off.
 #
+# scan_en stays in the repair: it has no pad budget of its own, its tree
+# reaches every flop and macro, and hold buffers on that tree can eat the
+# 11.7 ns that capture leaves it to group b (-0.25 ns at sign-off on the
+# layout with 16 mA DSP pads, at a buffer macro's A_BIST_MEN).
+#
 # The margin covers the gap to sign-off's extraction, which reads the
 # SRAM address paths up to 0.15 ns worse than this session.
+set budgeted_inputs {}
+foreach port [all_inputs] {
+  if {[get_name $port] ne "scan_en"} {
+    lappend budgeted_inputs $port
+  }
+}
 set_false_path -setup -to [all_outputs]
-set_false_path -setup -from [all_inputs]
+set_false_path -setup -from $budgeted_inputs
 repair_timing -setup -few_cells -setup_margin 0.3
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
