@@ -121,14 +121,16 @@ signoff-timing: $(FINAL_DEF)
 # no run: make -n executes such a line.
 SIGNOFF_STATUS = $(BUILD)/signoff/full.status
 
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
-SIGNOFF_FLAGS ?=
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv;
+# OWN_CHECK_JOBS runs that many own checks side by side
+SIGNOFF_FLAGS  ?=
+OWN_CHECK_JOBS ?= 1
 
 signoff: $(CHIP_GDS)
 	@mkdir -p $(BUILD)/signoff
 	$(call timed,signoff) signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) \
 	  --out $(BUILD)/signoff/full; echo $$? > $(SIGNOFF_STATUS)
-	$(MAKE) --no-print-directory -k own-checks
+	$(MAKE) --no-print-directory -k -j $(OWN_CHECK_JOBS) own-checks
 	@test "$$(cat $(SIGNOFF_STATUS))" = 0 || { echo "signoff: the sign-off run did not pass"; exit 1; }
 
 include checks/checks.mk
