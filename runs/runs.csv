@@ -33,3 +33,7 @@ handoff-1,2026-12-26,16c3191,6 final (hand-off views),,,,,,8473339,route-5: view
 ir-1,2026-12-26,4d3dad4,6 final (own IR check),,,,,,8473339,route-5: static drop of shift and workload (whole run and five windows) at 1.25 x 37.6 mW; worst VDD 0.51% at the window macro's VDD! pin in the drain window; VSS 0.27%; 22 min
 antenna-1,2026-12-26,4d3dad4,6 final and GDS (strict antenna deck),,,,,0,8473339,route-5: strict copy of the kit's antenna deck: 0 markers in 31 rules (73 min); the test layout with a diode joined through Metal3 gives 6 markers, the kit's deck none
 routing-2,2026-12-26,4d3dad4,6 final (sign-off routing only),,,,,0,8473339,route-5 with signoff 1.6d: 5 of 6 routing items pass; top_layer still counts the 70 bond-pad port pins on TopMetal2 (pending tool row kept); 51 min
+route-6,2026-12-26,c9c9a8d,6 final,+0.43,0.000,+0.17,,0,8473339,16 mA DSP pads; first GDS stopped by the kernel for memory beside other runs; slacks from the ECO round's own extraction
+se-9,2026-12-26,c9c9a8d,6 final (slack electrical),-0.255,-0.255,+0.162,,0,8473339,route-6: scan_en to buffer macro 1's A_BIST_MEN misses in capture at slow; the ECO round left input ports out of setup repair
+route-7,2026-12-26,8fd1a98,6 final,+0.43,0.000,+0.17,,0,8473339,ECO round repairs scan_en setup too (two cells resized)
+se-10,2026-12-26,8fd1a98,6 final (slack electrical),+0.249,0.000,+0.162,,0,8473339,route-7: slack and electrical pass in every mode and corner; capture +1.574

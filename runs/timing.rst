@@ -34,6 +34,10 @@ the two corners for hold).
    se-7    hold    +0.150      +0.150      +0.150         +0.150
    se-8    setup   +0.715      +0.715      +3.281         +6.630
    se-8    hold    +0.147      +0.147      +0.161         +0.161
+   se-9    setup   +0.249      +0.249      -0.255 (1)     +5.697
+   se-9    hold    +0.162      +0.162      +0.162         +0.162
+   se-10   setup   +0.249      +0.249      +1.574         +5.697
+   se-10   hold    +0.162      +0.162      +0.162         +0.162
    ======  ======  ==========  ==========  =============  =============
 
 The figure in brackets is the number of failing endpoints. se-5 and se-6
@@ -43,6 +47,26 @@ below, and se-8 the layout route-5 (commit 4d3dad4), whose back-to-back
 macros stand 2.4 um apart. There the worst setup path in func moved from
 macro 0's address (+0.073 ns) to macro 6's (+0.715 ns); the exceptions check
 passed too.
+
+se-9 judges layout route-6 (commit c9c9a8d), the first with the 16 mA DSP
+pads. The new pads moved the placement, and in capture at the slow corner
+scan_en reached buffer macro 1's A_BIST_MEN 0.255 ns late:
+
+.. code-block:: text
+
+   fail setup/capture/slow_1p08V_125C: -0.25484 ns (at least 0), scan_en to
+        u_core.u_buf_ctrl.gen_macro[1].u_sram.u_macro/A_BIST_MEN
+
+The path starts 5 ns after the group a edge and must reach the group b
+macro by 16.667 ns. Hold repair had put six delay cells (4.3 ns) on the
+shared part of the scan_en tree, for the group a flops, and the ECO round
+left every input port out of its setup repair. scan_en has no pad budget on
+which the round and sign-off could disagree, so the round now repairs it
+(commit 8fd1a98). Its own view went from -0.65 ns, with its 0.3 ns margin,
+to met by resizing two cells. se-10 judges the rebuilt layout route-7:
+every mode meets setup and hold at every corner, and the worst setup path
+in func is now in the outer decoder (+0.249 ns, erasure locator to the key
+equation ring).
 
 2. Diagnosis and fixes
 ======================

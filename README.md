@@ -16,11 +16,13 @@ Tool versions and which tool runs each step are in `tools/README.rst`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 77f21fe, the last change to `rtl/` (a register
-stage for the status word beside the `scan_out` pads, from the output
-budget miss of run se-6). From here on an RTL change needs a reason from a
-report, a review or a failing test, named in its commit message. CI runs
-the coverage check with the testbench.
+The RTL was frozen at commit 77f21fe (a register stage for the status word
+beside the `scan_out` pads, from the output budget miss of run se-6). Since
+then an RTL change needs a reason from a report, a review or a failing test,
+named in its commit message. One change followed: commit c9c9a8d drives the
+35 DSP outputs with 16 mA pads instead of 30 mA, from the review of the
+output drive (finding L2 of the design review, run dsp-1). CI runs the
+coverage check with the testbench.
 
 ## Targets and results
 
