@@ -160,6 +160,12 @@ for name, number, upright, square, square_gap in metals:
     for width in (2.0, 1.0):
         size = (width, 4.55) if upright else (4.55, width)
         taken += fill(name, number, area - taken.sized(um(gap)), *size, gap)
+
+    # Short bars between Metal2's pin stubs and jogs: on the layout with the
+    # 16 mA pads one 800 um window of the west middle band read 24.2% against
+    # the 25% minimum; these pieces bring it to about 28%
+    if name == "Metal2":
+        taken += fill(name, number, area - taken.sized(um(gap)), 1.0, 2.0, gap)
     if name != "Metal1":
         report_density(name, number)
 
