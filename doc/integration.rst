@@ -19,7 +19,7 @@ sg13g2_IOPadOut16mA and ``scan_out`` sg13g2_IOPadOut4mA.
 .. figure:: layout.png
    :width: 700px
 
-   Layout route-5. Signal pads are dark grey and supply pads dark red,
+   Layout route-7. Signal pads are dark grey and supply pads dark red,
    with pad fillers and corner cells in light grey and the bond pads in
    yellow. The SRAM macros are tan, the standard cells blue (fill and decap
    cells left out) and the power grid on Metal5, TopMetal1 and TopMetal2
@@ -147,8 +147,28 @@ Bits 1 to 5 clear asynchronously while ``rst_n`` is low.
 5. DSP port timing
 ==================
 
-The figures of this section come from the closure run of the sign-off
-layout.
+The DSP port is timed from the ``dsp_clk`` pad to the loaded output pad,
+against the 14 ns of the 40 ns period that the board leaves, and from the
+``dsp_ready`` pad to the load enables, which must settle by the next edge.
+The figures of the closure layout route-7 are listed below (own check
+check-port-timing in run own-2, on the sign-off's parasitics of run full-4;
+setup at the slow corner, hold at the fast corner).
+
+.. table:: DSP port timing on route-7
+
+   ===========  ===============  ==========  ==========================================
+   Path         Check            Slack       Worst path
+   ===========  ===============  ==========  ==========================================
+   DSP outputs  setup, slow      +4.991 ns   dsp_clk pad to dsp_data[2], 7.809 ns of 14
+   DSP outputs  hold, fast       +2.297 ns   dsp_clk pad to dsp_data[22]
+   dsp_ready    setup, slow      +6.304 ns   to the dsp_data[6] load enable
+   dsp_ready    hold, fast       +2.606 ns   to the skid counter
+   ===========  ===============  ==========  ==========================================
+
+Of the 7.8 ns used at the slow corner, 2.0 ns is the clock from the pad
+through its tree to the output register, 0.9 ns the register and 5.0 ns
+the 16 mA pad into 10 pF. The typical corner was not tabled apart. The
+sign-off's slack check passes it in every mode.
 
 6. Board conditions of the output drive
 =======================================
@@ -226,11 +246,11 @@ its reason in constraints/crossings.tcl.
 Every flop is a scan flop on one of six chains, two per scan group. Chain i
 runs from ``scan_in[i]`` to ``scan_out[i]``. Group a holds the front-end
 domain and the west part of the core, group c the DSP domain and the east
-part, and group b the centre. The chains of layout route-5 are listed below.
+part, and group b the centre. The chains of layout route-7 are listed below.
 The Scan Chains document, generated from the same layout, gives each
 chain's first and last flop.
 
-.. table:: Chains of layout route-5
+.. table:: Chains of layout route-7
 
    ========  =====  ==========  =============  ==============
    Chains    Group  Scan clock  Flops each     Lockup latches
@@ -297,14 +317,14 @@ taken from the rising edge of the pin's own scan clock.
 
 ``scan_en`` changes only after a rising scan_clk_a edge, so the buffer tree has
 11.7 ns to reach every group b flop before the next group b edge. In run
-full-3 the worst setup slack was +3.281 ns in capture and +6.630 ns in
-shift, and in run se-8 on the same layout the worst hold slack was +0.161 ns
-in both.
+full-4 on layout route-7 the worst setup slack was +1.574 ns in capture (the
+scan_en path to a buffer macro's enable) and +5.697 ns in shift, and the
+worst hold slack +0.162 ns in both.
 
 8.4 Shift check
 ---------------
 
-The shift was simulated on the final netlist of layout route-5 (run own-1),
+The shift was simulated on the final netlist of layout route-7 (run own-2),
 with the kit's cell models at zero delay, so it shows chain order and length
 but not the timing above. Both resets were pulsed for 100 ns with the scan
 clocks stopped, and the clocks then started. Each chain received a 32-bit
@@ -337,8 +357,8 @@ In the BIST check both resets are pulsed low for 120 ns, and ``bist_en``
 rises 20 core cycles after their release. ``bist_en`` passes a synchronizer
 and a register before ``scan_out`` shows the BIST. ``scan_out[0]`` rises 10,248
 core_clk cycles (97.6 us) after ``bist_en``, the figure of the testbench in
-run full-3. The final netlist of layout route-5 gave the same count in run
-own-1. The check accepts done between 10,240 and 11,500 cycles, and the
+runs full-3 and full-4. The final netlist of layout route-7 gave the same
+count in run own-2. The check accepts done between 10,240 and 11,500 cycles, and the
 result stays on the pins for as long as ``bist_en`` is high. The results are
 listed below.
 

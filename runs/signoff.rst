@@ -21,6 +21,8 @@ kit's seal ring and the fill of flow/chip_gds.py. The runs are listed below.
    full-1  route-3 (after 54499a2)      20 min     stopped for want of memory
    full-2  route-4 (0bfe248)            91 min     26 checks pass, 4 fail
    full-3  route-5 (4d3dad4)            83 min     28 checks pass, routing open
+   full-4  route-7 (ac21c14), closure   103 min    27 checks pass, drc fails (M2Fil.h),
+                                                   routing open
    ======  ===========================  =========  ====================================
 
 full-1 ran beside a second timing run and was stopped by the kernel after
@@ -157,13 +159,77 @@ The main figures are listed below.
 The own checks ran on the same layout after the run (own_checks.rst); all
 pass.
 
-5. Not checked
+5. full-4, the closure run
+==========================
+
+full-4 is one ``make signoff THREADS=8 OWN_CHECK_JOBS=4
+SIGNOFF_FLAGS=--record`` from a clean checkout of commit ac21c14 into an
+empty build folder. It rebuilt synthesis, the layout, the ECO round and the
+chip GDS (35 minutes, most of it the fill), ran the whole sign-off with
+``--record`` (103 minutes) and then every own check. The layout it built is
+route-7, whose final DEF is the same file, byte for byte, as the one that
+se-10 judged. The run was alone on the machine until the sign-off's last
+check (rtl); from there on the chip GDS with the fill fix below was built
+beside it. Its summary lines are quoted below.
+
+.. code-block:: text
+
+   PASS  lock design size bench placement structure antenna crossings equiv
+         grid coverage parasitics electrical slack corners macros exceptions
+         clocks constrained sdc power ir gatesim lvs mutants rtl goals
+   FAIL  drc          3 of 4 items passed, 4131 s
+         fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler
+              coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00'
+              at (1200.00, 2000.00) in mantis_chip
+   OPEN  routing      5 of 6 items passed, 5063 s
+         fail top_layer: 70 nets above Metal5: ... [open: tool: ...]
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL mantis_chip (not signed off): 27 passed; failed: drc; open: routing
+
+The figures that moved against full-3 are listed below.
+
+.. table:: full-3 against full-4
+
+   ==============================  =====================  =====================
+   Figure                          full-3 (route-5)       full-4 (route-7)
+   ==============================  =====================  =====================
+   Setup slack, func and mbist     +0.715 ns              +0.249 ns
+   Setup slack, capture and shift  +3.281 ns, +6.630 ns   +1.574 ns, +5.697 ns
+   Hold slack                      +0.147 ns              +0.162 ns
+   Clock latency, skew             2.65 ns, 0.64 ns       3.25 ns, 0.66 ns
+   Clock-pin slew                  55.6 ps                55.4 ps
+   Placed cells                    113,837                114,871
+   Utilization (cells and macros)  56.3%                  56.6%
+   Wire length, vias               8.39 m, 878,652        8.72 m, 905,883
+   Workload power                  47.3 mW                45.3 mW (9.1 mW pads)
+   Static drop                     0.23% (VDD)            0.24% (VDD)
+   Lines and branches covered      99.7%, 98.7%           99.8%, 98.8%
+   Mutants caught                  90%, 90% in control    90%, 90% in control
+   DRC markers                     0                      1 (M2Fil.h)
+   ==============================  =====================  =====================
+
+The 16 mA DSP pads (commit c9c9a8d) moved the placement, which shifted setup
+in func from macro 6's address to the outer decoder's key equation ring and
+lowered the pads' share of the workload power from 11.7 to 9.1 mW. The
+window at x 800 to 1,600 um and y 1,600 to 2,400 um of the west middle band
+held 24.2% of Metal2 against the kit's 25%. The fill's own log, which steps
+its windows from the die edge rather than from the kit's offset, had read
+24.2% there too. Metal2 now gets a pass of 1.0 x 2.0 um bars after the
+4.55 um ones (commit 639fa26): the same window then reads 28.1% and the die
+38.9%, and ``signoff run ... --only drc`` on the rebuilt GDS (run drc-2)
+follows in the table of runs.
+
+6. Not checked
 ==============
 
-The kit's extra DRC rules were not run, as in a release of over 10,000
-cells. The macros, pads and bond pads are black boxes to DRC and LVS. The rtl
-check compared 349 of 43,540 points in full-2, and 342 in full-3, by 20,000
-random cycles and not by proof (the interpolator's product registers). The
-antenna check reads the LEF's antenna values only: the bond pads and pad
-cells have none, and the stricter copy of the kit's antenna deck, which
-shows protection missing at the SRAM edges, was not run.
+The kit's extra DRC rules were not run on any GDS to its end: a run on
+route-5's GDS (drc-1, switched on by ``-D decks=extra``) was stopped after
+95 minutes at 30 GB to leave the machine to the closure run. The macros,
+pads and bond pads are black boxes to DRC and LVS. The rtl check compared
+349 of 43,540 points in full-2, 342 in full-3 and 344 of 43,594 in full-4 by
+20,000 random cycles and not by proof (the interpolator's product
+registers). The
+sign-off's antenna check reads the LEF's antenna values only, and the pads'
+core inputs have none. The strict copy of the kit's antenna deck, an own
+check since full-4, reads the pads' and macros' own layout instead
+(runs/antenna.rst).
