@@ -137,9 +137,9 @@ see. The findings are listed below with their case, fix and covering run.
      - medium
      - Long channel routes into the macros' inputs, and the nets from their outputs to the gates they drive, are judged only by the antenna values of the macro views, and the kit's deck takes any driver as a diode even where only a higher metal joins it, so a wire joined too late passes both
      - The kit's views of both macros carry gate area on every input and diffusion area on every output, so the router's repair after global routing protects these nets (eight repairs on route-5) and no diode is added. A strict copy of the kit's deck, in which a diode counts only where it joins at or below the layer, is an own check of make signoff (check-antenna)
-     - run antenna-1 (route-5: no marker in 31 rules; the test layout with a diode joined through Metal3 fails the strict deck and passes the kit's); the closure run's check-antenna
+     - run antenna-1 (route-5: no marker in 31 rules; the test layout with a diode joined through Metal3 fails the strict deck and passes the kit's); check-antenna in the closure run own-2 (route-7: no marker)
    * - L2
      - high
      - The 35 DSP outputs on 30 mA pads switch together into 10 pF on two IOVDD and two IOVSS pads, and the sign-off does not see that current. At an assumed 5 nH a supply lead a quiet line reaches 1.22 V at the fast corner (0.88 V typical), over the DSP's 0.8 V input low level, and the ring swings by about 1.3 V
      - 16 mA pads, the weakest that keep setup (+4.16 ns at the DSP's levels, slow) and hold (+2.03 ns, fast) with their margins. The quiet line falls to 0.91 V (fast) and settles within 11 ns, long before the DSP samples. The ring's two pairs still exceed the 0.33 V bounce margin, which stays open (signoff/pending, dsp_bounce) with the board and package conditions in the integration notes
-     - run dsp-1 (checks/dsp_drive.tcl at slow, typical and fast with each pad on route-5, and a circuit simulation of one pad with the shared supply inductance); the closure run's port timing
+     - run dsp-1 (checks/dsp_drive.tcl at slow, typical and fast with each pad on route-5, and a circuit simulation of one pad with the shared supply inductance); check-port-timing in the closure run own-2 (route-7: 7.809 ns of 14 used, setup +4.991 ns, hold +2.297 ns)

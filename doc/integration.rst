@@ -391,7 +391,9 @@ that holds several corners gives the fast view the slow delays.
 
 Each view is listed below with its file, the target that builds it and what
 read it back. Every view was read back by ``make check-handoff`` with tools
-other than the router that wrote it, in run handoff-1 on layout route-5.
+other than the router that wrote it, in run handoff-1 on layout route-5 and
+again in run handoff-2 on the closure layout route-7, from the clean
+checkout of run full-4.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -400,7 +402,7 @@ other than the router that wrote it, in run handoff-1 on layout route-5.
    * - View
      - File in ``handoff/``
      - Target
-     - Read back in handoff-1
+     - Read back in handoff-1 and handoff-2
    * - Chip GDS
      - mantis_chip.gds
      - handoff
@@ -471,6 +473,10 @@ three corners are listed below with the largest difference found.
    Hold of the same inputs                             96      0.19%
    Insertion delay of core_clk, fe_clk and dsp_clk     36      0.27%
    ==================================================  ======  ==========
+
+In handoff-2 the same 720 values at the three corners differed from flat
+timing by at most 0.26% (the shortest insertion delay of fe_clk, falling,
+at the slow corner), and every other read-back passed.
 
 The minimum period and pulse width arcs were not compared. The view cannot
 express a bound set by ``set_max_delay -ignore_clock_latency``, because each

@@ -74,8 +74,9 @@ antenna-1).
 The strict deck was run on the chip GDS of route-5 (run antenna-1, commit
 4d3dad4) in 73 minutes on four threads, with 7.9 GB at its peak. It found no
 marker in any of its 31 rules, so no net at the macro edges or elsewhere is
-joined to its driver too late. The count after the closure run is given in
-the closure record.
+joined to its driver too late. The closure run gave the same count on
+route-7 (own-2, check-antenna within make signoff, 60 minutes on eight
+threads).
 
 .. table:: Strict antenna markers
 
@@ -83,6 +84,7 @@ the closure record.
    Layout        Run         Markers
    ============  ==========  =======
    route-5       antenna-1   0
+   route-7       own-2       0
    ============  ==========  =======
 
 The kit's antenna rules that the sign-off runs passed on route-5 as well (run

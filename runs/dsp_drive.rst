@@ -259,6 +259,12 @@ inputs on the same ring, above all ``core_clk``, ``fe_clk``, ``rst_n`` and
 ``dsp_rst_n``, which are asynchronous to ``dsp_clk`` and can see the ring
 bounce at any phase.
 
+The closure layout route-7, built with the 16 mA pads, was timed by the own
+port-timing check in run own-2 on the parasitics of full-4. Its DSP outputs
+use 7.809 ns of the 14 ns window at the slow corner (setup +4.991 ns, at the
+pad's 50% level), and hold is +2.297 ns at the fast corner, within 0.05 ns
+of this run's figures for the 16 mA pad on route-5.
+
 7. Not checked
 ==============
 

@@ -16,7 +16,42 @@ Each check was also run once on a bad input, to see it fail.
 1. Results on the routed layout
 -------------------------------
 
-The checks were run on layout route-5 (commit 4d3dad4), the layout of the
+The closure run (own-2, in the same ``make signoff`` as full-4) ran every
+check on layout route-7 (commit ac21c14), four at a time. The results are
+listed below.
+
+====================  ===========================================  ==============
+Check                 Figure                                       Verdict
+====================  ===========================================  ==============
+check-scan            six chains of 2,255 flops, delay 2,255,      pass
+                      0 mismatches in 300 bits each
+check-mbist           done after 10,248 core cycles, fail 0        pass
+check-xprop           271 samples from 45 ns, none unknown         pass
+check-implementation  utilization 54.0%, chains 6 x 2,255, pads    pass
+                      on their sides
+check-implementation  hold cells 7,276, 68,566 um2 of 1,889,168    pass
+                      um2, 3.63%
+check-tm2             0 violations on the chip GDS                 pass
+check-top-layer       0 signal wires above Metal5, 86 ports on     pass
+                      bond pads
+check-clock-tree      core_clk 2.61 to 2.97 ns, skew 0.363 ns,     measured
+                      macros 0.69 to 1.11 ns ahead (func, slow)
+check-clock-slew      no clock-path limit in the SDC               not required
+check-ir              VDD 0.51%, VSS 0.31% at 1.25 x 38.1 mW       pass
+                      (shift), worst in the workload's last window
+check-antenna         0 markers in 31 rules of the strict deck         pass
+check-port-timing     every interface met, worst +0.323 ns         pass
+                      (scan_in in func), DSP outputs 7.809 ns
+                      of 14
+====================  ===========================================  ==============
+
+The clock-tree figures moved against own-1 for two reasons. The own checks
+now read the pads' own Liberty (commit b04eb71), where the kit's
+placeholder had timed every clock pad at a fixed 1 ns, and the 16 mA pads
+moved the placement and with it the tree. The hold cells grew from 5,047 to
+7,276 with the new placement.
+
+The checks were run earlier on layout route-5 (commit 4d3dad4), the layout of the
 whole sign-off run full-3, with ``make own-checks``. The results
 are listed below.
 

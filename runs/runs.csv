@@ -37,3 +37,7 @@ route-6,2026-12-26,c9c9a8d,6 final,+0.43,0.000,+0.17,,0,8473339,16 mA DSP pads; 
 se-9,2026-12-26,c9c9a8d,6 final (slack electrical),-0.255,-0.255,+0.162,,0,8473339,route-6: scan_en to buffer macro 1's A_BIST_MEN misses in capture at slow; the ECO round left input ports out of setup repair
 route-7,2026-12-26,8fd1a98,6 final,+0.43,0.000,+0.17,,0,8473339,ECO round repairs scan_en setup too (two cells resized)
 se-10,2026-12-26,8fd1a98,6 final (slack electrical),+0.249,0.000,+0.162,,0,8473339,route-7: slack and electrical pass in every mode and corner; capture +1.574
+drc-1,2026-12-26,4d3dad4,6 final and GDS (sign-off drc with the extra rules),,,,,,8473339,route-5 with -D decks=extra: stopped after 95 min at 30 GB to leave the machine to the closure run; no result
+full-4,2026-12-26,ac21c14,6 final and GDS (whole sign-off),+0.249,0.000,+0.162,,1,8473339,closure run: make signoff from a clean checkout with --record; route-7; 27 checks pass; drc fails on one M2Fil.h window (24.2% of 25%); routing open (tool row); 103 min
+own-2,2026-12-26,ac21c14,6 final and GDS (own checks),,,,,,8473339,closure run: every own check on route-7 after full-4; IR 0.51% VDD at 1.25 x 38.1 mW; hold cells 3.63%; port timing met (DSP 7.809 of 14 ns); strict antennas 0 markers
+handoff-2,2026-12-26,ac21c14,6 final (hand-off views),,,,,,8473339,closure checkout after full-4: make handoff and make check-handoff pass; 720 arc values within 0.26% of flat timing; four bounded inputs not compared
