@@ -41,3 +41,4 @@ drc-1,2026-12-26,4d3dad4,6 final and GDS (sign-off drc with the extra rules),,,,
 full-4,2026-12-26,ac21c14,6 final and GDS (whole sign-off),+0.249,0.000,+0.162,,1,8473339,closure run: make signoff from a clean checkout with --record; route-7; 27 checks pass; drc fails on one M2Fil.h window (24.2% of 25%); routing open (tool row); 103 min
 own-2,2026-12-26,ac21c14,6 final and GDS (own checks),,,,,,8473339,closure run: every own check on route-7 after full-4; IR 0.51% VDD at 1.25 x 38.1 mW; hold cells 3.63%; port timing met (DSP 7.809 of 14 ns); strict antennas 0 markers
 handoff-2,2026-12-26,ac21c14,6 final (hand-off views),,,,,,8473339,closure checkout after full-4: make handoff and make check-handoff pass; 720 arc values within 0.26% of flat timing; four bounded inputs not compared
+drc-2,2026-12-26,639fa26,6 final and GDS (sign-off drc),,,,,0,8473339,route-7 GDS rebuilt with 1.0 x 2.0 um Metal2 fill bars: drc passes 3 of 3 items (M2Fil.h window from 24.2% to 28.1%); 44 min

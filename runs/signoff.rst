@@ -216,8 +216,16 @@ held 24.2% of Metal2 against the kit's 25%. The fill's own log, which steps
 its windows from the die edge rather than from the kit's offset, had read
 24.2% there too. Metal2 now gets a pass of 1.0 x 2.0 um bars after the
 4.55 um ones (commit 639fa26): the same window then reads 28.1% and the die
-38.9%, and ``signoff run ... --only drc`` on the rebuilt GDS (run drc-2)
-follows in the table of runs.
+38.9%. ``signoff run signoff/mantis_chip.toml --only drc`` on route-7's GDS
+rebuilt with the fix (run drc-2, 44 minutes, beside the own checks of
+full-4) passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2612 s
+
+A whole ``make signoff`` from a clean checkout with the fix is the next
+closure run.
 
 6. Not checked
 ==============

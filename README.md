@@ -8,11 +8,12 @@ descrambles, checks each sector's EDC, conceals flagged linear-PCM samples and
 streams the payload to the audio DSP over a 32-bit valid/ready port. It runs
 at 105 MHz with eleven SRAM macros inside an 86-pad ring.
 
-![Routed layout, run route-5](doc/layout.png)
+![Layout route-7: pads, bond pads, SRAM macros, standard cells and power grid](doc/layout.png)
 
 The specification is in `doc/` (design specification, interface
-specification, design review, scan chain table, power and static drop).
-Tool versions and which tool runs each step are in `tools/README.rst`.
+specification, design review, integration notes with the pad table, scan
+chain table, power and static drop). Tool versions and which tool runs each
+step are in `tools/README.rst`.
 
 ## RTL freeze
 
@@ -27,61 +28,80 @@ coverage check with the testbench.
 ## Targets and results
 
 Each figure names the run and the commit it comes from. Runs are listed in
-`runs/runs.csv` and described in `runs/`. route-5 is the layout that
-`make gds` builds from commit 4d3dad4 and later (the commits since change
-documents, checks and records only); full-3 is the whole sign-off run on it.
+`runs/runs.csv` and described in `runs/`. full-4 is one `make signoff` from
+a clean checkout of commit ac21c14: it built layout route-7 and ran the
+whole sign-off (runs/signoff.rst), and own-2 is the project's own checks in
+the same run (runs/own_checks.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | OPEN: 28 checks pass, routing open on a tool finding (below) | full-3, 4d3dad4 |
-| core_clk setup, slow corner, func and mbist | 105 MHz, WNS >= 0 | +0.715 ns | full-3, 4d3dad4 |
-| Setup in capture and shift | WNS >= 0 | +3.281 ns, +6.630 ns | full-3, 4d3dad4 |
-| Hold, every mode and corner | >= 0 | +0.147 ns | full-3, 4d3dad4 |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | pass | full-3, 4d3dad4 |
-| Clock trees, func, slow corner | macros about 0.7 ns early | core_clk 2.12 to 2.33 ns from its pad, skew 0.207 ns, macros 0.57 to 0.79 ns ahead | own-1, 4d3dad4 |
-| DRC with the kit's density rules, LVS | clean | pass (extra rules not run, as at a release) | full-3, 4d3dad4 |
-| Metal2 density | 35% of the die, 25% a window | 37.4%, windows 26.1 to 54.9% | route-5, 4d3dad4 |
-| Static drop, each rail | 2% at 1.25 x the heavier power | 0.20% VDD, 0.17% VSS at 1.25 x 37.6 mW (shift); sign-off 0.23% at the workload's 35.7 mW | own-1, full-3 |
-| RTL against the final netlist, gate-level simulation | pass | pass (342 of 43,540 points by random runs) | full-3, 4d3dad4 |
-| Block budget (`bench_block_cycles`) | 40,000 cycles | 38,820 | full-3, 4d3dad4 |
-| MBIST length | about 10,300 cycles | 10,248 | full-3, 4d3dad4 |
-| RTL coverage | 90% of lines and branches | 99.7%, 98.7% | full-3, 4d3dad4 |
-| Mutants caught, CI draw | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | full-3, 4d3dad4 |
-| Standard cells | about 31,000 (estimate); 93,000 at most after synthesis | 91,850 after synthesis (13,530 flops) | full-3, 4d3dad4 |
-| Utilization at the floorplan | 54% | 54.0% | own-1, 4d3dad4 |
-| Scan groups and chains | groups within 5%, chains within 2% | 3 x 4,510 flops, 6 chains of 2,255 | own-1, 4d3dad4 |
-| Scan shift, MBIST, four-state reset on the final netlist | pass | pass | own-1, 4d3dad4 |
-| Hold buffers | under 8% of cell area | 2.14% | own-1, 4d3dad4 |
-| TopMetal2 spacing (TM2.bR) on the GDS | 5 um | no violation | own-1, 4d3dad4 |
-| Routing | no violation, signals on Metal1 to Metal5 | 0 violations; no signal wire above Metal5 | full-3, own-1 |
+| Whole sign-off | SIGNOFF PASS | FAIL: 27 checks pass, drc fails on one Metal2 density window, routing open on a tool finding (below) | full-4, ac21c14 |
+| core_clk setup, slow corner, func and mbist | 105 MHz, WNS >= 0 | +0.249 ns | full-4, ac21c14 |
+| Setup in capture and shift | WNS >= 0 | +1.574 ns, +5.697 ns | full-4, ac21c14 |
+| Hold, every mode and corner | >= 0 | +0.162 ns | full-4, ac21c14 |
+| DSP port, dsp_clk pad to loaded output pad | 14 ns of 40 ns | 7.809 ns used, setup +4.991 ns (slow), hold +2.297 ns (fast) | own-2, ac21c14 |
+| Port timing of every interface and mode | >= 0 | pass, worst +0.323 ns (scan_in in func) | own-2, ac21c14 |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | pass | full-4, ac21c14 |
+| Clock trees, func, slow corner | macros about 0.7 ns early | core_clk 2.61 to 2.97 ns from its pad, skew 0.363 ns, macros 0.69 to 1.11 ns ahead | own-2, ac21c14 |
+| DRC with the kit's density rules, LVS | clean | LVS pass; DRC one M2Fil.h window at 24.2% of 25%; extra rules not run | full-4, ac21c14 |
+| DRC with the Metal2 fill fix | clean | pass, Metal2 38.9% of the die, windows from 28.1% | drc-2, 639fa26 |
+| Antennas, strict copy of the kit's deck | no marker | 0 markers in 31 rules | own-2, ac21c14 |
+| Static drop, each rail | 2% at 1.25 x the heavier power | 0.51% VDD, 0.31% VSS (workload windows and shift at 1.25 x 38.1 mW); sign-off 0.24% at the workload's 36.2 mW | own-2, full-4 |
+| RTL against the final netlist, gate-level simulation | pass | pass (344 of 43,594 points by random runs) | full-4, ac21c14 |
+| Block budget (`bench_block_cycles`) | 40,000 cycles | 38,820 | full-4, ac21c14 |
+| MBIST length | about 10,300 cycles | 10,248 (RTL and final netlist) | full-4, own-2 |
+| RTL coverage | 90% of lines and branches | 99.8%, 98.8% | full-4, ac21c14 |
+| Mutants caught, CI draw | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | full-4, ac21c14 |
+| Mutants caught, draws of seeds 2 and 3 | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20; 26 of 30, 20 of 20 | mut-5, mut-4, 2f0147e |
+| Standard cells | 184,000 (twice the 92,000 planned) | 91,850 after synthesis (13,530 flops) | full-4, ac21c14 |
+| Die area | 13,340,000 um2 | 13,337,104 um2 (3,652 um square) | full-4, ac21c14 |
+| Utilization at the floorplan | 54% | 54.0% | own-2, ac21c14 |
+| Scan groups and chains | groups within 5%, chains within 2% | 3 x 4,510 flops, 6 chains of 2,255 | own-2, ac21c14 |
+| Scan shift, MBIST, four-state reset on the final netlist | pass | pass | own-2, ac21c14 |
+| Hold buffers | under 8% of cell area | 3.63% | own-2, ac21c14 |
+| TopMetal2 spacing (TM2.bR) on the GDS | 5 um | no violation | own-2, ac21c14 |
+| Routing | no violation, signals on Metal1 to Metal5 | 0 violations; no signal wire above Metal5 | full-4, own-2 |
+| DSP output bounce (own margin) | 0.33 V on a quiet line | 0.91 V at the fast corner with two I/O supply pairs (estimate, assumed 5 nH a lead) | dsp-1, 4d3dad4 |
 
 ## Status
 
-The design is not signed off: the whole run full-3 ends SIGNOFF OPEN with
-28 checks passing and one open item, listed in `signoff/pending`.
+The design is not signed off. The closure run full-4 ends SIGNOFF FAIL on
+one DRC item, and two items stand in `signoff/pending`. Every own check
+passes on the same layout.
 
 Open:
 
+- DRC M2Fil.h in full-4: one 800 um window of the west middle band held
+  24.2% of Metal2 against the kit's 25%. Commit 639fa26 adds short Metal2
+  fill bars, and the sign-off's drc check on route-7's GDS rebuilt with them
+  passes (run drc-2, 3 of 3 items). A whole `make signoff` from a clean
+  checkout has not yet been run with the fix.
 - The routing check's top-layer item counts the 70 signal ports as nets above
   Metal5. Each port pin is the TopMetal2 square of its bond pad, joined to the
-  I/O cell by abutment, and the router draws nothing above Metal5. This is a
-  finding on the check, so its pending row starts with 'tool:', and
-  `check-top-layer` (checks/top_layer.py) stands in for it and passes.
+  I/O cell by abutment, and the router draws nothing above Metal5. Its pending
+  row starts with 'tool:', and `check-top-layer` (checks/top_layer.py) stands
+  in for it and passes. The same item failed again with the current sign-off
+  version (routing-2).
+- `dsp_bounce`: the 35 DSP outputs switch together on the ring's two IOVDD
+  and two IOVSS pads. The 16 mA pads halve the 30 mA pads' bounce, but a quiet
+  line still reaches an estimated 0.91 V at the fast corner against a 0.33 V
+  margin. The 86-pad ring holds two I/O supply pairs, and the package and
+  board conditions are in the integration notes (`runs/dsp_drive.rst`).
 
 Noted and not closed:
 
-- The synthesized design is three times the 31,000-cell estimate, mostly in
-  the outer decoder (about 47,000 cells); `runs/size.rst` gives the figures.
-- The mutation draw of seed 3 catches 25 of 30, under the 26 that the check
-  asks of a draw; CI runs the default draw (27 of 30). One survivor, a buffer
-  macro's BIST fail flag that can never be set, needs a run with a faulty
-  memory word, which the testbench lacks (`runs/mutants.rst`).
-- The testbench's runs take 34 to 55 s together on a loaded machine, against
+- The kit's extra DRC rules (`-D decks=extra`) have not been run to the end
+  on any GDS. The macros, pads and bond pads are black boxes to DRC and LVS.
+- Two mutation survivors of the CI draw are open, not shown to be
+  equivalent (`runs/mutants.rst`). A BIST march started while a block is
+  decoding left the next block with 13 wrong words in one bench run; the
+  bench resets the chip after that march, and the cause was not analysed.
+- The testbench's runs take 51 to 64 s together on a loaded machine, against
   the 40 s aim.
-- The kit's extra DRC rules were not run, and the macros, pads and bond pads
-  are black boxes to DRC and LVS. The stricter antenna deck for the SRAM
-  edges was not run.
-- The layout picture still shows the names of the abstract pad cells.
+- The hand-off views were built from the closure layout and read back by
+  other tools after full-4 (`make handoff`, `make check-handoff`, run
+  handoff-2: 720 arc values within 0.26% of flat timing). The paths of four
+  inputs bounded by set_max_delay cannot be compared with a timing view.
 
 ## Build
 
@@ -96,19 +116,24 @@ The test command, which CI runs:
 It runs the testbench with the mutation and coverage checks, synthesis, the
 flow through placement, placed timing, the floorplan and scan check, the
 early sign-off and equivalence of the placed netlist with the RTL, in about
-15 minutes.
+16 minutes.
 
 The rest of the build, outside CI:
 
-    make gds          # clock trees, routing, ECO, final database, chip GDS
-    make signoff      # the whole sign-off run, then the project's own checks
-    make own-checks   # scan shift, MBIST, four-state reset, floorplan and hold
-                      # area, TM2.bR, top layer, clock trees, clock slew, IR
-    make chain-table  # doc/scan_chains.rst from the stitching stage
-    make handoff      # GDS, LEF, Liberty and SPEF by corner, netlist, SDC
+    make gds            # clock trees, routing, ECO, final database, chip GDS
+    make signoff        # the whole sign-off run, then the project's own checks
+    make own-checks     # scan shift, MBIST, four-state reset, floorplan and hold
+                        # area, TM2.bR, top layer, clock trees, clock slew, IR,
+                        # strict antennas, port timing
+    make handoff        # GDS, LEF, Liberty and SPEF by corner, netlist, SDC
+    make check-handoff  # the views read back by other tools
+    make chain-table    # doc/scan_chains.rst from the stitching stage
+    make pinout         # doc/pinout.rst from the final DEF
 
-`make signoff` builds the chip GDS as needed (about 30 minutes, most of
-it the fill), then runs the whole sign-off, which took 83 to 91 minutes and
-up to 40 GB with eight jobs and must run alone, and then the own checks
-(about 10 minutes). For route-5 and full-3 these steps were run one at a
-time in one build folder, not as one `make signoff` from a clean checkout.
+`make signoff` builds the chip GDS as needed (about 35 minutes, most of it
+the fill), then runs the whole sign-off, which took 103 minutes and up to
+40 GB with eight jobs and must run alone, and then the own checks, of which
+the strict antenna deck takes over an hour. In full-4 it ran as
+`make signoff THREADS=8 OWN_CHECK_JOBS=4 SIGNOFF_FLAGS=--record`. The kit's
+extra DRC rules run with `signoff run signoff/mantis_chip.toml -D decks=extra
+--only drc`.
