@@ -83,9 +83,8 @@ Open:
   in for it and passes. The same item failed again with the current sign-off
   version (routing-2).
 - `dsp_bounce`: the 35 DSP outputs switch together on the ring's two IOVDD
-  and two IOVSS pads. The 16 mA pads halve the 30 mA pads' bounce, but a quiet
-  line still reaches an estimated 0.91 V at the fast corner against a 0.33 V
-  margin. The 86-pad ring holds two I/O supply pairs, and the package and
+  and two IOVSS pads. The 16 mA pads lower the quiet-line noise from 1.22 V
+  to an estimated 0.91 V at the fast corner, against a 0.33 V margin. The 86-pad ring holds two I/O supply pairs, and the package and
   board conditions are in the integration notes (`runs/dsp_drive.rst`).
 
 Noted and not closed:
@@ -94,7 +93,7 @@ Noted and not closed:
   on any GDS. The macros, pads and bond pads are black boxes to DRC and LVS.
 - Two mutation survivors of the CI draw are open, not shown to be
   equivalent (`runs/mutants.rst`). A BIST march started while a block is
-  decoding left the next block with 13 wrong words in one bench run; the
+  decoding left the next block with 13 wrong words in one bench run. The
   bench resets the chip after that march, and the cause was not analysed.
 - The testbench's runs take 51 to 64 s together on a loaded machine, against
   the 40 s aim.
