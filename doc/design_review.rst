@@ -143,3 +143,26 @@ see. The findings are listed below with their case, fix and covering run.
      - The 35 DSP outputs on 30 mA pads switch together into 10 pF on two IOVDD and two IOVSS pads, and the sign-off does not see that current. At an assumed 5 nH a supply lead a quiet line reaches 1.22 V at the fast corner (0.88 V typical), over the DSP's 0.8 V input low level, and the ring swings by about 1.3 V
      - 16 mA pads, the weakest that keep setup (+4.16 ns at the DSP's levels, slow) and hold (+2.03 ns, fast) with their margins. The quiet line falls to 0.91 V (fast) and settles within 11 ns, long before the DSP samples. The ring's two pairs still exceed the 0.33 V bounce margin, which stays open (signoff/pending, dsp_bounce) with the board and package conditions in the integration notes
      - run dsp-1 (checks/dsp_drive.tcl at slow, typical and fast with each pad on route-5, and a circuit simulation of one pad with the shared supply inductance); check-port-timing in the closure run own-2 (route-7: 7.809 ns of 14 used, setup +4.991 ns, hold +2.297 ns)
+
+4. Findings in simulation
+=========================
+
+Simulation of the RTL outside the bench's plan found the case below. It is
+listed with its cause, the rule that stands for release 1.0 and the run that
+shows it.
+
+.. list-table:: Findings in simulation
+   :header-rows: 1
+   :widths: 5 8 29 29 29
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - medium
+     - A march started during a block's outer pass on buffer 0. buf_ctrl frees both buffers and withholds every grant, and ingest, readout, concealment and out_fifo are cleared, but outer_dec keeps its phase, group counter and patch state and resumes the job when ``bist_en`` falls. If the next block has been placed in that buffer by then, the old job overwrites its rows and marks columns failed. The busy bit reads 0 meanwhile
+     - Not fixed in the RTL. The specification's MBIST section and the integration notes require the decoder to be idle when a march starts, and both resets after a march that broke this. A synchronous clear of outer_dec and inner_dec while the march runs would remove the rule, as the DSP-side reset already clears readout and concealment, and is left for a later release
+     - run bist-1 (a copy of the bench with a march at chosen points of a stream). Idle, ingest, readout, pass 2 and buffer 1 passed. Marches 500 to 3,500 cycles into the outer pass of buffer 0, with the next block sent 200 cycles after ``bist_en`` fell, gave 1 to 53 wrong words, and none with that block 5,000 cycles later. A copy of outer_dec cleared during the march passed every case. The bench's mbist run starts its first march after both resets, and pulses rst_n after its stale-word march, which starts during a decode on purpose
+

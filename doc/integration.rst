@@ -340,6 +340,15 @@ The memory BIST runs March C- on all eleven macros in parallel at 105 MHz,
 on core_clk. The pins are held as listed below while the three functional
 clocks run.
 
+A march must start with the decoder idle, either after a reset or once the
+input has stopped and the busy bit (``scan_out[4]``) reads 0. The march
+frees both buffers, but the outer decoder keeps a job that was in flight and
+resumes it when ``bist_en`` falls. A march started during a block's outer
+pass therefore corrupts the next block if that block arrives within about
+4,700 core cycles (design review, finding F1). After such a march the busy
+bit reads 0 while the old job still runs, so both resets must be pulsed and
+the configuration sent again before the next block.
+
 .. table:: BIST pins
 
    =============  ===========================================================
@@ -375,9 +384,9 @@ listed below.
 A netlist with one read-data bit of a macro tied low ended with
 ``scan_out`` = 000011, the failing case of the BIST check. The per-macro
 fail bits are registers on the scan chains, but reading them out after a
-failing run was not simulated. While ``bist_en`` is high the functional
-units are idle and input bytes are dropped, and when it falls both buffers
-are free.
+failing run was not simulated. While ``bist_en`` is high input bytes are
+dropped and the buffers take no functional access, and when it falls both
+buffers are free.
 
 10. Hand-off views
 ==================

@@ -309,6 +309,11 @@ BIST data and mask from a few pattern nets and compares its own read data, so
 only about 20 BIST nets leave a macro's channel. The per-macro fail bits are
 registers on the chains.
 
+A march may start only with the decoder idle, after a reset or with the input
+stopped and both buffers free. The march frees both buffers but does not
+clear the inner and outer decoders, so a job that was in flight would resume
+on a freed buffer when ``bist_en`` falls.
+
 7. Floorplan
 ============
 

@@ -42,3 +42,4 @@ full-4,2026-12-26,ac21c14,6 final and GDS (whole sign-off),+0.249,0.000,+0.162,,
 own-2,2026-12-26,ac21c14,6 final and GDS (own checks),,,,,,8473339,closure run: every own check on route-7 after full-4; IR 0.51% VDD at 1.25 x 38.1 mW; hold cells 3.63%; port timing met (DSP 7.809 of 14 ns); strict antennas 0 markers
 handoff-2,2026-12-26,ac21c14,6 final (hand-off views),,,,,,8473339,closure checkout after full-4: make handoff and make check-handoff pass; 720 arc values within 0.26% of flat timing; four bounded inputs not compared
 drc-2,2026-12-26,639fa26,6 final and GDS (sign-off drc),,,,,0,8473339,route-7 GDS rebuilt with 1.0 x 2.0 um Metal2 fill bars: drc passes 3 of 3 items (M2Fil.h window from 24.2% to 28.1%); 44 min
+bist-1,2026-12-26,2acef05,RTL simulation (march during a decode),,,,,,,copy of the bench with marches at chosen points of a stream: a march in the outer pass of buffer 0 left outer_dec's job running and gave 1 to 53 wrong words in a block sent 200 cycles later; idle; ingest; readout; pass 2 and buffer 1 clean (design review F1)

@@ -92,9 +92,12 @@ Noted and not closed:
 - The kit's extra DRC rules (`-D decks=extra`) have not been run to the end
   on any GDS. The macros, pads and bond pads are black boxes to DRC and LVS.
 - Two mutation survivors of the CI draw are open, not shown to be
-  equivalent (`runs/mutants.rst`). A BIST march started while a block is
-  decoding left the next block with 13 wrong words in one bench run. The
-  bench resets the chip after that march, and the cause was not analysed.
+  equivalent (`runs/mutants.rst`).
+- A BIST march started during a block's outer pass leaves the outer
+  decoder's job running, and it corrupts the next block if that arrives
+  within about 4,700 cycles (run bist-1, design review finding F1). The RTL
+  is not changed. The specification and the integration notes require the
+  decoder to be idle when a march starts.
 - The testbench's runs take 51 to 64 s together on a loaded machine, against
   the 40 s aim.
 - The hand-off views were built from the closure layout and read back by
