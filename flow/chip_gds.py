@@ -83,11 +83,12 @@ for strip in strips:
 bands = bands - pads
 
 
-def fill(name, number, area, width, height, gap, origin=None):
+def fill(name, number, area, width, height, gap, origin=None, space=None):
     """Rectangles of the given size, the gap apart, wholly inside the area and
     drawn flat into the top cell on the layer's filler datatype. Without an
     origin the pattern is aligned to each piece of the area on its own, which
-    fits a column into every gap that is wide enough."""
+    fits a column into every gap that is wide enough. With a space, pieces
+    closer than that to another piece or to earlier fill are dropped."""
     started = time.time()
     target = layer(number, 22)
     shape = pya.Box(0, 0, um(width), um(height))
@@ -98,12 +99,27 @@ def fill(name, number, area, width, height, gap, origin=None):
                        pya.Vector(0, um(height + gap)), origin, None, pya.Vector(0, 0), None)
     holder.flatten(False)
     pieces = pya.Region(holder.shapes(target))
-    top.shapes(target).insert(holder.shapes(target))
     layout.delete_cell(holder.cell_index())
     layout.delete_cell(piece.cell_index())
+
+    # Two pieces of the area, each with its own alignment, can bring their
+    # columns closer than the filler spacing. One piece of each such pair is
+    # dropped, and any piece too close to the fill of an earlier pass.
+    dropped = 0
+    if space is not None:
+        earlier = flat(number, datatype=22)
+        close = pieces.space_check(um(space)).second_edges()
+        close += pieces.separation_check(earlier, um(space)).first_edges()
+        if not close.is_empty():
+            kept = pieces.not_interacting(close)
+            dropped = pieces.count() - kept.count()
+            pieces = kept
+    top.shapes(target).insert(pieces)
+
     share = 100.0 * pieces.area() / die.area()
     print(f"chip gds: {name} fill {pieces.count()} pieces of {width} x {height} um, "
-          f"{share:.1f}% of the die ({time.time() - started:.0f} s)", flush=True)
+          f"{share:.1f}% of the die, {dropped} dropped for spacing ({time.time() - started:.0f} s)",
+          flush=True)
     return pieces
 
 
@@ -143,6 +159,7 @@ metals = [("Metal1", 8, False, 4.0, 1.0), ("Metal2", 10, True, 4.55, 0.45),
           ("Metal3", 30, False, 4.4, 0.6), ("Metal4", 50, True, 4.4, 0.6),
           ("Metal5", 67, False, 4.0, 1.0)]
 gap = 0.45
+fill_space = 0.42
 for name, number, upright, square, square_gap in metals:
     started = time.time()
     if name == "Metal1":
@@ -156,16 +173,17 @@ for name, number, upright, square, square_gap in metals:
     if name != "Metal5":
         area = area - macros.sized(um(2.0))
     print(f"chip gds: {name} area ready ({time.time() - started:.0f} s)", flush=True)
-    taken += fill(name, number, area - taken.sized(um(gap)), square, square, square_gap, pya.Point(0, 0))
+    taken += fill(name, number, area - taken.sized(um(gap)), square, square, square_gap, pya.Point(0, 0),
+                  fill_space)
     for width in (2.0, 1.0):
         size = (width, 4.55) if upright else (4.55, width)
-        taken += fill(name, number, area - taken.sized(um(gap)), *size, gap)
+        taken += fill(name, number, area - taken.sized(um(gap)), *size, gap, None, fill_space)
 
     # Short bars between Metal2's pin stubs and jogs: on the layout with the
     # 16 mA pads one 800 um window of the west middle band read 24.2% against
     # the 25% minimum; these pieces bring it to about 28%
     if name == "Metal2":
-        taken += fill(name, number, area - taken.sized(um(gap)), 1.0, 2.0, gap)
+        taken += fill(name, number, area - taken.sized(um(gap)), 1.0, 2.0, gap, None, fill_space)
     if name != "Metal1":
         report_density(name, number)
 
