@@ -81,7 +81,7 @@ Open:
   I/O cell by abutment, and the router draws nothing above Metal5. Its pending
   row starts with 'tool:', and `check-top-layer` (checks/top_layer.py) stands
   in for it and passes. The same item failed again with the current sign-off
-  version (routing-2).
+  version on route-5 and route-7 (routing-2, routing-3).
 - `dsp_bounce`: the 35 DSP outputs switch together on the ring's two IOVDD
   and two IOVSS pads. The 16 mA pads lower the quiet-line noise from 1.22 V
   to an estimated 0.91 V at the fast corner, against a 0.33 V margin. The 86-pad ring holds two I/O supply pairs, and the package and
