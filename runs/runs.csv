@@ -44,3 +44,4 @@ handoff-2,2026-12-26,ac21c14,6 final (hand-off views),,,,,,8473339,closure check
 drc-2,2026-12-26,639fa26,6 final and GDS (sign-off drc),,,,,0,8473339,route-7 GDS rebuilt with 1.0 x 2.0 um Metal2 fill bars: drc passes 3 of 3 items (M2Fil.h window from 24.2% to 28.1%); 44 min
 bist-1,2026-12-26,2acef05,RTL simulation (march during a decode),,,,,,,copy of the bench with marches at chosen points of a stream: a march in the outer pass of buffer 0 left outer_dec's job running and gave 1 to 53 wrong words in a block sent 200 cycles later; idle; ingest; readout; pass 2 and buffer 1 clean (design review F1)
 routing-3,2026-12-26,2acef05,6 final (sign-off routing only),,,,,0,8473339,route-7 with signoff 1.6d: 5 of 6 routing items pass; top_layer again counts the 70 bond-pad port pins on TopMetal2 (pending tool row kept); 39 min
+drc-3,2026-12-26,2acef05,6 final and GDS (sign-off drc with the extra rules),,,,,245,8473339,route-7 GDS with the Metal2 fill fix and -D decks=extra: 3 of 7 items pass; 245 filler spacing markers (M2Fil.b 160; M3Fil.b 48; M4Fil.b 27; M5Fil.b 10) and none of any other extra rule; 115 min

@@ -227,17 +227,53 @@ full-4) passed:
 A whole ``make signoff`` from a clean checkout with the fix is the next
 closure run.
 
-6. Not checked
+6. The kit's extra rules
+========================
+
+``-D decks=extra`` sets the configuration's extra_rules, which adds the
+kit's recommended rules, latch-up and filler rules to the drc check. Their
+first run, drc-1 on route-5's GDS, was stopped after 95 minutes at 30 GB to
+leave the machine to the closure run. drc-3 ran them to the end on route-7's
+GDS with the Metal2 fill fix (commit 639fa26), beside the routing check
+routing-3 and nothing else, in 115 minutes. The two runs together used up
+to 41 GB. Its summary
+lines are quoted below.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 7 items passed, 6878 s
+         fail rule/M2Fil.b: 160 of 'Min. Metal2:filler space = 0.42' ...
+         fail rule/M3Fil.b: 48 of 'Min. Metal3:filler space = 0.42' ...
+         fail rule/M4Fil.b: 27 of 'Min. Metal4:filler space = 0.42' ...
+         fail rule/M5Fil.b: 10 of 'Min. Metal5:filler space = 0.42' ...
+         note: not counted: 993 markers inside black boxes, where a bond pad
+               meets its I/O cell (Pad.fR_M2 ... Pad.fR_TM2)
+
+Every other extra rule had no marker: the latch-up rules, the recommended
+front-end, seal-ring, pad and Activ and GatPoly filler rules, and the
+recommended metal rules. The 245 markers are pairs of fill bars 0.26 to
+0.36 um apart. The bar passes align their pattern to each piece of the free
+area on its own, so columns in two neighbouring pieces kept the 0.45 um gap
+from the wires but not from each other. The main rule set has no filler
+spacing rule and passed the same GDS (drc-2).
+
+flow/chip_gds.py now drops one bar of every pair closer than 0.42 um, and
+any bar that close to the fill of an earlier pass (commit 2b9c51e). On
+route-7's GDS rebuilt with it, 92 Metal2, 25 Metal3, 22 Metal4 and 5 Metal5
+pieces were dropped and every density figure of the fill's log stayed
+within 0.1%. A short layout script outside the project, which counted 160,
+48, 27 and 10 pairs under 0.42 um on the GDS of drc-3, counted none on the
+rebuilt GDS. The extra rules have not yet been run through the sign-off on
+a GDS with this fix.
+
+7. Not checked
 ==============
 
-The kit's extra DRC rules were not run on any GDS to its end: a run on
-route-5's GDS (drc-1, switched on by ``-D decks=extra``) was stopped after
-95 minutes at 30 GB to leave the machine to the closure run. The macros,
-pads and bond pads are black boxes to DRC and LVS. The rtl check compared
-349 of 43,540 points in full-2, 342 in full-3 and 344 of 43,594 in full-4 by
-20,000 random cycles and not by proof (the interpolator's product
-registers). The
-sign-off's antenna check reads the LEF's antenna values only, and the pads'
-core inputs have none. The strict copy of the kit's antenna deck, an own
-check since full-4, reads the pads' and macros' own layout instead
-(runs/antenna.rst).
+The kit's extra DRC rules have not been run through the sign-off on a GDS
+with the fill spacing fix (section 6). The macros, pads and bond pads are
+black boxes to DRC and LVS. The rtl check compared 349 of 43,540 points in
+full-2, 342 in full-3 and 344 of 43,594 in full-4 by 20,000 random cycles
+and not by proof (the interpolator's product registers). The sign-off's
+antenna check reads the LEF's antenna values only, and the pads' core inputs
+have none. The strict copy of the kit's antenna deck, an own check since
+full-4, reads the pads' and macros' own layout instead (runs/antenna.rst).

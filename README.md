@@ -89,8 +89,11 @@ Open:
 
 Noted and not closed:
 
-- The kit's extra DRC rules (`-D decks=extra`) have not been run to the end
-  on any GDS. The macros, pads and bond pads are black boxes to DRC and LVS.
+- The kit's extra DRC rules (`-D decks=extra`) ran to the end on route-7's
+  GDS in run drc-3 and found only 245 pairs of metal fill bars under the
+  0.42 um filler spacing. Commit 2b9c51e drops one bar of each such pair, but
+  the extra rules have not yet run through the sign-off on a GDS with that
+  fix. The macros, pads and bond pads are black boxes to DRC and LVS.
 - Two mutation survivors of the CI draw are open, not shown to be
   equivalent (`runs/mutants.rst`).
 - A BIST march started during a block's outer pass leaves the outer
