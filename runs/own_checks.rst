@@ -51,6 +51,11 @@ placeholder had timed every clock pad at a fixed 1 ns, and the 16 mA pads
 moved the placement and with it the tree. The hold cells grew from 5,047 to
 7,276 with the new placement.
 
+The release run (own-3, in the same ``make signoff`` as full-5, commit
+31470c5) ran every check again on route-7, with the chip GDS of the fill
+spacing fix. Every figure of the table above came out the same, and
+check-antenna again found 0 markers in 31 rules.
+
 The checks were run earlier on layout route-5 (commit 4d3dad4), the layout of the
 whole sign-off run full-3, with ``make own-checks``. The results
 are listed below.

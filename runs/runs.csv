@@ -31,7 +31,7 @@ dsp-1,2026-12-26,4d3dad4,6 final (DSP output drive),+4.941,,+2.300,,,8473339,rou
 ports-1,2026-12-26,4d3dad4,6 final (port timing),+0.860,,+0.226,,,8473339,route-5: worst path of each interface in four modes; setup at slow and hold at fast on full-3's parasitics; within 0.003 ns of full-3 on 44 of 50 rows
 handoff-1,2026-12-26,16c3191,6 final (hand-off views),,,,,,8473339,route-5: views written by corner and mode and read back by other tools; 720 arc values within 0.56% of flat timing; four bounded inputs not compared
 ir-1,2026-12-26,4d3dad4,6 final (own IR check),,,,,,8473339,route-5: static drop of shift and workload (whole run and five windows) at 1.25 x 37.6 mW; worst VDD 0.51% at the window macro's VDD! pin in the drain window; VSS 0.27%; 22 min
-antenna-1,2026-12-26,4d3dad4,6 final and GDS (strict antenna deck),,,,,0,8473339,route-5: strict copy of the kit's antenna deck: 0 markers in 31 rules (73 min); the test layout with a diode joined through Metal3 gives 6 markers, the kit's deck none
+antenna-1,2026-12-26,4d3dad4,6 final and GDS (strict antenna deck),,,,,0,8473339,route-5: strict copy of the kit's antenna deck: 0 markers in 31 rules (73 min); the test layout with a diode joined through Metal3 gives 6 markers and the kit's deck none
 routing-2,2026-12-26,4d3dad4,6 final (sign-off routing only),,,,,0,8473339,route-5 with signoff 1.6d: 5 of 6 routing items pass; top_layer still counts the 70 bond-pad port pins on TopMetal2 (pending tool row kept); 51 min
 route-6,2026-12-26,c9c9a8d,6 final,+0.43,0.000,+0.17,,0,8473339,16 mA DSP pads; first GDS stopped by the kernel for memory beside other runs; slacks from the ECO round's own extraction
 se-9,2026-12-26,c9c9a8d,6 final (slack electrical),-0.255,-0.255,+0.162,,0,8473339,route-6: scan_en to buffer macro 1's A_BIST_MEN misses in capture at slow; the ECO round left input ports out of setup repair
@@ -45,3 +45,6 @@ drc-2,2026-12-26,639fa26,6 final and GDS (sign-off drc),,,,,0,8473339,route-7 GD
 bist-1,2026-12-26,2acef05,RTL simulation (march during a decode),,,,,,,copy of the bench with marches at chosen points of a stream: a march in the outer pass of buffer 0 left outer_dec's job running and gave 1 to 53 wrong words in a block sent 200 cycles later; idle; ingest; readout; pass 2 and buffer 1 clean (design review F1)
 routing-3,2026-12-26,2acef05,6 final (sign-off routing only),,,,,0,8473339,route-7 with signoff 1.6d: 5 of 6 routing items pass; top_layer again counts the 70 bond-pad port pins on TopMetal2 (pending tool row kept); 39 min
 drc-3,2026-12-26,2acef05,6 final and GDS (sign-off drc with the extra rules),,,,,245,8473339,route-7 GDS with the Metal2 fill fix and -D decks=extra: 3 of 7 items pass; 245 filler spacing markers (M2Fil.b 160; M3Fil.b 48; M4Fil.b 27; M5Fil.b 10) and none of any other extra rule; 115 min
+full-5,2026-12-26,31470c5,6 final and GDS (whole sign-off),+0.249,0.000,+0.162,,0,8473339,release run: make signoff from a clean checkout with --record; route-7 with the fill spacing fix; SIGNOFF OPEN: 28 checks pass; routing open (tool row); drc passes; 95 min
+own-3,2026-12-26,31470c5,6 final and GDS (own checks),,,,,,8473339,release run: every own check on route-7 after full-5; figures equal to own-2; strict antennas 0 markers; 75 min
+handoff-3,2026-12-26,31470c5,6 final (hand-off views),,,,,,8473339,release checkout after full-5: make handoff and make check-handoff pass; 720 arc values within 0.262% of flat timing; hand-off GDS identical to the judged GDS

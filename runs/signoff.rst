@@ -23,6 +23,7 @@ kit's seal ring and the fill of flow/chip_gds.py. The runs are listed below.
    full-3  route-5 (4d3dad4)            83 min     28 checks pass, routing open
    full-4  route-7 (ac21c14), closure   103 min    27 checks pass, drc fails (M2Fil.h),
                                                    routing open
+   full-5  route-7 (31470c5), release   95 min     28 checks pass, routing open
    ======  ===========================  =========  ====================================
 
 full-1 ran beside a second timing run and was stopped by the kernel after
@@ -227,6 +228,11 @@ full-4) passed:
 A whole ``make signoff`` from a clean checkout with the fix is the next
 closure run.
 
+full-5 is the release run, one ``make signoff`` from a clean checkout of
+commit 31470c5 with the fill fixes of sections 5 and 6. It built route-7
+again and ends SIGNOFF OPEN with routing's tool row alone, drc passing. Its
+record and comparison are in runs/release.rst.
+
 6. The kit's extra rules
 ========================
 
@@ -259,9 +265,10 @@ spacing rule and passed the same GDS (drc-2).
 
 flow/chip_gds.py now drops one bar of every pair closer than 0.42 um, and
 any bar that close to the fill of an earlier pass (commit 2b9c51e). On
-route-7's GDS rebuilt with it, 92 Metal2, 25 Metal3, 22 Metal4 and 5 Metal5
-pieces were dropped and every density figure of the fill's log stayed
-within 0.1%. A short layout script outside the project, which counted 160,
+route-7's GDS rebuilt with it, 138 Metal2, 41 Metal3, 23 Metal4 and 10 Metal5
+bars were dropped. The later passes put bars into some of that room, so the
+fill holds 144 pieces fewer, and every density figure of the fill's log
+stayed within 0.1%. A short layout script outside the project, which counted 160,
 48, 27 and 10 pairs under 0.42 um on the GDS of drc-3, counted none on the
 rebuilt GDS. The extra rules have not yet been run through the sign-off on
 a GDS with this fix.

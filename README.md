@@ -28,54 +28,56 @@ coverage check with the testbench.
 ## Targets and results
 
 Each figure names the run and the commit it comes from. Runs are listed in
-`runs/runs.csv` and described in `runs/`. full-4 is one `make signoff` from
-a clean checkout of commit ac21c14: it built layout route-7 and ran the
-whole sign-off (runs/signoff.rst), and own-2 is the project's own checks in
-the same run (runs/own_checks.rst).
+`runs/runs.csv` and described in `runs/`. The release run is one `make
+signoff` from a clean checkout of commit 31470c5, followed by `make handoff`
+and `make check-handoff` (runs/release.rst). It built layout route-7 again
+and ran the whole sign-off (full-5), the project's own checks (own-3) and
+the hand-off views with their read-back (handoff-3).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | FAIL: 27 checks pass, drc fails on one Metal2 density window, routing open on a tool finding (below) | full-4, ac21c14 |
-| core_clk setup, slow corner, func and mbist | 105 MHz, WNS >= 0 | +0.249 ns | full-4, ac21c14 |
-| Setup in capture and shift | WNS >= 0 | +1.574 ns, +5.697 ns | full-4, ac21c14 |
-| Hold, every mode and corner | >= 0 | +0.162 ns | full-4, ac21c14 |
-| DSP port, dsp_clk pad to loaded output pad | 14 ns of 40 ns | 7.809 ns used, setup +4.991 ns (slow), hold +2.297 ns (fast) | own-2, ac21c14 |
-| Port timing of every interface and mode | >= 0 | pass, worst +0.323 ns (scan_in in func) | own-2, ac21c14 |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | pass | full-4, ac21c14 |
-| Clock trees, func, slow corner | macros about 0.7 ns early | core_clk 2.61 to 2.97 ns from its pad, skew 0.363 ns, macros 0.69 to 1.11 ns ahead | own-2, ac21c14 |
-| DRC with the kit's density rules, LVS | clean | LVS pass; DRC one M2Fil.h window at 24.2% of 25%; extra rules not run | full-4, ac21c14 |
-| DRC with the Metal2 fill fix | clean | pass, Metal2 38.9% of the die, windows from 28.1% | drc-2, 639fa26 |
-| Antennas, strict copy of the kit's deck | no marker | 0 markers in 31 rules | own-2, ac21c14 |
-| Static drop, each rail | 2% at 1.25 x the heavier power | 0.51% VDD, 0.31% VSS (workload windows and shift at 1.25 x 38.1 mW); sign-off 0.24% at the workload's 36.2 mW | own-2, full-4 |
-| RTL against the final netlist, gate-level simulation | pass | pass (344 of 43,594 points by random runs) | full-4, ac21c14 |
-| Block budget (`bench_block_cycles`) | 40,000 cycles | 38,820 | full-4, ac21c14 |
-| MBIST length | about 10,300 cycles | 10,248 (RTL and final netlist) | full-4, own-2 |
-| RTL coverage | 90% of lines and branches | 99.8%, 98.8% | full-4, ac21c14 |
-| Mutants caught, CI draw | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | full-4, ac21c14 |
+| Whole sign-off | SIGNOFF PASS | OPEN: 28 checks pass, routing open on a tool finding (below) | full-5, 31470c5 |
+| core_clk setup, slow corner, func and mbist | 105 MHz, WNS >= 0 | +0.249 ns | full-5, 31470c5 |
+| Setup in capture and shift | WNS >= 0 | +1.574 ns, +5.697 ns | full-5, 31470c5 |
+| Hold, every mode and corner | >= 0 | +0.162 ns | full-5, 31470c5 |
+| DSP port, dsp_clk pad to loaded output pad | 14 ns of 40 ns | 7.809 ns used, setup +4.991 ns (slow), hold +2.297 ns (fast) | own-3, 31470c5 |
+| Port timing of every interface and mode | >= 0 | pass, worst +0.323 ns (scan_in in func) | own-3, 31470c5 |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | pass | full-5, 31470c5 |
+| Clock trees, func, slow corner | macros about 0.7 ns early | core_clk 2.61 to 2.97 ns from its pad, skew 0.363 ns, macros 0.69 to 1.11 ns ahead | own-3, 31470c5 |
+| DRC with the kit's density rules, LVS | clean | pass, 0 markers outside the kit's black boxes | full-5, 31470c5 |
+| DRC with the kit's extra rules | clean | 245 filler spacing markers on route-7 before commit 2b9c51e, none of any other rule; not run on the release GDS | drc-3, 2acef05 |
+| Antennas, strict copy of the kit's deck | no marker | 0 markers in 31 rules | own-3, 31470c5 |
+| Static drop, each rail | 2% at 1.25 x the heavier power | 0.51% VDD, 0.31% VSS (workload windows and shift at 1.25 x 38.1 mW); sign-off 0.24% at the workload's 36.2 mW in the core | own-3, full-5 |
+| RTL against the final netlist, gate-level simulation | pass | pass (347 of 43,594 points by random runs) | full-5, 31470c5 |
+| Block budget (`bench_block_cycles`) | 40,000 cycles | 38,820 | full-5, 31470c5 |
+| MBIST length | about 10,300 cycles | 10,248 (RTL and final netlist) | full-5, own-3 |
+| RTL coverage | 90% of lines and branches | 99.8%, 98.8% | full-5, 31470c5 |
+| Mutants caught, CI draw | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | full-5, 31470c5 |
 | Mutants caught, draws of seeds 2 and 3 | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20; 26 of 30, 20 of 20 | mut-5, mut-4, 2f0147e |
-| Standard cells | 184,000 (twice the 92,000 planned) | 91,850 after synthesis (13,530 flops) | full-4, ac21c14 |
-| Die area | 13,340,000 um2 | 13,337,104 um2 (3,652 um square) | full-4, ac21c14 |
-| Utilization at the floorplan | 54% | 54.0% | own-2, ac21c14 |
-| Scan groups and chains | groups within 5%, chains within 2% | 3 x 4,510 flops, 6 chains of 2,255 | own-2, ac21c14 |
-| Scan shift, MBIST, four-state reset on the final netlist | pass | pass | own-2, ac21c14 |
-| Hold buffers | under 8% of cell area | 3.63% | own-2, ac21c14 |
-| TopMetal2 spacing (TM2.bR) on the GDS | 5 um | no violation | own-2, ac21c14 |
-| Routing | no violation, signals on Metal1 to Metal5 | 0 violations; no signal wire above Metal5 | full-4, own-2 |
+| Standard cells | 184,000 (twice the 92,000 planned) | 91,850 after synthesis (13,530 flops) | full-5, 31470c5 |
+| Die area | 13,340,000 um2 | 13,337,104 um2 (3,652 um square) | full-5, 31470c5 |
+| Utilization at the floorplan | 54% | 54.0% | own-3, 31470c5 |
+| Scan groups and chains | groups within 5%, chains within 2% | 3 x 4,510 flops, 6 chains of 2,255 | own-3, 31470c5 |
+| Scan shift, MBIST, four-state reset on the final netlist | pass | pass | own-3, 31470c5 |
+| Hold buffers | under 8% of cell area | 3.63% | own-3, 31470c5 |
+| TopMetal2 spacing (TM2.bR) on the GDS | 5 um | no violation | own-3, 31470c5 |
+| Routing | no violation, signals on Metal1 to Metal5 | 0 violations; no signal wire above Metal5 | full-5, own-3 |
+| Hand-off views read back | Liberty arcs within 1% of flat timing | 720 values within 0.262%; GDS identical to the judged one | handoff-3, 31470c5 |
 | DSP output bounce (own margin) | 0.33 V on a quiet line | 0.91 V at the fast corner with two I/O supply pairs (estimate, assumed 5 nH a lead) | dsp-1, 4d3dad4 |
+
+## Release 1.0
+
+Release 1.0 is commit 31470c5. Its release run ends SIGNOFF OPEN with only
+the routing check's tool row open, and every own check and the hand-off
+read-back pass. Every figure of the table above was compared with the
+closure run full-4, and only the DRC result and the count of rtl points
+settled by random cycles moved (runs/release.rst).
 
 ## Status
 
-The design is not signed off. The closure run full-4 ends SIGNOFF FAIL on
-one DRC item, and two items stand in `signoff/pending`. Every own check
-passes on the same layout.
+The design is not signed off: the sign-off ends OPEN, not PASS. Two items
+stand in `signoff/pending`.
 
-Open:
-
-- DRC M2Fil.h in full-4: one 800 um window of the west middle band held
-  24.2% of Metal2 against the kit's 25%. Commit 639fa26 adds short Metal2
-  fill bars, and the sign-off's drc check on route-7's GDS rebuilt with them
-  passes (run drc-2, 3 of 3 items). A whole `make signoff` from a clean
-  checkout has not yet been run with the fix.
 - The routing check's top-layer item counts the 70 signal ports as nets above
   Metal5. Each port pin is the TopMetal2 square of its bond pad, joined to the
   I/O cell by abutment, and the router draws nothing above Metal5. Its pending
@@ -84,8 +86,9 @@ Open:
   version on route-5 and route-7 (routing-2, routing-3).
 - `dsp_bounce`: the 35 DSP outputs switch together on the ring's two IOVDD
   and two IOVSS pads. The 16 mA pads lower the quiet-line noise from 1.22 V
-  to an estimated 0.91 V at the fast corner, against a 0.33 V margin. The 86-pad ring holds two I/O supply pairs, and the package and
-  board conditions are in the integration notes (`runs/dsp_drive.rst`).
+  to an estimated 0.91 V at the fast corner, against a 0.33 V margin. The
+  86-pad ring holds two I/O supply pairs, and the package and board
+  conditions are in the integration notes (`runs/dsp_drive.rst`).
 
 Noted and not closed:
 
@@ -101,12 +104,10 @@ Noted and not closed:
   within about 4,700 cycles (run bist-1, design review finding F1). The RTL
   is not changed. The specification and the integration notes require the
   decoder to be idle when a march starts.
-- The testbench's runs take 51 to 64 s together on a loaded machine, against
-  the 40 s aim.
-- The hand-off views were built from the closure layout and read back by
-  other tools after full-4 (`make handoff`, `make check-handoff`, run
-  handoff-2: 720 arc values within 0.26% of flat timing). The paths of four
-  inputs bounded by set_max_delay cannot be compared with a timing view.
+- The testbench's runs took 57 s together in full-5, against the sign-off's
+  40 s aim.
+- The paths of four inputs bounded by set_max_delay cannot be compared with
+  a timing view.
 
 ## Build
 
@@ -135,10 +136,10 @@ The rest of the build, outside CI:
     make chain-table    # doc/scan_chains.rst from the stitching stage
     make pinout         # doc/pinout.rst from the final DEF
 
-`make signoff` builds the chip GDS as needed (about 35 minutes, most of it
-the fill), then runs the whole sign-off, which took 103 minutes and up to
-40 GB with eight jobs and must run alone, and then the own checks, of which
-the strict antenna deck takes over an hour. In full-4 it ran as
-`make signoff THREADS=8 OWN_CHECK_JOBS=4 SIGNOFF_FLAGS=--record`. The kit's
-extra DRC rules run with `signoff run signoff/mantis_chip.toml -D decks=extra
---only drc`.
+`make signoff` builds the chip GDS as needed (about 33 minutes, most of it
+the fill), then runs the whole sign-off, which took 95 to 103 minutes and up
+to 40 GB with eight jobs and must run alone, and then the own checks, of
+which the strict antenna deck takes over an hour. In the release run it ran
+as `make signoff THREADS=8 OWN_CHECK_JOBS=4 SIGNOFF_FLAGS=--record`. The
+kit's extra DRC rules run with `signoff run signoff/mantis_chip.toml -D
+decks=extra --only drc`, which took 115 minutes and about 37 GB in drc-3.
