@@ -71,7 +71,9 @@ Release 1.0 is commit 31470c5. Its release run ends SIGNOFF OPEN with only
 the routing check's tool row open, and every own check and the hand-off
 read-back pass. Every figure of the table above was compared with the
 closure run full-4, and only the DRC result and the count of rtl points
-settled by random cycles moved (runs/release.rst).
+settled by random cycles moved (runs/release.rst). The items under Status
+stand open at this release, the kit's extra DRC rules on the release GDS
+among them.
 
 ## Status
 
