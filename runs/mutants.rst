@@ -16,17 +16,18 @@ missed. The scores are listed below.
 
 .. table:: Mutants caught
 
-   ========  ======================  ======================  ======================  ======================  ======================
-   Draw      First bench             After reset checks      After FIFO, window      After fragment and      After stale-word
-                                     and conceal case        and decoder cases       erasure rows            marches
-   ========  ======================  ======================  ======================  ======================  ======================
-   default   25 of 30, 17 of 20      27 of 30, 18 of 20      27 of 30, 18 of 20      27 of 30, 18 of 20      27 of 30, 18 of 20
-   seed 2    not run                 25 of 30, 20 of 20      29 of 30, 20 of 20      29 of 30, 20 of 20      30 of 30, 20 of 20
-   seed 3    not run                 24 of 30, 19 of 20      24 of 30, 19 of 20      25 of 30, 20 of 20      26 of 30, 20 of 20
-   ========  ======================  ======================  ======================  ======================  ======================
+   ========  ======================  ======================  ======================  ======================  ======================  ======================
+   Draw      First bench             After reset checks      After FIFO, window      After fragment and      After stale-word        After capture with
+                                     and conceal case        and decoder cases       erasure rows            marches                 scan clocks apart
+   ========  ======================  ======================  ======================  ======================  ======================  ======================
+   default   25 of 30, 17 of 20      27 of 30, 18 of 20      27 of 30, 18 of 20      27 of 30, 18 of 20      27 of 30, 18 of 20      27 of 30, 20 of 20
+   seed 2    not run                 25 of 30, 20 of 20      29 of 30, 20 of 20      29 of 30, 20 of 20      30 of 30, 20 of 20      30 of 30, 20 of 20
+   seed 3    not run                 24 of 30, 19 of 20      24 of 30, 19 of 20      25 of 30, 20 of 20      26 of 30, 20 of 20      26 of 30, 20 of 20
+   ========  ======================  ======================  ======================  ======================  ======================  ======================
 
-The last column comes from runs mut-6 (default), mut-5 (seed 2) and mut-4
-(seed 3), listed in section 5.
+The last column comes from runs mut-9 (default), mut-10 (seed 2) and mut-11
+(seed 3), listed in section 5. The column before it comes from runs mut-6,
+mut-5 and mut-4.
 
 2. Equivalent survivors
 =======================
@@ -79,26 +80,63 @@ check's time, so they are reasoned here.
 3. Survivors that are not equivalent
 ====================================
 
-Two survivors of the default draw change an output only under inputs that
-no bench run applies. They stay open.
+Two survivors of the default draw changed an output only under inputs that
+no bench run applied. Both are now caught by the mbist run. After its
+marches it runs two parts in capture, each on a reset chip, with the
+scan_enable case, whose first block fails 17 rows in both inner passes and
+ten columns in the outer pass. Both parts rely on the scan groups of the
+RTL, in which ingest and the inner decoder run on ``scan_clk_a`` and the
+buffers and the outer decoder on ``scan_clk_b``, so they are left out where
+the chain probe finds chains. ``+test=capture_stall`` and
+``+test=scan_enable`` run each part alone. The design check allows twelve
+bench runs and all twelve are in use, so neither part has a run of its own.
 
 The inner_p2_syndrome read valid stuck at 1 lets the pass-2 reader count a
 word two cycles after it issued the read, whether or not the buffer
-controller returns one. On one clock the controller always returns it. In
-``test_mode`` the inner decoder runs on ``scan_clk_a`` and the buffers on
-``scan_clk_b``, so a ``scan_clk_a`` pulse alone after a granted read loses
-the word. The design then waits for it without end and the mutant reads on.
-A test would have to expect the decoder to stall, which the specification
-does not describe.
+controller returns one. The first part sends the block at one byte per pulse
+of all three scan clocks. From 4,200 pulses after the last byte, inside the
+outer pass, every such pulse is followed by 26 pulses of ``scan_clk_a``
+alone, one row read. The first pass-2 row is then read at edges that the
+buffers never see, no read data returns, and the design waits in pass 2.
+The run expects busy, no release and no word for 50 us in the functional
+mode, and then resets the chip. With the mutant the reader counts the
+missing words, pass 2 goes on and the block is read out (run mut-9, mutant
+97).
+
+.. code-block:: text
+
+   ERROR 2232905.425 ns  capture stall: a word left after pass-2 reads that the buffers missed
 
 The ingest block_buf inverted makes the buffer bit toggle at every byte after
 the first of a block, so even byte positions carry the other buffer. Word
 writes and row ends fall on odd positions, so the functional modes show
-nothing. With ``scan_en`` high the clock gates of the pass-1 feed open, and a
-row end that waits for the inner decoder can take the wrong buffer bit into
-its pending job. The same cycles overwrite that row's syndromes in both
-designs. No input was found that shows the difference at the pins, and none
-was proved absent.
+nothing. With ``scan_en`` high every clock gate of the pass-1 feed opens, and
+a pass-1 job that waits for the decoder is reloaded from the row being
+received, with the buffer bit of its last byte. A job waits only while the
+decoder works on a pass-2 row. The rows of the case's first block hold the
+syndromes of one error beyond the row, so pass 2 searches every position
+and finds no root. During that search the locator bank loads at every cycle
+anyway, so ``scan_en`` does not disturb it. The second part sends the block
+in capture and then row 0 and seven bytes of row 1 of a second block, so
+that row 0 waits while pass 2 searches row 31. One ``scan_clk_a`` pulse
+with ``scan_en`` high then reloads the waiting job from row 1 of the second
+block. In the design that job fails and marks row 1 of the second block,
+which a configuration packet then cuts short, and the first block is read
+out as the model gives it. With the mutant the mark goes to row 1 of the
+first block, where its failed columns flag bytes of sector 0, and the first
+header already differs (run mut-9, mutant 107).
+
+.. code-block:: text
+
+   ERROR 2378177.942 ns  header 11_60030900 matches no block sent
+
+The second part is aligned to the pulse at which pass 2 takes row 31, 4,672
+pulses after the block's last byte. A change in the decoders' timing moves
+that pulse, and the ``scan_en`` pulse then misses the search without failing
+the run, so the alignment must be measured again after such a change. The
+Mantis-ECC Design Specification, section 6.1, states both behaviours that
+the parts expect: the stall until reset, and that a reloaded job reaches
+only the buffer being filled.
 
 4. Stale-word marches
 =====================
@@ -171,8 +209,8 @@ its first sectors, so the run resets the chip there.
 5. Runs
 =======
 
-The runs of this round are listed below. Each was run with ``-j 4`` from
-the working tree, with the out folder given. The draws of seeds 2 and 3 were
+The runs of this round are listed below. Runs mut-1 to mut-7 were run with
+``-j 4`` from the working tree, with the out folder given. The draws of seeds 2 and 3 were
 not run again before the change, so their earlier scores are those of the
 record in section 1.
 
@@ -190,6 +228,12 @@ record in section 1.
    mut-5   lock design bench mutants   /var/cache/mantis/mut/m2          seed 2: 30 of 30, 20 of 20
    mut-6   lock design bench mutants   /var/cache/mantis/mut/m1          default draw: 27 of 30, 18 of 20
    mut-7   lock design bench coverage  /var/cache/mantis/mut/cov         lines 99.8%, branches 98.8% (pass)
+   mut-8   lock design bench           /var/cache/mantis/surv/bench      bench with the capture parts passes, runs
+                                                                         62 s in all
+   mut-9   lock design bench mutants   /var/cache/mantis/surv/m1         default draw: 27 of 30, 20 of 20
+   mut-10  lock design bench mutants   /var/cache/mantis/surv/m2         seed 2: 30 of 30, 20 of 20
+   mut-11  lock design bench mutants   /var/cache/mantis/surv/m3         seed 3: 26 of 30, 20 of 20
+   mut-12  lock design bench coverage  /var/cache/mantis/surv/cov        lines 99.8%, branches 98.9% (pass)
    ======  ==========================  ================================  =========================================
 
 mut-1 read the sources before commit c9c9a8d (16 mA output pads), the other
@@ -197,18 +241,34 @@ runs after it. The bench runs took 53 s in mut-1 and 54 to 64 s in the later
 runs, with a load average of 11 to 17 on the machine. The mbist run grew
 from 1.8 s to 2.0 to 4.1 s of that.
 
+Runs mut-8 to mut-12 were run with ``-j 3`` after the capture parts of
+section 3 were added. Their bench runs took 47 to 63 s in all, with a load
+average of 2 to 8, and the mbist run 3.2 to 5.4 s of that. Run alone on the
+same machine, the mbist run took 3.9 s against 3.6 s before the change, and
+the two parts 0.5 s each with ``+test=capture_stall`` and
+``+test=scan_enable``.
+
 6. Not checked
 ==============
 
 The sign-off gatesim was not run on the new bench. Only the mbist run was
 simulated on the netlists of route-5, as section 4 describes, and these
 netlists predate the 16 mA pads. On the layout's netlist the mbist run leaves
-both stale-word marches out, so neither fault is looked for there. The two
-survivors of section 3 stay open. The per-macro fail flags are read at the
-pins only after the layout has stitched the chains, and no bench run reads
-them there. A march entered while a block decodes leaves the next block
-wrong unless the chip is reset, although the specification only says that
-both buffers are free when ``bist_en`` falls. This was not analysed further.
+both stale-word marches out, so neither fault is looked for there. The
+per-macro fail flags are read at the pins only after the layout has stitched
+the chains, and no bench run reads them there. A march entered while a block
+decodes leaves the next block wrong unless the chip is reset. This is
+finding F1 of the Mantis-ECC Design Review (run bist-1), and the
+specification now requires an idle decoder when a march starts.
+
+The capture parts of section 3 were not run by the sign-off gatesim either.
+Run alone on the synthesized netlist in build/synth of 25 December, which is
+older than many RTL changes since, both passed from a random start. On the
+layout's netlist the chain probe finds chains and both parts are left out.
+Its scan groups are drawn by location, and the chain table of route-7 ends
+chain 1 of group a at a read register of buffer macro 0, which the RTL clocks
+from the group b mux. Whether the layout's capture clocks follow the RTL's
+groups was not checked.
 
 7. Fragment and erasure rows
 ============================

@@ -1263,6 +1263,7 @@ module mantis_tb;
 
     if (!chains_found)
       test_window_skip();
+    test_scan_clocks(1'b1, 1'b1);
   endtask
 
   // ==========================================================================
@@ -1435,6 +1436,170 @@ module mantis_tb;
   endtask
 
   // ==========================================================================
+  // Capture with the scan clocks apart
+  // ==========================================================================
+
+  // In capture each group runs on its own scan clock: group a holds ingest
+  // and the inner decoder, group b the buffers and the outer decoder. These
+  // runs need the RTL's groups, so they are left out where chains exist.
+
+  // The outer pass takes about 4,650 cycles. Pulses of all three clocks cover
+  // its first 4,200, and rounds of one such pulse and a row read on scan_clk_a
+  // alone cover the rest and the first pass-2 request.
+  localparam int SETTLE_PULSES  = 4200;
+  localparam int CAPTURE_ROUNDS = 900;
+  localparam int ROW_PULSES     = 26;
+  localparam real STALL_NS      = 50000.0;
+
+  // Short pulses, because the functional clocks keep running unselected and
+  // their edges cost simulation time
+  localparam real CAPTURE_HALF  = 1.0;
+
+  // Pass 2 takes row 31 of the scan_enable block 4,672 pulses after its last
+  // byte and searches from 13 to 38 pulses after that. Row 0 of the next block
+  // ends 8 pulses after the take, and a byte takes 6 pulses from the pins to
+  // pass 1. A change in the decoders' timing moves these, and the scan_en pulse
+  // then misses the search without failing the run, so they must be measured
+  // again after such a change.
+  localparam int PASS2_TAKE     = 4672;
+  localparam int ROW_END_AFTER  = 8;
+  localparam int BYTE_PULSES    = 6;
+  localparam int SEARCH_MIDDLE  = 25;
+  localparam int STARTED_BYTES  = 7;
+
+  int scan_count = 0;
+
+  task automatic scan_pulse(input bit a, input bit b, input bit c);
+    #(CAPTURE_HALF);
+    scan_count++;
+    {scan_clk_a, scan_clk_b, scan_clk_c} = {a, b, c};
+    #(CAPTURE_HALF);
+    {scan_clk_a, scan_clk_b, scan_clk_c} = 3'b000;
+  endtask
+
+  // The clock muxes switch while every functional clock is low
+  task automatic set_test_mode(input bit value);
+    wait (!core_clk && !fe_clk && !dsp_clk);
+    test_mode = value;
+  endtask
+
+  // Case bytes [first, last), one at each pulse of all three scan clocks
+  task automatic scan_send(input int first, input int last);
+    for (int i = first; i < last; i++) begin
+      fe_valid = 1'b1;
+      fe_start = in_bytes[i][9];
+      fe_erase = in_bytes[i][8];
+      fe_data  = in_bytes[i][7:0];
+      note_byte(i);
+      bytes_sent++;
+      scan_pulse(1'b1, 1'b1, 1'b1);
+    end
+    fe_valid = 1'b0;
+  endtask
+
+  task automatic reset_chip();
+    pulse_reset(1'b1, 1'b1, RESET_NS);
+    wait_link(5000.0);
+  endtask
+
+  // After each pulse of all three clocks, scan_clk_a alone runs a row read.
+  // The first pass-2 row is then read at edges that the buffers never see, no
+  // read data returns, and pass 2 waits until the chip is reset.
+  task automatic test_capture_stall();
+    realtime quiet_end;
+    bit      done;
+    int      stalled;
+
+    status_model     = 1'b0;
+    default_required = 1'b0;
+    ready_mode       = READY_STALL;
+    stalled          = sent_count;
+    set_test_mode(1'b1);
+    scan_send(0, block_first[0] + PACKET_BYTES);
+    repeat (SETTLE_PULSES)
+      scan_pulse(1'b1, 1'b1, 1'b1);
+    repeat (CAPTURE_ROUNDS) begin
+      scan_pulse(1'b1, 1'b1, 1'b1);
+      repeat (ROW_PULSES)
+        scan_pulse(1'b1, 1'b0, 1'b0);
+    end
+    set_test_mode(1'b0);
+    ready_mode = READY_ALWAYS;
+
+    // busy, no release and no word
+    quiet_end = $realtime + STALL_NS;
+    done      = scan_out[0];
+    while ($realtime < quiet_end) begin
+      @(posedge core_clk);
+      if (dsp_valid) begin
+        fail("capture stall: a word left after pass-2 reads that the buffers missed");
+        break;
+      end
+    end
+    if (scan_out[4] != 1'b1 || scan_out[0] != done)
+      fail($sformatf("capture stall: scan_out = %06b, expected busy and no release", scan_out));
+
+    // the reset loses the block, which a later copy must not be taken for
+    reset_chip();
+    sent_out[stalled] = -1;
+    check_idle();
+  endtask
+
+  // Block 1 holds pass-2 rows whose search runs over every position and finds
+  // no root. While pass 2 searches the first of them, row 0 of block 2 waits
+  // for the decoder and row 1 has its first seven bytes in. One scan_clk_a
+  // pulse with scan_en high then reloads the waiting job from row 1 of block
+  // 2, which fails and marks that row. Block 2 is cut short, and block 1 must
+  // come out as the model gives it.
+  task automatic test_scan_enable();
+    int second;
+    int started;
+    int last;
+
+    second  = block_first[0] + PACKET_BYTES;
+    started = second + 1 + ROW_BYTES + STARTED_BYTES;
+    status_model     = 1'b1;
+    default_required = 1'b1;
+    ready_mode       = READY_STALL;
+    set_test_mode(1'b1);
+    scan_send(0, second);
+    last = scan_count;
+    while (scan_count < last + PASS2_TAKE + ROW_END_AFTER - BYTE_PULSES - 1 - ROW_BYTES)
+      scan_pulse(1'b1, 1'b1, 1'b1);
+    scan_send(second, started);
+    while (scan_count < last + PASS2_TAKE + SEARCH_MIDDLE - 1)
+      scan_pulse(1'b1, 1'b1, 1'b1);
+    scan_en = 1'b1;
+    scan_pulse(1'b1, 1'b0, 1'b0);
+    scan_en = 1'b0;
+    scan_pulse(1'b1, 1'b1, 1'b1);
+    set_test_mode(1'b0);
+
+    // The DSP runs fast to keep the run short
+    ready_mode = READY_ALWAYS;
+    dsp_period = FAST_DSP_NS;
+    test_stream_from(started);
+    dsp_period = dsp_nominal;
+  endtask
+
+  // Both parts on a fresh chip, with the scan_enable case
+  task automatic test_scan_clocks(input bit stall, input bit enable);
+    if (chains_found) begin
+      $display("scan chains found: capture runs with the scan clocks apart left out");
+      return;
+    end
+    load_case("scan_enable");
+    if (stall) begin
+      reset_chip();
+      test_capture_stall();
+    end
+    if (enable) begin
+      reset_chip();
+      test_scan_enable();
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1464,6 +1629,7 @@ module mantis_tb;
       "backpressure", "mbist": case_name = "workload";
       "ready_toggle":          case_name = "conceal";
       "resets":                case_name = "resets_stream";
+      "capture_stall":         case_name = "scan_enable";
       default:                 case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -1493,6 +1659,10 @@ module mantis_tb;
       "backpressure":  test_backpressure();
       "resets":        test_resets();
       "mbist":         test_mbist();
+      "capture_stall", "scan_enable": begin
+        probe_chains();
+        test_scan_clocks(test_name == "capture_stall", test_name == "scan_enable");
+      end
       // A packet's status shows between the next type byte and the fields after it
       "config_errors": begin
         gap_before_start = 300;

@@ -3,6 +3,7 @@
 # make_cases.py   Generator of the testbench case files
 # ----------------------------------------------------------------------------
 
+import dataclasses
 import pathlib
 import sys
 
@@ -718,6 +719,77 @@ def case_conceal(rng):
     return stream, check
 
 
+def solve_gf(matrix, target):
+    """Solves matrix x = target over GF(2^8) by Gauss-Jordan elimination."""
+    size = len(target)
+    rows = [list(matrix[i]) + [target[i]] for i in range(size)]
+    for col in range(size):
+        pivot = next(i for i in range(col, size) if rows[i][col])
+        rows[col], rows[pivot] = rows[pivot], rows[col]
+        scale = rows[col][col]
+        rows[col] = [model.gf_div(x, scale) for x in rows[col]]
+        for i in range(size):
+            if i != col and rows[i][col]:
+                factor = rows[i][col]
+                rows[i] = [x ^ model.gf_mul(factor, y) for x, y in zip(rows[i], rows[col])]
+    return [rows[i][size] for i in range(size)]
+
+
+def phantom_error(rng, columns, position):
+    """Errors in ten columns whose inner syndromes are those of one error at a
+    position beyond the row, so that the locator has degree 1 and no root."""
+    value = int(rng.integers(1, 256))
+    target = [model.gf_mul(value, model.gf_pow(position * i)) for i in range(10)]
+    matrix = [[model.gf_pow((model.COLUMNS - 1 - c) * i) for c in columns] for i in range(10)]
+    return solve_gf(matrix, target)
+
+
+def case_scan_enable(rng):
+    # Block 1 fails 17 rows in both inner passes and ten data columns in the
+    # outer pass. Each failed row holds, in the ten columns, the syndromes of
+    # one error at position 200 (pass 1) or 202 (pass 2), so each inner decode
+    # runs the whole search and finds no root. Block 2 stops after byte 6 of
+    # its row 1 and is cut short by a configuration packet.
+    base = 0x030900
+    draft = BlockDraft(rng, base)
+    rows = sorted(pick(rng, range(20, model.ROWS), 17))
+    columns = sorted(pick(rng, range(16, 168), 10))
+    for row in rows:
+        for column, value in zip(columns, phantom_error(rng, columns, 200)):
+            draft.received[row, column] ^= value
+    stream = draft.packet()
+
+    partial = BlockDraft(rng, base + 16)
+    cut_row, cut_bytes = 1, 7
+    stream += partial.packet()[:1 + cut_row * model.COLUMNS + cut_bytes]
+    stream += model.config_packet(Config())
+
+    def check(result):
+        problems = []
+        expect(problems, len(result.outputs) == 1, "block count")
+        expect(problems, result.parse.discarded_blocks == 1, "discarded blocks")
+        decoded = result.decoded[0]
+        expect_sets(problems, "block 1", decoded, rows, columns, rows)
+        for row in rows:
+            for passed in (decoded.pass1[row], decoded.pass2[row]):
+                expect(problems, passed.status == "failed" and passed.errors == 1, f"row {row}: {passed}")
+        expect(problems, result.outputs[0].uncorrectable, "block 1: not uncorrectable")
+
+        # a mark on row 1 of block 1 shows at the DSP port
+        marked = dataclasses.replace(decoded, row_fail=decoded.row_fail.copy())
+        marked.row_fail[cut_row] = True
+        changed = model.read_block(marked, result.parse.blocks[0].config)
+        expect(problems, changed.words != result.outputs[0].words, "row 1 mark not visible")
+
+        # the start of block 2's row 1, taken as a whole row, fails pass 1
+        word = np.zeros(model.COLUMNS, dtype=np.uint8)
+        word[-cut_bytes:] = partial.received[cut_row, :cut_bytes]
+        expect(problems, model.INNER_CODE.decode(word).status == "failed", "partial row 1 decodes")
+        return problems
+
+    return stream, check
+
+
 CASES = [
     ("workload", 1, case_workload),
     ("formats", 2, case_formats),
@@ -728,6 +800,7 @@ CASES = [
     ("resets_stream", 7, case_resets_stream),
     ("passthrough", 8, case_passthrough),
     ("conceal", 9, case_conceal),
+    ("scan_enable", 10, case_scan_enable),
 ]
 
 
