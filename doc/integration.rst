@@ -278,6 +278,10 @@ The test pins are held as listed below in the two scan modes.
    capture    1          0        0        scan_clk_a, scan_clk_b, scan_clk_c
    =========  =========  =======  =======  ==================================
 
+Capture can leave a transfer between two groups half done, for example a
+buffer read of the inner decoder, which then waits until reset. ``rst_n``
+must therefore be pulsed after scan test and before functional use.
+
 The three scan clocks run at 20 MHz with the same waveform in shift and in
 capture. They are staggered by a third of the period to spread the shift
 current, and the offset also covers hold between groups. The waveforms are
@@ -331,7 +335,9 @@ clocks stopped, and the clocks then started. Each chain received a 32-bit
 marker and a PRBS-23 stream 300 bits longer than the chain. Every
 ``scan_out[i]`` repeated its stream after exactly 2,255 cycles, with no
 mismatch and no unknown bit. Capture was timed in sign-off but was not
-simulated by the project's testbenches.
+simulated on the final netlist. The testbench's mbist run simulates capture
+with the scan clocks pulsed apart on the RTL only, where the scan groups
+follow the units and not the layout's locations.
 
 9. Memory BIST
 ==============

@@ -300,6 +300,29 @@ A lockup latch (sg13g2_dllrq_1) sits where a chain passes between two trees of
 the same scan clock, and no chain ends on a synchronizer's first stage. Clock
 gates are sg13g2_slgcp_1 behind a wrapper, with test enable from ``scan_en``.
 
+In capture a register changes only at a rising edge of its group's scan
+clock, and while ``scan_en`` is high every clock gate passes that edge. The
+tester pulses scan_clk_a, scan_clk_b and scan_clk_c in that order in every
+50 ns cycle, so a handshake between units of two groups completes as it
+does on core_clk. A sequence that pulses one group's clock alone can leave
+such a handshake half done. A pass-2 read that the inner decoder issues
+with no following group b edge is never returned, for example, and pass 2
+then waits for its data until ``rst_n``. No block is released meanwhile, and
+busy (``scan_out[4]``) stays set when the functional mode returns. The chip
+must therefore be reset with ``rst_n`` after scan test and before functional
+use.
+
+In the RTL, ``ingest`` and ``inner_dec`` take their core clock from the
+group a mux, ``buf_ctrl``, ``outer_dec`` and the MBIST from the group b mux,
+and ``readout``, ``conceal`` and the write side of ``out_fifo`` from the
+group c mux. The layout moves whole units between the three core muxes by
+location, so the chain table gives each flop's group on the final netlist.
+
+A scan_clk_a pulse with ``scan_en`` high reloads a pass-1 row job that waits
+for the inner decoder from the row being received, with that row's number
+and buffer. The job's result, a mark or corrections, goes to that row of the
+buffer being filled and never to the other buffer.
+
 6.2 MBIST
 ---------
 
