@@ -270,15 +270,39 @@ bars were dropped. The later passes put bars into some of that room, so the
 fill holds 144 pieces fewer, and every density figure of the fill's log
 stayed within 0.1%. A short layout script outside the project, which counted 160,
 48, 27 and 10 pairs under 0.42 um on the GDS of drc-3, counted none on the
-rebuilt GDS. The extra rules have not yet been run through the sign-off on
-a GDS with this fix.
+rebuilt GDS.
+
+drc-4 ran the extra rules on the GDS of the release run full-5, which holds
+this fix (SHA-256 0658c329, the file that full-5 judged). It ran from the
+release checkout of commit 31470c5, beside the mutation runs of the bench,
+in 141 minutes, and its largest process peaked at 16 GB. Every rule passed.
+Its summary lines and the deck item of its report are quoted below.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8481 s
+         note: not counted: 993 markers inside black boxes, where a bond pad
+               meets its I/O cell (Pad.fR_M2 ... Pad.fR_TM2)
+   deck  pass  ran 863 KLayout rules, density
+
+The before-and-after counts of the extra rules are listed below.
+
+.. table:: Extra rules on the chip GDS
+
+   ===========  ==============================  ==============================
+   Rule         drc-3, route-7 before 2b9c51e   drc-4, release GDS of full-5
+   ===========  ==============================  ==============================
+   M2Fil.b      160                             0
+   M3Fil.b      48                              0
+   M4Fil.b      27                              0
+   M5Fil.b      10                              0
+   Any other    0                               0
+   ===========  ==============================  ==============================
 
 7. Not checked
 ==============
 
-The kit's extra DRC rules have not been run through the sign-off on a GDS
-with the fill spacing fix (section 6). The macros, pads and bond pads are
-black boxes to DRC and LVS. The rtl check compared 349 of 43,540 points in
+The macros, pads and bond pads are black boxes to DRC and LVS. The rtl check compared 349 of 43,540 points in
 full-2, 342 in full-3 and 344 of 43,594 in full-4 by 20,000 random cycles
 and not by proof (the interpolator's product registers). The sign-off's
 antenna check reads the LEF's antenna values only, and the pads' core inputs

@@ -45,15 +45,15 @@ the hand-off views with their read-back (handoff-3).
 | Electrical (slew, capacitance, fanout) | Liberty and SDC limits | pass | full-5, 31470c5 |
 | Clock trees, func, slow corner | macros about 0.7 ns early | core_clk 2.61 to 2.97 ns from its pad, skew 0.363 ns, macros 0.69 to 1.11 ns ahead | own-3, 31470c5 |
 | DRC with the kit's density rules, LVS | clean | pass, 0 markers outside the kit's black boxes | full-5, 31470c5 |
-| DRC with the kit's extra rules | clean | 245 filler spacing markers on route-7 before commit 2b9c51e, none of any other rule; not run on the release GDS | drc-3, 2acef05 |
+| DRC with the kit's extra rules | clean | pass, 0 markers in 863 rules outside the kit's black boxes (245 filler spacing markers before commit 2b9c51e, drc-3) | drc-4, 31470c5 |
 | Antennas, strict copy of the kit's deck | no marker | 0 markers in 31 rules | own-3, 31470c5 |
 | Static drop, each rail | 2% at 1.25 x the heavier power | 0.51% VDD, 0.31% VSS (workload windows and shift at 1.25 x 38.1 mW); sign-off 0.24% at the workload's 36.2 mW in the core | own-3, full-5 |
 | RTL against the final netlist, gate-level simulation | pass | pass (347 of 43,594 points by random runs) | full-5, 31470c5 |
 | Block budget (`bench_block_cycles`) | 40,000 cycles | 38,820 | full-5, 31470c5 |
 | MBIST length | about 10,300 cycles | 10,248 (RTL and final netlist) | full-5, own-3 |
 | RTL coverage | 90% of lines and branches | 99.8%, 98.8% | full-5, 31470c5 |
-| Mutants caught, CI draw | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | full-5, 31470c5 |
-| Mutants caught, draws of seeds 2 and 3 | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20; 26 of 30, 20 of 20 | mut-5, mut-4, 2f0147e |
+| Mutants caught, CI draw | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | mut-9, 27f8778 |
+| Mutants caught, draws of seeds 2 and 3 | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20; 26 of 30, 20 of 20 | mut-10, mut-11, 27f8778 |
 | Standard cells | 184,000 (twice the 92,000 planned) | 91,850 after synthesis (13,530 flops) | full-5, 31470c5 |
 | Die area | 13,340,000 um2 | 13,337,104 um2 (3,652 um square) | full-5, 31470c5 |
 | Utilization at the floorplan | 54% | 54.0% | own-3, 31470c5 |
@@ -71,9 +71,9 @@ Release 1.0 is commit 31470c5. Its release run ends SIGNOFF OPEN with only
 the routing check's tool row open, and every own check and the hand-off
 read-back pass. Every figure of the table above was compared with the
 closure run full-4, and only the DRC result and the count of rtl points
-settled by random cycles moved (runs/release.rst). The items under Status
-stand open at this release, the kit's extra DRC rules on the release GDS
-among them.
+settled by random cycles moved (runs/release.rst). The kit's extra DRC rules
+passed on the release GDS afterwards (drc-4). The items under Status stand
+open at this release.
 
 ## Status
 
@@ -94,13 +94,11 @@ stand in `signoff/pending`.
 
 Noted and not closed:
 
-- The kit's extra DRC rules (`-D decks=extra`) ran to the end on route-7's
-  GDS in run drc-3 and found only 245 pairs of metal fill bars under the
-  0.42 um filler spacing. Commit 2b9c51e drops one bar of each such pair, but
-  the extra rules have not yet run through the sign-off on a GDS with that
-  fix. The macros, pads and bond pads are black boxes to DRC and LVS.
-- Two mutation survivors of the CI draw are open, not shown to be
-  equivalent (`runs/mutants.rst`).
+- The macros, pads and bond pads are black boxes to DRC and LVS.
+- The mutation survivors left in the three draws are reasoned equivalent,
+  not proved (`runs/mutants.rst`). The capture run that catches the ingest
+  survivor is aligned to a measured cycle count and must be measured again
+  after a change in the decoders' timing.
 - A BIST march started during a block's outer pass leaves the outer
   decoder's job running, and it corrupts the next block if that arrives
   within about 4,700 cycles (run bist-1, design review finding F1). The RTL
@@ -144,4 +142,5 @@ to 40 GB with eight jobs and must run alone, and then the own checks, of
 which the strict antenna deck takes over an hour. In the release run it ran
 as `make signoff THREADS=8 OWN_CHECK_JOBS=4 SIGNOFF_FLAGS=--record`. The
 kit's extra DRC rules run with `signoff run signoff/mantis_chip.toml -D
-decks=extra --only drc`, which took 115 minutes and about 37 GB in drc-3.
+decks=extra --only drc`, which took 115 and 141 minutes and up to 37 GB in
+drc-3 and drc-4.
