@@ -248,6 +248,10 @@ same machine, the mbist run took 3.9 s against 3.6 s before the change, and
 the two parts 0.5 s each with ``+test=capture_stall`` and
 ``+test=scan_enable``.
 
+The release run full-6 (commit 6b1fb7b) drew the default mutants again and
+caught 27 of 30 and 20 of 20. Its gatesim passed the mbist run with both
+capture parts on the synthesized netlist from all four starts.
+
 6. Not checked
 ==============
 
@@ -261,10 +265,8 @@ decodes leaves the next block wrong unless the chip is reset. This is
 finding F1 of the Mantis-ECC Design Review (run bist-1), and the
 specification now requires an idle decoder when a march starts.
 
-The capture parts of section 3 were not run by the sign-off gatesim either.
-Run alone on the synthesized netlist in build/synth of 25 December, which is
-older than many RTL changes since, both passed from a random start. On the
-layout's netlist the chain probe finds chains and both parts are left out.
+The capture parts of section 3 ran in the sign-off gatesim of full-6 on
+the synthesized netlist only. On the layout's netlist the chain probe finds chains and both parts are left out.
 Its scan groups are drawn by location, and the chain table of route-7 ends
 chain 1 of group a at a read register of buffer macro 0, which the RTL clocks
 from the group b mux. Whether the layout's capture clocks follow the RTL's

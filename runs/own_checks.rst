@@ -56,6 +56,11 @@ The release run (own-3, in the same ``make signoff`` as full-5, commit
 spacing fix. Every figure of the table above came out the same, and
 check-antenna again found 0 markers in 31 rules.
 
+The release run of release 1.1 (own-4, in the same ``make signoff`` as
+full-6, commit 6b1fb7b) ran every check again on the same layout and GDS.
+Every check's output lines were equal to own-3's apart from times and
+paths, and check-antenna again found 0 markers in 31 rules.
+
 The checks were run earlier on layout route-5 (commit 4d3dad4), the layout of the
 whole sign-off run full-3, with ``make own-checks``. The results
 are listed below.

@@ -1,13 +1,126 @@
 .. ----------------------------------------------------------------------------
-.. release.rst   Release 1.0 run and its comparison
+.. release.rst   Release runs and their comparison
 .. ----------------------------------------------------------------------------
 
-====================
-Release 1.0 Run
-====================
+============
+Release Runs
+============
 
-1. Run
-======
+Releases 1.0 and 1.1 build the same layout and the same chip GDS. Release 1.1
+adds the testbench's capture runs that catch the last two open mutation
+survivors, and the specification's rules for capture and for MBIST: a reset
+after scan test, and an idle decoder when a march starts.
+
+1. Release 1.1
+==============
+
+1.1 Run
+-------
+
+Release 1.1 is commit 6b1fb7b. Its release run was the same sequence as
+that of release 1.0, one ``make signoff THREADS=8 OWN_CHECK_JOBS=4
+SIGNOFF_FLAGS=--record`` from a clean checkout into an empty build folder,
+then ``make handoff`` and ``make check-handoff``, alone on the machine. It
+ran the whole sign-off (run full-6), every own check (own-4) and the
+hand-off views with their read-back (handoff-4). The steps and their times
+are listed below.
+
+.. table:: Release 1.1 run steps
+
+   ==========================================  ===========  ============
+   Step                                        Time         Result
+   ==========================================  ===========  ============
+   Synthesis to final database                 3.3 min      route-7
+   GDS merge, seal ring and fill               40 min       chip GDS
+   Whole sign-off (full-6)                     100 min      SIGNOFF OPEN
+   Own checks, four at a time (own-4)          73 min       all pass
+   Hand-off views and read-back (handoff-4)    2 min        all pass
+   ==========================================  ===========  ============
+
+The final DEF is the same file, byte for byte, as that of release 1.0. The
+chip GDS differs from release 1.0's only in the date stamps of its library
+and cell headers: with those 412 stamps zeroed, the 29,047,854 records of
+both files have the same SHA-256. A short script outside the project made
+that comparison, and gave another digest when one coordinate byte was
+changed. The extra-rule DRC run drc-4 on release 1.0's GDS therefore holds
+for this GDS too.
+
+1.2 Verdict
+-----------
+
+The sign-off ends SIGNOFF OPEN, and the one open item is again the routing
+check's top_layer, whose pending row starts with 'tool:'. Its summary lines
+are quoted below.
+
+.. code-block:: text
+
+   PASS  lock design size bench placement structure antenna equiv crossings
+         coverage grid parasitics electrical slack macros corners exceptions
+         clocks constrained sdc power ir gatesim mutants drc lvs rtl goals
+   OPEN  routing      5 of 6 items passed, 5398 s
+         fail top_layer: 70 nets above Metal5: bist_en on TopMetal2 at
+              481.000 105.000 um, ... [open: tool: ...]
+   PASS  gatesim      24 of 24 items passed, 5065 s
+   PASS  mutants      2 of 2 items passed, 5565 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN mantis_chip (not signed off): 28 passed; open: routing;
+         not applicable: frozen, rebuilt, levels, faults, record
+
+The mbist run passed in gatesim on both netlists from all four starts. On
+the synthesized netlist, which has no chains, it ran the two capture parts
+with the scan clocks pulsed apart. On the final netlist the chain probe
+found the chains and left both parts out, as it leaves out the stale-word
+marches.
+
+Every own check passed (own-4), and ``make signoff`` ended with exit 0 after
+3 hours 40 minutes. Their output lines were the same as own-3's, apart from
+times and paths. check-antenna again found 0 markers in 31 rules.
+``make check-handoff`` read every view back (handoff-4). The hand-off GDS
+has the same SHA-256 as the GDS that full-6 judged, and the timing view's
+720 arc values were again within 0.262% of flat timing. The four inputs
+bounded by set_max_delay were not compared, as before.
+
+1.3 Comparison with release 1.0
+-------------------------------
+
+Every figure of the README's table was compared with release 1.0's run.
+The sign-off's 15 recorded figures in runs/signoff.csv are equal to
+full-5's, digit for digit, and the file is unchanged. The figures that
+differ are listed below.
+
+.. table:: Figures that moved
+
+   ==============================  =====================  =====================
+   Figure                          full-5, own-3          full-6, own-4
+   ==============================  =====================  =====================
+   Mutants caught, CI draw         27 of 30, 18 of 20     27 of 30, 20 of 20
+   rtl points by random cycles     347 of 43,594          340 of 43,540
+   Branch coverage                 98.8%                  98.9%
+   Bench runs, all together        57 s                   63 s
+   Whole sign-off time             95 min                 100 min
+   ==============================  =====================  =====================
+
+The mutation count follows the capture runs (runs/mutants.rst). The rtl
+check settles most points by proof and the rest by 20,000 random cycles,
+and its point count moved with the same netlists. Every other figure of
+the README's table, from slack, power and static drop to the cell count,
+area, chains, hold cells, clock trees, port timing and the hand-off arcs,
+came out the same.
+
+1.4 Not checked
+---------------
+
+The kit's extra DRC rules were not run in this release run, for the reason
+given in section 1.1. The capture parts of the mbist run were not simulated
+on the final netlist, whose scan groups follow the layout. The estimate of
+the DSP outputs' bounce was not repeated, and the BIST precondition of
+design review finding F1 stands as before.
+
+2. Release 1.0
+==============
+
+2.1 Run
+-------
 
 Release 1.0 is commit 31470c5. The release run was one ``make signoff
 THREADS=8 OWN_CHECK_JOBS=4 SIGNOFF_FLAGS=--record`` from a clean checkout of
@@ -37,8 +150,8 @@ only in the run's label. The chip GDS differs from full-4's by the
 fill spacing fix of commit 2b9c51e, which leaves 144 metal fill pieces
 fewer, and by the Metal2 fill bars of commit 639fa26.
 
-2. Verdict
-==========
+2.2 Verdict
+-----------
 
 The sign-off ends SIGNOFF OPEN, and the one open item is the routing
 check's top_layer, whose pending row starts with 'tool:'. Its summary lines
@@ -66,8 +179,8 @@ timing, and the four inputs bounded by set_max_delay were not compared.
 The project's own row ``dsp_bounce`` stays in signoff/pending. It is no
 sign-off check, and its estimate (run dsp-1) was not repeated.
 
-3. Comparison with the README
-=============================
+2.3 Comparison with the README
+------------------------------
 
 Every figure that the README took from full-4 and own-2 was compared with
 the release run. The sign-off's 15 recorded figures in runs/signoff.csv are
@@ -91,12 +204,12 @@ Every other figure of the README's table, from setup, capture, shift and
 hold slack to power, static drop, coverage, mutants, cell count, area, scan
 chains, hold cells, clock trees and port timing, came out the same.
 
-4. Not checked
-==============
+2.4 Not checked
+---------------
 
-The kit's extra DRC rules were not run on the release GDS. Their run on
+The kit's extra DRC rules were not run in the release run. Their run on
 route-7's GDS before the fill spacing fix (drc-3, runs/signoff.rst section 6)
-found only filler spacing markers, and a layout script outside the project
-found none of those on the GDS with the fix. The estimate of the DSP
+found only filler spacing markers. They were run on the release GDS itself
+afterwards (drc-4) and passed. The estimate of the DSP
 outputs' bounce was not repeated, and the two open mutation survivors and
 the BIST precondition of design review finding F1 stand as before.

@@ -50,3 +50,6 @@ own-3,2026-12-26,31470c5,6 final and GDS (own checks),,,,,,8473339,release run: 
 handoff-3,2026-12-26,31470c5,6 final (hand-off views),,,,,,8473339,release checkout after full-5: make handoff and make check-handoff pass; 720 arc values within 0.262% of flat timing; hand-off GDS identical to the judged GDS
 mut-9,2026-12-26,27f8778,RTL simulation (mutation check; default draw),,,,,,,bench with capture runs with the scan clocks pulsed apart: 27 of 30 and 20 of 20; inner_p2 read valid stuck at 1 and ingest block_buf inverted caught by the mbist run; seeds 2 and 3 unchanged at 30 and 26 of 30 (mut-10 and mut-11; runs/mutants.rst)
 drc-4,2026-12-26,31470c5,6 final and GDS (sign-off drc with the extra rules),,,,,0,8473339,release GDS of full-5 (SHA-256 0658c329...) with -D decks=extra: 3 of 3 items pass; 863 rules; 0 markers outside the kit's black boxes; 141 min beside the mutation runs
+full-6,2026-12-26,6b1fb7b,6 final and GDS (whole sign-off),+0.249,0.000,+0.162,,0,8473339,release 1.1 run: make signoff from a clean checkout with --record; route-7 again (DEF identical; GDS identical but for date stamps); SIGNOFF OPEN: 28 checks pass; routing open (tool row); mutants 27 of 30 and 20 of 20; 100 min
+own-4,2026-12-26,6b1fb7b,6 final and GDS (own checks),,,,,,8473339,release 1.1 run: every own check on route-7 after full-6; output equal to own-3 apart from times and paths; strict antennas 0 markers; 73 min
+handoff-4,2026-12-26,6b1fb7b,6 final (hand-off views),,,,,,8473339,release 1.1 checkout after full-6: make handoff and make check-handoff pass; 720 arc values within 0.262% of flat timing; hand-off GDS identical to the judged GDS

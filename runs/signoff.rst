@@ -24,6 +24,9 @@ kit's seal ring and the fill of flow/chip_gds.py. The runs are listed below.
    full-4  route-7 (ac21c14), closure   103 min    27 checks pass, drc fails (M2Fil.h),
                                                    routing open
    full-5  route-7 (31470c5), release   95 min     28 checks pass, routing open
+           1.0
+   full-6  route-7 (6b1fb7b), release   100 min    28 checks pass, routing open
+           1.1
    ======  ===========================  =========  ====================================
 
 full-1 ran beside a second timing run and was stopped by the kernel after
@@ -232,6 +235,11 @@ full-5 is the release run, one ``make signoff`` from a clean checkout of
 commit 31470c5 with the fill fixes of sections 5 and 6. It built route-7
 again and ends SIGNOFF OPEN with routing's tool row alone, drc passing. Its
 record and comparison are in runs/release.rst.
+
+full-6 is the release run of release 1.1 (commit 6b1fb7b), with the same
+layout and the testbench's capture runs. It ends as full-5 did, with the
+same 15 recorded figures, and the default mutation draw now catches 20 of
+20 in control logic (runs/release.rst).
 
 6. The kit's extra rules
 ========================

@@ -28,52 +28,55 @@ coverage check with the testbench.
 ## Targets and results
 
 Each figure names the run and the commit it comes from. Runs are listed in
-`runs/runs.csv` and described in `runs/`. The release run is one `make
-signoff` from a clean checkout of commit 31470c5, followed by `make handoff`
-and `make check-handoff` (runs/release.rst). It built layout route-7 again
-and ran the whole sign-off (full-5), the project's own checks (own-3) and
-the hand-off views with their read-back (handoff-3).
+`runs/runs.csv` and described in `runs/`. The release run of release 1.1 is
+one `make signoff` from a clean checkout of commit 6b1fb7b, followed by
+`make handoff` and `make check-handoff` (runs/release.rst). It built layout
+route-7 again and ran the whole sign-off (full-6), the project's own checks
+(own-4) and the hand-off views with their read-back (handoff-4).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | OPEN: 28 checks pass, routing open on a tool finding (below) | full-5, 31470c5 |
-| core_clk setup, slow corner, func and mbist | 105 MHz, WNS >= 0 | +0.249 ns | full-5, 31470c5 |
-| Setup in capture and shift | WNS >= 0 | +1.574 ns, +5.697 ns | full-5, 31470c5 |
-| Hold, every mode and corner | >= 0 | +0.162 ns | full-5, 31470c5 |
-| DSP port, dsp_clk pad to loaded output pad | 14 ns of 40 ns | 7.809 ns used, setup +4.991 ns (slow), hold +2.297 ns (fast) | own-3, 31470c5 |
-| Port timing of every interface and mode | >= 0 | pass, worst +0.323 ns (scan_in in func) | own-3, 31470c5 |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | pass | full-5, 31470c5 |
-| Clock trees, func, slow corner | macros about 0.7 ns early | core_clk 2.61 to 2.97 ns from its pad, skew 0.363 ns, macros 0.69 to 1.11 ns ahead | own-3, 31470c5 |
-| DRC with the kit's density rules, LVS | clean | pass, 0 markers outside the kit's black boxes | full-5, 31470c5 |
+| Whole sign-off | SIGNOFF PASS | OPEN: 28 checks pass, routing open on a tool finding (below) | full-6, 6b1fb7b |
+| core_clk setup, slow corner, func and mbist | 105 MHz, WNS >= 0 | +0.249 ns | full-6, 6b1fb7b |
+| Setup in capture and shift | WNS >= 0 | +1.574 ns, +5.697 ns | full-6, 6b1fb7b |
+| Hold, every mode and corner | >= 0 | +0.162 ns | full-6, 6b1fb7b |
+| DSP port, dsp_clk pad to loaded output pad | 14 ns of 40 ns | 7.809 ns used, setup +4.991 ns (slow), hold +2.297 ns (fast) | own-4, 6b1fb7b |
+| Port timing of every interface and mode | >= 0 | pass, worst +0.323 ns (scan_in in func) | own-4, 6b1fb7b |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | pass | full-6, 6b1fb7b |
+| Clock trees, func, slow corner | macros about 0.7 ns early | core_clk 2.61 to 2.97 ns from its pad, skew 0.363 ns, macros 0.69 to 1.11 ns ahead | own-4, 6b1fb7b |
+| DRC with the kit's density rules, LVS | clean | pass, 0 markers outside the kit's black boxes | full-6, 6b1fb7b |
 | DRC with the kit's extra rules | clean | pass, 0 markers in 863 rules outside the kit's black boxes (245 filler spacing markers before commit 2b9c51e, drc-3) | drc-4, 31470c5 |
-| Antennas, strict copy of the kit's deck | no marker | 0 markers in 31 rules | own-3, 31470c5 |
-| Static drop, each rail | 2% at 1.25 x the heavier power | 0.51% VDD, 0.31% VSS (workload windows and shift at 1.25 x 38.1 mW); sign-off 0.24% at the workload's 36.2 mW in the core | own-3, full-5 |
-| RTL against the final netlist, gate-level simulation | pass | pass (347 of 43,594 points by random runs) | full-5, 31470c5 |
-| Block budget (`bench_block_cycles`) | 40,000 cycles | 38,820 | full-5, 31470c5 |
-| MBIST length | about 10,300 cycles | 10,248 (RTL and final netlist) | full-5, own-3 |
-| RTL coverage | 90% of lines and branches | 99.8%, 98.8% | full-5, 31470c5 |
-| Mutants caught, CI draw | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | mut-9, 27f8778 |
+| Antennas, strict copy of the kit's deck | no marker | 0 markers in 31 rules | own-4, 6b1fb7b |
+| Static drop, each rail | 2% at 1.25 x the heavier power | 0.51% VDD, 0.31% VSS (workload windows and shift at 1.25 x 38.1 mW); sign-off 0.24% at the workload's 36.2 mW in the core | own-4, full-6 |
+| RTL against the final netlist, gate-level simulation | pass | pass (340 of 43,540 points by random runs) | full-6, 6b1fb7b |
+| Block budget (`bench_block_cycles`) | 40,000 cycles | 38,820 | full-6, 6b1fb7b |
+| MBIST length | about 10,300 cycles | 10,248 (RTL and final netlist) | full-6, own-4 |
+| RTL coverage | 90% of lines and branches | 99.8%, 98.9% | full-6, 6b1fb7b |
+| Mutants caught, CI draw | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | full-6, 6b1fb7b |
 | Mutants caught, draws of seeds 2 and 3 | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20; 26 of 30, 20 of 20 | mut-10, mut-11, 27f8778 |
-| Standard cells | 184,000 (twice the 92,000 planned) | 91,850 after synthesis (13,530 flops) | full-5, 31470c5 |
-| Die area | 13,340,000 um2 | 13,337,104 um2 (3,652 um square) | full-5, 31470c5 |
-| Utilization at the floorplan | 54% | 54.0% | own-3, 31470c5 |
-| Scan groups and chains | groups within 5%, chains within 2% | 3 x 4,510 flops, 6 chains of 2,255 | own-3, 31470c5 |
-| Scan shift, MBIST, four-state reset on the final netlist | pass | pass | own-3, 31470c5 |
-| Hold buffers | under 8% of cell area | 3.63% | own-3, 31470c5 |
-| TopMetal2 spacing (TM2.bR) on the GDS | 5 um | no violation | own-3, 31470c5 |
-| Routing | no violation, signals on Metal1 to Metal5 | 0 violations; no signal wire above Metal5 | full-5, own-3 |
-| Hand-off views read back | Liberty arcs within 1% of flat timing | 720 values within 0.262%; GDS identical to the judged one | handoff-3, 31470c5 |
+| Standard cells | 184,000 (twice the 92,000 planned) | 91,850 after synthesis (13,530 flops) | full-6, 6b1fb7b |
+| Die area | 13,340,000 um2 | 13,337,104 um2 (3,652 um square) | full-6, 6b1fb7b |
+| Utilization at the floorplan | 54% | 54.0% | own-4, 6b1fb7b |
+| Scan groups and chains | groups within 5%, chains within 2% | 3 x 4,510 flops, 6 chains of 2,255 | own-4, 6b1fb7b |
+| Scan shift, MBIST, four-state reset on the final netlist | pass | pass | own-4, 6b1fb7b |
+| Hold buffers | under 8% of cell area | 3.63% | own-4, 6b1fb7b |
+| TopMetal2 spacing (TM2.bR) on the GDS | 5 um | no violation | own-4, 6b1fb7b |
+| Routing | no violation, signals on Metal1 to Metal5 | 0 violations; no signal wire above Metal5 | full-6, own-4 |
+| Hand-off views read back | Liberty arcs within 1% of flat timing | 720 values within 0.262%; GDS identical to the judged one | handoff-4, 6b1fb7b |
 | DSP output bounce (own margin) | 0.33 V on a quiet line | 0.91 V at the fast corner with two I/O supply pairs (estimate, assumed 5 nH a lead) | dsp-1, 4d3dad4 |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 31470c5. Its release run ends SIGNOFF OPEN with only
-the routing check's tool row open, and every own check and the hand-off
-read-back pass. Every figure of the table above was compared with the
-closure run full-4, and only the DRC result and the count of rtl points
-settled by random cycles moved (runs/release.rst). The kit's extra DRC rules
-passed on the release GDS afterwards (drc-4). The items under Status stand
-open at this release.
+Release 1.1 is commit 6b1fb7b. It builds the same layout and the same chip
+GDS as release 1.0, and adds the testbench's capture runs, which catch the
+last two open mutation survivors, and the specification's rules for capture
+and MBIST (a reset after scan test, an idle decoder when a march starts).
+Its release run ends SIGNOFF OPEN with only the routing check's tool row
+open, and every own check and the hand-off read-back pass (full-6, own-4,
+handoff-4). The kit's extra DRC rules passed on the same GDS (drc-4).
+
+Release 1.0 is commit 31470c5 (full-5, own-3, handoff-3). Both release runs
+are compared in runs/release.rst.
 
 ## Status
 
@@ -85,7 +88,7 @@ stand in `signoff/pending`.
   I/O cell by abutment, and the router draws nothing above Metal5. Its pending
   row starts with 'tool:', and `check-top-layer` (checks/top_layer.py) stands
   in for it and passes. The same item failed again with the current sign-off
-  version on route-5 and route-7 (routing-2, routing-3).
+  version on route-5 and route-7 (routing-2, routing-3, full-6).
 - `dsp_bounce`: the 35 DSP outputs switch together on the ring's two IOVDD
   and two IOVSS pads. The 16 mA pads lower the quiet-line noise from 1.22 V
   to an estimated 0.91 V at the fast corner, against a 0.33 V margin. The
@@ -104,8 +107,11 @@ Noted and not closed:
   within about 4,700 cycles (run bist-1, design review finding F1). The RTL
   is not changed. The specification and the integration notes require the
   decoder to be idle when a march starts.
-- The testbench's runs took 57 s together in full-5, against the sign-off's
+- The testbench's runs took 63 s together in full-6, against the sign-off's
   40 s aim.
+- The capture runs follow the RTL's scan groups, so they run on the RTL and
+  the synthesized netlist but not on the final netlist, whose groups follow
+  the layout.
 - The paths of four inputs bounded by set_max_delay cannot be compared with
   a timing view.
 
