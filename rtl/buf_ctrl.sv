@@ -99,11 +99,13 @@ module buf_ctrl
   input  logic [3:0]    sec_idx,
   input  logic          rd_release,
   input  logic          rd_abort,
+  input  logic          window_held,
 
   // status
   output logic          stat_busy,
   output logic          release_pulse,
   output logic          release_uncorrectable,
+  output logic          march_lost,
 
   // BIST
   input  logic          bist_active,
@@ -370,6 +372,7 @@ module buf_ctrl
   logic          read_pick;
   logic          read_end;
   logic          abort_now;
+  logic          march_drop;
 
   // buffer selection, oldest first
   always_comb begin
@@ -391,6 +394,9 @@ module buf_ctrl
   assign read_launch = ~reading & |read_ready & ~bist_active;
 
   assign abort_now = reading & rd_abort;
+
+  // A march drops the block in flight, in a buffer or still in the window
+  assign march_drop = bist_active & (~&free_buf | window_held);
   assign read_end = reading & (rd_release | rd_abort);
 
   // ownership and hand-over
@@ -466,7 +472,7 @@ module buf_ctrl
 
       if (acquire)
         lost_pending <= 1'b0;
-      else if (abort_now && free_buf[~rd_buf])
+      else if (march_drop || (abort_now && free_buf[~rd_buf]))
         lost_pending <= 1'b1;
     end
   end
@@ -516,7 +522,9 @@ module buf_ctrl
     if (!rst_n) begin
       release_pulse <= 1'b0;
       release_uncorrectable <= 1'b0;
+      march_lost <= 1'b0;
     end else begin
+      march_lost <= march_drop;
       release_pulse <= reading & rd_release & ~bist_active;
       if (reading && rd_release)
         release_uncorrectable <= |col_fail[rd_buf] | |sector_fail[rd_buf];

@@ -35,13 +35,14 @@ module dsp_port
   assign skid_empty = skid_count == 2'd0;
 
   // output registers
+  // With the core side down, a shown word stays until the DSP takes it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dsp_valid <= 1'b0;
       dsp_tag <= '0;
       dsp_data <= '0;
     end else if (!core_side_up_sync) begin
-      dsp_valid <= 1'b0;
+      dsp_valid <= dsp_valid & ~dsp_ready;
     end else if (advance) begin
       dsp_valid <= ~skid_empty | pop;
       {dsp_tag, dsp_data} <= skid_empty ? fifo_data : skid_head;

@@ -8,6 +8,7 @@ module inner_berlekamp
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             clear,
 
   input  logic             start,
   input  logic [9:0][7:0]  start_syndromes,
@@ -22,7 +23,8 @@ module inner_berlekamp
   output logic [9:0][7:0]  omega,
   output logic [3:0]       length,
   output logic [3:0]       degree,
-  output logic [3:0]       erasures
+  output logic [3:0]       erasures,
+  output logic             idle
 );
 
   typedef enum logic [2:0] {
@@ -60,6 +62,7 @@ module inner_berlekamp
   logic [3:0]       new_length;
 
   assign solved           = (state == BM_SOLVED);
+  assign idle             = (state == BM_IDLE) | (state == BM_SOLVED);
   assign discrepancy_zero = (discrepancy == 8'h00);
   assign last_step        = (step == 4'd9);
   assign new_length       = step + 4'd1 + erasures - length;
@@ -126,6 +129,8 @@ module inner_berlekamp
       length   <= 4'd0;
       erasures <= 4'd0;
       clean    <= 1'b0;
+    end else if (clear) begin
+      state    <= BM_IDLE;
     end else if (start) begin
       step     <= start_erasures;
       index    <= 4'd0;

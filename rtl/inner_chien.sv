@@ -7,6 +7,7 @@ module inner_chien
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             clear,
 
   input  logic             start,
   input  logic             padded,
@@ -19,7 +20,8 @@ module inner_chien
   output logic [7:0]       fix_value,
 
   output logic             done,
-  output logic [3:0]       root_count
+  output logic [3:0]       root_count,
+  output logic             idle
 );
 
   localparam int         POINTS     = 8;
@@ -116,6 +118,7 @@ module inner_chien
   assign block_finished = (state == SEARCH_SCAN) && ((root & ~pick) == 8'h00);
   assign chien_step     = block_finished;
   assign done           = (state == SEARCH_DONE);
+  assign idle           = (state == SEARCH_IDLE) | (state == SEARCH_DONE);
 
   // scan control
   always_ff @(posedge clk or negedge rst_n) begin
@@ -125,6 +128,8 @@ module inner_chien
       served     <= 8'h00;
       drain      <= 2'd0;
       root_count <= 4'd0;
+    end else if (clear) begin
+      state      <= SEARCH_IDLE;
     end else if (start) begin
       state      <= SEARCH_SCAN;
       block      <= 5'd0;

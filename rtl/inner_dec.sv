@@ -8,6 +8,8 @@ module inner_dec
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        bist_en_sync,
+  output logic        idle,
 
   // pass 1 from ingest
   input  logic        p1_valid,
@@ -56,6 +58,7 @@ module inner_dec
   } job_state_t;
 
   job_state_t       state;
+  logic             clear;
   logic             job_pass2;
   logic             job_buf;
   logic [7:0]       job_row;
@@ -75,6 +78,7 @@ module inner_dec
   // pass-2 rows
   logic             p2_pending;
   logic             p2_release;
+  logic             p2_idle;
   logic             p2_job_buf;
   logic [7:0]       p2_job_row;
   logic [9:0][7:0]  p2_syndromes;
@@ -89,6 +93,7 @@ module inner_dec
   logic [9:0][7:0]  solve_syndromes;
   logic [3:0]       solve_erasures;
   logic             solved;
+  logic             solver_idle;
   logic             clean;
   logic [10:0][7:0] lambda;
   logic [9:0][7:0]  omega;
@@ -100,6 +105,7 @@ module inner_dec
   logic             search_start;
   logic             chien_step;
   logic             search_done;
+  logic             search_idle;
   logic [3:0]       root_count;
   logic             fix_valid;
   logic [7:0]       fix_column;
@@ -113,11 +119,24 @@ module inner_dec
   logic [63:0]      correct_wdata;
   logic [7:0]       correct_wmask;
 
+  // march clear
+  // A copy of the MBIST march flag, loaded from the same synchronized
+  // bist_en and placed beside the decoder. It rises with bist_active, so the
+  // decoder is idle from the second march cycle, and the flag's own tree to
+  // the macros gains no loads.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      clear <= 1'b0;
+    else
+      clear <= bist_en_sync;
+  end
+
   // pass-1 syndromes
   inner_p1_syndrome u_p1_syndrome (
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
+    .clear             (clear),
     .p1_valid          (p1_valid),
     .p1_byte           (p1_byte),
     .p1_erase          (p1_erase),
@@ -141,6 +160,7 @@ module inner_dec
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .clear         (clear),
     .p2_req        (p2_req),
     .p2_buf        (p2_buf),
     .p2_row        (p2_row),
@@ -154,7 +174,8 @@ module inner_dec
     .job_valid     (p2_pending),
     .job_buf       (p2_job_buf),
     .job_row       (p2_job_row),
-    .job_syndromes (p2_syndromes)
+    .job_syndromes (p2_syndromes),
+    .idle          (p2_idle)
   );
 
   // Pass 1 goes first, but a waiting pass-2 row is taken after each pass-1
@@ -172,6 +193,7 @@ module inner_dec
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
+    .clear            (clear),
     .start            (solve_start),
     .start_syndromes  (solve_syndromes),
     .start_erasures   (solve_erasures),
@@ -183,7 +205,8 @@ module inner_dec
     .omega            (omega),
     .length           (length),
     .degree           (degree),
-    .erasures         (erasures)
+    .erasures         (erasures),
+    .idle             (solver_idle)
   );
 
   // A length above the degree means the corrected row would keep nonzero
@@ -196,6 +219,7 @@ module inner_dec
   inner_chien u_chien (
     .clk        (clk),
     .rst_n      (rst_n),
+    .clear      (clear),
     .start      (search_start),
     .padded     (job_pass2),
     .lambda     (lambda),
@@ -205,7 +229,8 @@ module inner_dec
     .fix_column (fix_column),
     .fix_value  (fix_value),
     .done       (search_done),
-    .root_count (root_count)
+    .root_count (root_count),
+    .idle       (search_idle)
   );
 
   assign commit = (state == JOB_SEARCH) & search_done & (root_count == degree);
@@ -216,7 +241,7 @@ module inner_dec
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .clear      (solve_start),
+    .clear      (solve_start | clear),
     .fix_valid  (fix_valid),
     .fix_column (fix_column),
     .fix_value  (fix_value),
@@ -242,6 +267,8 @@ module inner_dec
       job_row      <= 8'd0;
       job_fail     <= 1'b0;
       favour_pass2 <= 1'b0;
+    end else if (clear) begin
+      state        <= JOB_IDLE;
     end else begin
       case (state)
         JOB_IDLE: begin
@@ -286,6 +313,8 @@ module inner_dec
   assign row_clr = (state == JOB_FINISH) & job_pass2 & ~job_fail;
   assign row_buf = job_buf;
   assign row_idx = job_row;
+
+  assign idle = (state == JOB_IDLE) & ~p1_busy & p2_idle & solver_idle & search_idle & ~correct_req;
 
   // client port, corrections ahead of pass-2 reads
   assign reader_gnt = inr_gnt & ~correct_req;

@@ -8,6 +8,7 @@ module inner_p1_syndrome
   input  logic            clk,
   input  logic            rst_n,
   input  logic            scan_en,
+  input  logic            clear,
 
   // byte stream from ingest
   input  logic            p1_valid,
@@ -110,6 +111,8 @@ module inner_p1_syndrome
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       row_finished <= 1'b0;
+    else if (clear)
+      row_finished <= 1'b0;
     else if (accept && p1_row_end)
       row_finished <= 1'b1;
     else if (move)
@@ -118,6 +121,8 @@ module inner_p1_syndrome
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
+      pending_valid <= 1'b0;
+    else if (clear)
       pending_valid <= 1'b0;
     else if (move)
       pending_valid <= 1'b1;

@@ -8,6 +8,7 @@ module inner_p2_syndrome
   input  logic            clk,
   input  logic            rst_n,
   input  logic            scan_en,
+  input  logic            clear,
 
   // job request from the outer decoder
   input  logic            p2_req,
@@ -27,7 +28,8 @@ module inner_p2_syndrome
   output logic            job_valid,
   output logic            job_buf,
   output logic [7:0]      job_row,
-  output logic [9:0][7:0] job_syndromes
+  output logic [9:0][7:0] job_syndromes,
+  output logic            idle
 );
 
   localparam logic [4:0] LAST_WORD = 5'(WORDS_PER_ROW - 1);
@@ -60,6 +62,7 @@ module inner_p2_syndrome
   assign data_valid    = return_valid[1] & rvalid;
   assign data_first    = return_first[1];
   assign data_last     = return_last[1];
+  assign idle          = (state == READER_IDLE) & (return_valid == 2'b00);
 
   // job sequence
   always_ff @(posedge clk or negedge rst_n) begin
@@ -68,6 +71,8 @@ module inner_p2_syndrome
       word    <= 5'd0;
       job_buf <= 1'b0;
       job_row <= 8'd0;
+    end else if (clear) begin
+      state   <= READER_IDLE;
     end else begin
       case (state)
         READER_IDLE: begin
@@ -104,6 +109,8 @@ module inner_p2_syndrome
       return_valid <= 2'b00;
       return_first <= 2'b00;
       return_last  <= 2'b00;
+    end else if (clear) begin
+      return_valid <= 2'b00;
     end else begin
       return_valid <= {return_valid[0], issued};
       return_first <= {return_first[0], word == 5'd0};

@@ -279,6 +279,10 @@ module mantis_core
   logic        release_toggle;
   logic        last_uncorrectable;
   logic        block_lost;
+  logic        march_lost;
+  logic        window_held;
+  logic        inner_idle;
+  logic        outer_idle;
   logic [5:0]  status;
   logic [5:0]  bist_status;
   logic [5:0]  status_out;
@@ -385,38 +389,40 @@ module mantis_core
   );
 
   inner_dec u_inner_dec (
-    .clk        (core_clk_a),
-    .rst_n      (core_rst_n),
-    .scan_en    (scan_en),
-    .p1_valid   (p1_valid),
-    .p1_byte    (p1_byte),
-    .p1_erase   (p1_erase),
-    .p1_col     (p1_col),
-    .p1_row     (p1_row),
-    .p1_buf     (p1_buf),
-    .p1_row_end (p1_row_end),
-    .p1_ready   (p1_ready),
-    .p1_idle    (p1_idle),
-    .p2_req     (p2_req),
-    .p2_buf     (p2_buf),
-    .p2_row     (p2_row),
-    .p2_gnt     (p2_gnt),
-    .p2_done    (p2_done),
-    .p2_ok      (p2_ok),
-    .inr_req    (inr_req),
-    .inr_we     (inr_we),
-    .inr_buf    (inr_buf),
-    .inr_row    (inr_row),
-    .inr_word   (inr_word),
-    .inr_wdata  (inr_wdata),
-    .inr_wmask  (inr_wmask),
-    .inr_gnt    (inr_gnt),
-    .inr_rdata  (inr_rdata),
-    .inr_rvalid (inr_rvalid),
-    .row_set    (row_set),
-    .row_clr    (row_clr),
-    .row_buf    (row_buf),
-    .row_idx    (row_idx)
+    .clk          (core_clk_a),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .bist_en_sync (bist_en_core),
+    .idle         (inner_idle),
+    .p1_valid     (p1_valid),
+    .p1_byte      (p1_byte),
+    .p1_erase     (p1_erase),
+    .p1_col       (p1_col),
+    .p1_row       (p1_row),
+    .p1_buf       (p1_buf),
+    .p1_row_end   (p1_row_end),
+    .p1_ready     (p1_ready),
+    .p1_idle      (p1_idle),
+    .p2_req       (p2_req),
+    .p2_buf       (p2_buf),
+    .p2_row       (p2_row),
+    .p2_gnt       (p2_gnt),
+    .p2_done      (p2_done),
+    .p2_ok        (p2_ok),
+    .inr_req      (inr_req),
+    .inr_we       (inr_we),
+    .inr_buf      (inr_buf),
+    .inr_row      (inr_row),
+    .inr_word     (inr_word),
+    .inr_wdata    (inr_wdata),
+    .inr_wmask    (inr_wmask),
+    .inr_gnt      (inr_gnt),
+    .inr_rdata    (inr_rdata),
+    .inr_rvalid   (inr_rvalid),
+    .row_set      (row_set),
+    .row_clr      (row_clr),
+    .row_buf      (row_buf),
+    .row_idx      (row_idx)
   );
 
   // ==========================================================================
@@ -453,42 +459,44 @@ module mantis_core
   outer_dec #(
     .OUTER_LANES (8)
   ) u_outer_dec (
-    .clk        (core_clk_b),
-    .rst_n      (core_rst_n),
-    .scan_en    (scan_en),
-    .dec_start  (dec_start),
-    .dec_buf    (dec_buf),
-    .row_fail   (dec_row_fail),
-    .col_set    (col_set),
-    .col_idx    (col_idx),
-    .dec_done   (dec_done),
-    .oua_req    (oua_req),
-    .oua_we     (oua_we),
-    .oua_buf    (oua_buf),
-    .oua_row    (oua_row),
-    .oua_word   (oua_word),
-    .oua_wdata  (oua_wdata),
-    .oua_wmask  (oua_wmask),
-    .oua_gnt    (oua_gnt),
-    .oua_rdata  (oua_rdata),
-    .oua_rvalid (oua_rvalid),
-    .oub_req    (oub_req),
-    .oub_we     (oub_we),
-    .oub_buf    (oub_buf),
-    .oub_row    (oub_row),
-    .oub_word   (oub_word),
-    .oub_wdata  (oub_wdata),
-    .oub_wmask  (oub_wmask),
-    .oub_gnt    (oub_gnt),
-    .oub_rdata  (oub_rdata),
-    .oub_rvalid (oub_rvalid),
-    .p2_req     (p2_req),
-    .p2_buf     (p2_buf),
-    .p2_row     (p2_row),
-    .p2_gnt     (p2_gnt),
-    .p2_done    (p2_done),
-    .p2_ok      (p2_ok),
-    .busy       ()
+    .clk          (core_clk_b),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .bist_en_sync (bist_en_core),
+    .idle         (outer_idle),
+    .dec_start    (dec_start),
+    .dec_buf      (dec_buf),
+    .row_fail     (dec_row_fail),
+    .col_set      (col_set),
+    .col_idx      (col_idx),
+    .dec_done     (dec_done),
+    .oua_req      (oua_req),
+    .oua_we       (oua_we),
+    .oua_buf      (oua_buf),
+    .oua_row      (oua_row),
+    .oua_word     (oua_word),
+    .oua_wdata    (oua_wdata),
+    .oua_wmask    (oua_wmask),
+    .oua_gnt      (oua_gnt),
+    .oua_rdata    (oua_rdata),
+    .oua_rvalid   (oua_rvalid),
+    .oub_req      (oub_req),
+    .oub_we       (oub_we),
+    .oub_buf      (oub_buf),
+    .oub_row      (oub_row),
+    .oub_word     (oub_word),
+    .oub_wdata    (oub_wdata),
+    .oub_wmask    (oub_wmask),
+    .oub_gnt      (oub_gnt),
+    .oub_rdata    (oub_rdata),
+    .oub_rvalid   (oub_rvalid),
+    .p2_req       (p2_req),
+    .p2_buf       (p2_buf),
+    .p2_row       (p2_row),
+    .p2_gnt       (p2_gnt),
+    .p2_done      (p2_done),
+    .p2_ok        (p2_ok),
+    .busy         ()
   );
   // verilator lint_on PINCONNECTEMPTY
 
@@ -569,9 +577,11 @@ module mantis_core
     .sec_idx               (sec_idx),
     .rd_release            (rd_release),
     .rd_abort              (rd_abort),
+    .window_held           (window_held),
     .stat_busy             (stat_busy),
     .release_pulse         (release_pulse),
     .release_uncorrectable (release_uncorrectable),
+    .march_lost            (march_lost),
     .bist_active           (bist_active),
     .bist_men              (bist_men),
     .bist_wen              (bist_wen),
@@ -691,6 +701,8 @@ module mantis_core
     .rd_data  (fifo_data)
   );
 
+  assign window_held = win_write_ptr != win_retire_ptr;
+
   // status registers
   always_ff @(posedge core_clk_c or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -703,7 +715,7 @@ module mantis_core
         last_uncorrectable <= release_uncorrectable;
       end
 
-      if (rd_abort)
+      if (rd_abort || march_lost)
         block_lost <= 1'b1;
       else if (block_complete_pulse)
         block_lost <= 1'b0;

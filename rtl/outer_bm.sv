@@ -11,6 +11,7 @@ module outer_bm
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       scan_en,
+  input  logic                       clear,
   input  logic                       load,
   input  logic [RING-1:0][15:0][7:0] syndrome,
   input  logic [4:0]                 erasure_count,
@@ -18,7 +19,8 @@ module outer_bm
   output logic                       finished,
   output logic [RING-1:0][8:0][7:0]  sigma,
   output logic [RING-1:0][15:0][7:0] omega,
-  output logic [RING-1:0][4:0]       length
+  output logic [RING-1:0][4:0]       length,
+  output logic                       idle
 );
 
   // Each lane passes through 22 rounds: erasure steps on the modified
@@ -243,6 +245,9 @@ module outer_bm
       cycle <= '0;
       running <= 1'b0;
       finished <= 1'b0;
+    end else if (clear) begin
+      running <= 1'b0;
+      finished <= 1'b0;
     end else if (load) begin
       for (int p = 0; p < RING; p++) begin
         slot[p] <= next_slot[p];
@@ -267,6 +272,8 @@ module outer_bm
       end
     end
   end
+
+  assign idle = !running;
 
   always_comb begin
     for (int p = 0; p < RING; p++) begin

@@ -11,6 +11,7 @@ module outer_check
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        scan_en,
+  input  logic                        clear,
   input  logic                        load,
   input  logic [LANES-1:0]            lane_valid,
   input  logic [LANES-1:0][8:0][7:0]  sigma_in,
@@ -21,7 +22,8 @@ module outer_check
   output logic                        finished,
   output logic [LANES-1:0]            lane_ok,
   output logic [LANES-1:0][8:0][7:0]  sigma_out,
-  output logic [LANES-1:0][15:0][7:0] omega_out
+  output logic [LANES-1:0][15:0][7:0] omega_out,
+  output logic                        idle
 );
 
   // powers of alpha
@@ -66,6 +68,8 @@ module outer_check
     .clk_out     (clk_load)
   );
 
+  assign idle = !running;
+
   // search registers, clocked only while loading or running
   logic clk_run;
 
@@ -79,6 +83,9 @@ module outer_check
   always_ff @(posedge clk_run or negedge rst_n) begin
     if (!rst_n) begin
       step <= 7'd0;
+      running <= 1'b0;
+      finished <= 1'b0;
+    end else if (clear) begin
       running <= 1'b0;
       finished <= 1'b0;
     end else if (load) begin

@@ -11,6 +11,7 @@ module outer_chien
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        scan_en,
+  input  logic                        clear,
   input  logic                        load,
   input  logic [LANES-1:0]            lane_ok,
   input  logic [LANES-1:0][8:0][7:0]  sigma,
@@ -95,7 +96,7 @@ module outer_chien
 
   mantis_clock_gate u_gate_step (
     .clk_in      (clk),
-    .enable      (load || pair_take),
+    .enable      (load || pair_take || clear),
     .test_enable (scan_en),
     .clk_out     (clk_step)
   );
@@ -154,6 +155,8 @@ module outer_chien
       searching <= 1'b0;
       gamma_term <= '0;
       ok <= '0;
+    end else if (clear) begin
+      searching <= 1'b0;
     end else if (load) begin
       step <= 7'd0;
       searching <= 1'b1;
@@ -225,7 +228,7 @@ module outer_chien
     if (!rst_n) begin
       pair_valid <= 1'b0;
       pair_half <= 1'b0;
-    end else if (load) begin
+    end else if (load || clear) begin
       pair_valid <= 1'b0;
       pair_half <= 1'b0;
     end else if (move) begin
@@ -338,7 +341,7 @@ module outer_chien
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       taken <= '0;
-    else if (load || move)
+    else if (load || move || clear)
       taken <= '0;
     else if (advance)
       taken <= taken | dispatch_mask;
@@ -418,7 +421,7 @@ module outer_chien
       inverse_last <= 1'b0;
       value_valid <= 1'b0;
       value_mask <= '0;
-    end else if (load) begin
+    end else if (load || clear) begin
       denominator_valid <= '0;
       denominator_last <= 1'b0;
       inverse_valid <= '0;

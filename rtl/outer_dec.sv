@@ -11,6 +11,7 @@ module outer_dec
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         bist_en_sync,
 
   // descriptor
   input  logic         dec_start,
@@ -52,7 +53,8 @@ module outer_dec
   input  logic         p2_done,
   input  logic         p2_ok,
 
-  output logic         busy
+  output logic         busy,
+  output logic         idle
 );
 
   localparam int LANES  = OUTER_LANES;
@@ -103,16 +105,32 @@ module outer_dec
   } phase_t;
 
   phase_t     phase;
+  logic       clear;
   logic       block_buf;
   logic       outer_done;
   logic       engines_idle;
   logic [7:0] job_row;
+
+  // march clear
+  // A copy of the MBIST march flag, loaded from the same synchronized
+  // bist_en and placed beside the decoder. It rises with bist_active, so the
+  // decoder is idle from the second march cycle, and the flag's own tree to
+  // the macros gains no loads.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      clear <= 1'b0;
+    else
+      clear <= bist_en_sync;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
       block_buf <= 1'b0;
       job_row <= 8'd0;
+      dec_done <= 1'b0;
+    end else if (clear) begin
+      phase <= IDLE;
       dec_done <= 1'b0;
     end else begin
       dec_done <= 1'b0;
@@ -176,11 +194,12 @@ module outer_dec
   logic [15:0][7:0]  erasure_x;
   logic              start;
 
-  assign start = phase == IDLE && dec_start;
+  assign start = phase == IDLE && dec_start && !clear;
 
   outer_erasure u_erasure (
     .clk           (clk),
     .rst_n         (rst_n),
+    .clear         (clear),
     .start         (start),
     .erase_map     (fail_map),
     .ready         (erasure_ready),
@@ -238,6 +257,11 @@ module outer_dec
       read_data <= '0;
       read_valid <= '0;
       read_patch <= '0;
+    end else if (clear) begin
+      tag_issue <= '0;
+      tag_wait <= '0;
+      read_valid <= '0;
+      read_patch <= '0;
     end else begin
       tag_issue <= port_patch;
       tag_wait <= tag_issue;
@@ -293,6 +317,8 @@ module outer_dec
       issue_group <= 5'd0;
       issue_a <= 8'd0;
       issue_b <= 8'd0;
+    end else if (clear) begin
+      issue_active <= 1'b0;
     end else if (start) begin
       issue_active <= 1'b1;
       issue_group <= 5'd0;
@@ -361,7 +387,7 @@ module outer_dec
       fold_group <= 5'd0;
       syndrome_ready <= 1'b0;
       syndrome_group <= 5'd0;
-    end else if (start) begin
+    end else if (start || clear) begin
       hold_valid <= '0;
       fold_count_a <= 8'd0;
       fold_count_b <= 8'd0;
@@ -452,6 +478,7 @@ module outer_dec
   logic [LANES-1:0][15:0][7:0] ring_omega;
   logic [LANES-1:0][4:0]       ring_length;
   logic                        check_load;
+  logic                        ring_stopped;
 
   assign ring_idle = !ring_full;
   assign ring_load = syndrome_ready && !ring_full && erasure_ready;
@@ -460,6 +487,7 @@ module outer_dec
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .clear         (clear),
     .load          (ring_load),
     .syndrome      (syndrome),
     .erasure_count (erasure_count),
@@ -467,13 +495,16 @@ module outer_dec
     .finished      (ring_finished),
     .sigma         (ring_sigma),
     .omega         (ring_omega),
-    .length        (ring_length)
+    .length        (ring_length),
+    .idle          (ring_stopped)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_full <= 1'b0;
       ring_group <= 5'd0;
+    end else if (clear) begin
+      ring_full <= 1'b0;
     end else if (ring_load) begin
       ring_full <= 1'b1;
       ring_group <= syndrome_group;
@@ -494,6 +525,7 @@ module outer_dec
   logic [LANES-1:0][15:0][7:0] check_omega;
   logic [LANES-1:0]            ring_lanes;
   logic                        chien_load;
+  logic                        check_stopped;
 
   always_comb begin
     for (int l = 0; l < LANES; l++)
@@ -506,6 +538,7 @@ module outer_dec
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .clear         (clear),
     .load          (check_load),
     .lane_valid    (ring_lanes),
     .sigma_in      (ring_sigma),
@@ -516,13 +549,16 @@ module outer_dec
     .finished      (check_finished),
     .lane_ok       (check_ok),
     .sigma_out     (check_sigma),
-    .omega_out     (check_omega)
+    .omega_out     (check_omega),
+    .idle          (check_stopped)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_full <= 1'b0;
       check_group <= 5'd0;
+    end else if (clear) begin
+      check_full <= 1'b0;
     end else if (check_load) begin
       check_full <= 1'b1;
       check_group <= ring_group;
@@ -565,6 +601,7 @@ module outer_dec
     .clk            (clk_chien),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
+    .clear          (clear),
     .load           (chien_load),
     .lane_ok        (check_ok),
     .sigma          (check_sigma),
@@ -596,6 +633,11 @@ module outer_dec
       column_pending <= '0;
       col_set <= 1'b0;
       col_idx <= 8'd0;
+      outer_done <= 1'b0;
+    end else if (clear) begin
+      chien_full <= 1'b0;
+      column_pending <= '0;
+      col_set <= 1'b0;
       outer_done <= 1'b0;
     end else if (start) begin
       outer_done <= 1'b0;
@@ -675,6 +717,10 @@ module outer_dec
       patch_mask <= '0;
       patch_value <= '0;
       half_sent <= '0;
+    end else if (clear) begin
+      for (int e = 0; e < 2; e++)
+        patch_state[e] <= PATCH_IDLE;
+      half_sent <= '0;
     end else begin
       half_sent <= entry_taken ? '0 : half_sent | patch_send;
       for (int e = 0; e < 2; e++) begin
@@ -717,6 +763,11 @@ module outer_dec
   end
 
   assign engines_idle = patch_state[0] == PATCH_IDLE && patch_state[1] == PATCH_IDLE && !entry_valid;
+
+  assign idle = phase == IDLE && !issue_active && hold_valid == '0 && !syndrome_ready && erasure_ready
+             && !ring_full && ring_stopped && !check_full && check_stopped && !chien_full && !chien_running
+             && column_pending == '0 && !col_set && engines_idle && tag_issue == '0 && tag_wait == '0
+             && read_valid == '0;
 
   // ----------------------------------------------------------------------------
   // Port requests: corrections first, then syndrome reads

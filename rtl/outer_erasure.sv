@@ -7,6 +7,7 @@ module outer_erasure
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              clear,
   input  logic              start,
   input  logic [207:0]      erase_map,
   output logic              ready,
@@ -63,6 +64,9 @@ module outer_erasure
       x_valid <= 1'b0;
       x_value <= 8'h00;
       erasure_x <= '0;
+    end else if (clear) begin
+      scanning <= 1'b0;
+      x_valid <= 1'b0;
     end else if (start) begin
       scanning <= 1'b1;
       position <= 9'd207;
