@@ -9,6 +9,13 @@ THREADS ?= 8
 
 # Sources in the order that design.json gives
 RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Release 1.1's sources, the start of the release 1.2 ECO: the files that
+# release 1.2 changed come from release_1_1/rtl, and the march assertions
+# are left out
+START_CHANGED   = $(notdir $(wildcard release_1_1/rtl/*.sv))
+START_RTL_FILES = $(foreach file,$(filter-out rtl/march_check.sv,$(RTL_FILES)), \
+                    $(if $(filter $(notdir $(file)),$(START_CHANGED)),release_1_1/rtl/$(notdir $(file)),$(file)))
 SDC_FUNC     = constraints/func.sdc
 SDC_FLOW     = constraints/flow.sdc
 CONSTRAINTS  = $(wildcard constraints/*.sdc constraints/*.tcl)
