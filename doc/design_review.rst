@@ -12,7 +12,8 @@ Mantis-ECC Design Review
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it: pad and area counts against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and
-the design's own hazards. A second review of the plan added cases D1 to D3.
+the design's own hazards. A second review of the plan added cases D1 to D3,
+and a review of the release 1.2 plan added cases E1 to E5 (section 5).
 The review confirmed the pad count and sides, the core size at 54%, the band
 heights, the buffer address map, the MBIST length, the static
 drop limit and hold across the staggered scan groups. It worked the ring on
@@ -148,8 +149,8 @@ see. The findings are listed below with their case, fix and covering run.
 =========================
 
 Simulation of the RTL outside the bench's plan found the case below. It is
-listed with its cause, the rule that stands for release 1.0 and the run that
-shows it.
+listed with its cause, the fix of release 1.2 and the runs that show the case
+and cover the fix.
 
 .. list-table:: Findings in simulation
    :header-rows: 1
@@ -163,6 +164,47 @@ shows it.
    * - F1
      - medium
      - A march started during a block's outer pass on buffer 0. buf_ctrl frees both buffers and withholds every grant, and ingest, readout, concealment and out_fifo are cleared, but outer_dec keeps its phase, group counter and patch state and resumes the job when ``bist_en`` falls. If the next block has been placed in that buffer by then, the old job overwrites its rows and marks columns failed. The busy bit reads 0 meanwhile
-     - Not fixed in the RTL. The specification's MBIST section and the integration notes require the decoder to be idle when a march starts, and both resets after a march that broke this. A synchronous clear of outer_dec and inner_dec while the march runs would remove the rule, as the DSP-side reset already clears readout and concealment, and is left for a later release
-     - run bist-1 (a copy of the bench with a march at chosen points of a stream). Idle, ingest, readout, pass 2 and buffer 1 passed. Marches 500 to 3,500 cycles into the outer pass of buffer 0, with the next block sent 200 cycles after ``bist_en`` fell, gave 1 to 53 wrong words, and none with that block 5,000 cycles later. A copy of outer_dec cleared during the march passed every case. The bench's mbist run starts its first march after both resets, and pulses rst_n after its stale-word march, which starts during a decode on purpose
+     - Fixed in release 1.2, an ECO of release 1.1's layout. Releases 1.0 and 1.1 required the decoder to be idle when a march starts. In release 1.2 each decoder has its own clear register beside it, loaded from the synchronized ``bist_en``, which holds inner_dec and outer_dec idle with no request, launch or strobe from the second march cycle, so a march may start at any time. The blocks in flight are dropped and reported (E1)
+     - run bist-1 (a copy of the bench with a march at chosen points of a stream). Idle, ingest, readout, pass 2 and buffer 1 passed. Marches 500 to 3,500 cycles into the outer pass of buffer 0, with the next block sent 200 cycles after ``bist_en`` fell, gave 1 to 53 wrong words, and none with that block 5,000 cycles later. A copy of outer_dec cleared during the march passed every case. The fix is covered by the bench's march parts in the mbist run, with the RTL's assertions that both decoders are idle with no request, strobe or launch one cycle after ``bist_active`` rises and one cycle after it falls, and by the sign-off's equiv and rtl checks on the ECO layout
 
+5. Findings on the release 1.2 plan
+===================================
+
+The plan of release 1.2 was reviewed against the requirements and the
+released design for faults at mode changes, limits and errors. The findings
+are listed below with their case, fix and covering check.
+
+.. list-table:: Findings on the release 1.2 plan
+   :header-rows: 1
+   :widths: 5 8 29 29 29
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - Block A is 1,000 cycles into its outer pass, a march runs and block C arrives 200 cycles after ``bist_en`` falls. A is dropped, but status bit 2 stays 0 and C's first header has discontinuity bit 4 at 0, because the lost-block state was set only by a readout abort during a read, and the march ends the read on the same edge
+     - buf_ctrl sets its lost-block state when ``bist_active`` rises while a buffer is not free or the window holds words. The interface specification says so and drops its idle-decoder rule. Words that have already left the window (out_fifo and the DSP port's skid stage) are not covered, so a march with both buffers free and the window empty cuts the end of the last block without the report
+     - every march part of the bench's mbist run checks status bit 2 and discontinuity bit 4
+   * - E2
+     - medium
+     - Marches during ingest, pass 2, readout and on buffer 1 already pass on release 1.1, and only a march 500 to 3,500 cycles into buffer 0's outer pass gives wrong words. A resumed inner job touches only rows that are rewritten, so a missing inner clear shows at no output and its mutants survive
+     - only the outer-pass march on buffer 0 must fail on release 1.1 by its output. Every march asserts, one cycle after ``bist_active`` rises and one cycle after it falls, that both decoders are idle with no request, strobe or launch
+     - the bench's march parts in the mbist run with the RTL's march assertions, on release 1.1's RTL, where the assertions must fail for every march, and on release 1.2's, and the mutation runs with mutants of the clear
+   * - E3
+     - high
+     - The clear cones hang about a hundred loads on the ``bist_active`` net, which already feeds a repaired tree to eleven macros, and some copied cones carry unsized grant logic, so slew, capacitance and fanout fail and slow-corner setup is at risk
+     - each decoder's clear comes from its own register beside it. The patched layout gets electrical repair and setup and hold repair with the unchanged cells locked before the incremental route
+     - the sign-off's electrical and slack checks on the ECO layout, and its frozen check with every exception listed
+   * - E4
+     - medium
+     - Gating the decoders' requests with ``bist_active`` in the first march cycle changes the buffer macros' functional inputs (A_ADDR, A_WEN, A_REN, A_DIN, A_BM) outside the copied register cones, which equiv and rtl compare
+     - the registered clear idles the requests and strobes from the second march cycle, and the first cycle is covered by the inverted march flag already in the grants and macro enables. Every compare point whose logic changed, macro inputs included, has its cone copied
+     - the sign-off's equiv and rtl checks on the ECO layout
+   * - E5
+     - medium
+     - The DSP holds ``dsp_ready`` low on a shown word and a march starts during readout. Two dsp_clk edges after the core side goes down, dsp_port drops ``dsp_valid`` without a transfer, which the interface forbids
+     - dsp_port never withdraws a shown word. The stream stops after the DSP takes it, and the lost block is reported as in E1
+     - the readout march of the bench's mbist run, which holds ``dsp_ready`` low and asserts that ``dsp_valid`` never falls without a transfer

@@ -134,8 +134,10 @@ setup.
    0       block done          toggles at every block release
    1       uncorrectable       the last released block had a marked column or a
                                failed sector
-   2       input dropped       set by a dropped byte or a discarded block, cleared
-                               when a block packet completes whole into a buffer
+   2       block lost          set by a dropped byte, a discarded block, a readout
+                               abandoned at ``dsp_rst_n`` or a block dropped by a
+                               march (section 9), cleared when a block packet
+                               completes whole into a buffer
    3       config error        set by an invalid configuration packet or an unknown
                                type, cleared by a valid configuration packet
    4       busy                a buffer is not free
@@ -346,15 +348,6 @@ The memory BIST runs March C- on all eleven macros in parallel at 105 MHz,
 on core_clk. The pins are held as listed below while the three functional
 clocks run.
 
-A march must start with the decoder idle, either after a reset or once the
-input has stopped and the busy bit (``scan_out[4]``) reads 0. The march
-frees both buffers, but the outer decoder keeps a job that was in flight and
-resumes it when ``bist_en`` falls. A march started during a block's outer
-pass therefore corrupts the next block if that block arrives within about
-4,700 core cycles (design review, finding F1). After such a march the busy
-bit reads 0 while the old job still runs, so both resets must be pulsed and
-the configuration sent again before the next block.
-
 .. table:: BIST pins
 
    =============  ===========================================================
@@ -393,6 +386,18 @@ fail bits are registers on the scan chains, but reading them out after a
 failing run was not simulated. While ``bist_en`` is high input bytes are
 dropped and the buffers take no functional access, and when it falls both
 buffers are free.
+
+A march may start at any time, also in the middle of traffic, and needs no
+reset before or after it. The march clears both decoders and drops every
+block in flight. Such a block is reported by block lost (``scan_out[2]``)
+once ``bist_en`` has fallen and by the discontinuity bit of the next block's
+first header. Words that have already left the concealment window when the
+march starts are dropped without this report, so the end of the last block
+can be cut unreported (Mantis-ECC Interface Specification, section 6.2). A
+word shown on the DSP port when the march starts stays there until the DSP
+takes it, and the stream then stops. The first block that arrives after
+``bist_en`` falls is decoded under the configuration in force before the
+march, which need not be sent again.
 
 10. Hand-off views
 ==================

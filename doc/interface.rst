@@ -237,7 +237,8 @@ listed below.
    7      the sector failed its EDC check
    6      the row and column rule flags bytes of this sector
    5      first sector of a block
-   4      discontinuity: first sector of a block read out after lost blocks
+   4      discontinuity: first sector of a block read out after lost blocks,
+          including blocks dropped by a memory BIST march (section 6.2)
    3:2    payload kind of the block
    1:0    0
    =====  ===========================================================================
@@ -295,8 +296,10 @@ listed below. They are core_clk registers.
    0       block done          toggles at every block release
    1       uncorrectable       the last released block had a marked column or a
                                failed sector
-   2       input dropped       set by a dropped byte or a discarded block, cleared
-                               when a block packet completes whole into a buffer
+   2       block lost          set by a dropped byte, a discarded block, a readout
+                               abandoned at ``dsp_rst_n`` or a block dropped by a
+                               march (section 6.2), cleared when a block packet
+                               completes whole into a buffer
    3       config error        set by an invalid configuration packet or an unknown
                                type, cleared by a valid configuration packet
    4       busy                a buffer is not free
@@ -307,11 +310,31 @@ listed below. They are core_clk registers.
 ---------------
 
 Raising ``bist_en`` (with ``test_mode`` low) starts March C- on all eleven
-macros, about 10,300 core cycles. A march must start with the decoder idle,
-after a reset or with the input stopped and both buffers free. While
+macros, about 10,300 core cycles. A march may start at any time. While
 ``bist_en`` is high no functional read or write reaches a macro and input
 bytes are dropped. ``scan_out[0]`` shows BIST done, ``scan_out[1]`` BIST fail and
-``scan_out[5:2]`` are 0. When ``bist_en`` falls both buffers are free.
+``scan_out[5:2]`` are 0.
+
+The march clears both decoders and drops every block in flight whole. A
+block is reported when a buffer is not free or the concealment window still
+holds words as the march starts. Block lost (status bit 2) then reads 1 once
+``bist_en`` has fallen, and the first header of the next block read out has
+the discontinuity bit (bit 4) set, as after a discarded block. A block that
+arrives during the march is dropped and reported by the input path. Words
+of a block that have already left the window (in ``out_fifo`` or the DSP
+port's skid stage) are dropped without a report of their own, so a march
+that starts with both buffers free and the window empty can drop the last
+words of a block without setting these bits.
+
+The DSP port never withdraws a word that it shows. After a march starts, the
+shown word and ``dsp_valid`` stay until the DSP takes the word, and the
+stream then stops. Words of a dropped block that reached the DSP stand as
+sent.
+
+When ``bist_en`` falls both buffers are free, and busy (``scan_out[4]``)
+reads 0 until a new block is accepted. The first block that arrives after
+that is decoded as after a reset, under the configuration in force before
+the march.
 
 6.3 Scan
 --------
@@ -355,10 +378,10 @@ The outcome where requests meet on one resource is listed below.
    =============================================  ================================================================
    configuration packet during a block's          the block keeps the configuration of its first byte; the new one
    processing                                     applies from the next block packet
-   block cut short by fe_start                    the partial block is discarded, input dropped is set, the new
+   block cut short by fe_start                    the partial block is discarded, block lost is set, the new
                                                   packet is parsed normally
-   block packet while both buffers are busy       every byte of the block is dropped, input dropped is set
-   byte dropped at the front end                  its block is discarded, input dropped is set
+   block packet while both buffers are busy       every byte of the block is dropped, block lost is set
+   byte dropped at the front end                  its block is discarded, block lost is set
    bytes outside any packet                       discarded without status
    DSP holds dsp_ready low                        words wait in the window and out_fifo; the buffers fill, and
                                                   blocks arriving with both buffers busy are dropped
@@ -366,6 +389,9 @@ The outcome where requests meet on one resource is listed below.
                                                   are up
    dsp_rst_n in mid-traffic                       the block being read out is lost; blocks in other buffers
                                                   continue; the next block sent has the discontinuity bit
+   bist_en raised in mid-traffic                  every block in flight is lost, block lost is set, the next
+                                                  block sent has the discontinuity bit and a shown word stays
+                                                  until the DSP takes it (section 6.2)
    two readers of one macro in a cycle            fixed priority: ingest, inner decoder, outer decoder, readout;
                                                   the order of results is not visible at the pins
    =============================================  ================================================================

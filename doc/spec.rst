@@ -332,10 +332,31 @@ BIST data and mask from a few pattern nets and compares its own read data, so
 only about 20 BIST nets leave a macro's channel. The per-macro fail bits are
 registers on the chains.
 
-A march may start only with the decoder idle, after a reset or with the input
-stopped and both buffers free. The march frees both buffers but does not
-clear the inner and outer decoders, so a job that was in flight would resume
-on a freed buffer when ``bist_en`` falls.
+A march may start at any time. The march flag (``bist_active``) is loaded
+from the synchronized ``bist_en``, and each decoder has its own copy of it, a
+clear register loaded from the same synchronizer output and placed beside the
+decoder, so the flag's tree to the macros gains no loads. The clear rises on
+the same edge as the march flag and holds both decoders idle from the second
+march cycle on. In ``inner_dec`` it clears the job, the pass-1 row hand-over,
+the pass-2 reader, the solver, the search and the correction. In
+``outer_dec`` it clears the phase, the read issue, the folds, the
+key-equation ring, the root check, the search, the failed-column state and
+the patch engines. No buffer request, launch or row or column strobe is then
+active. In the first march cycle the grants and macro enables of
+``buf_ctrl`` already carry the inverted march flag, so no decoder access
+reaches a macro, and the macros' functional inputs are not gated further.
+
+The march frees both buffers and, like a DSP-side reset, clears the readout,
+the concealment engine and the write side of ``out_fifo``. The blocks in
+flight are dropped whole. When the march flag rises while a buffer is not
+free or the window still holds words, ``buf_ctrl`` sets its lost-block
+state, as after a discarded block, so the block is reported by the status
+and by the next block's first header. ``dsp_port`` keeps a word that it
+shows until the DSP takes it and only then stops the stream. When
+``bist_en`` falls, the clear falls with the march flag and the next block is
+decoded as after a reset, under the configuration in force before the
+march. The clear changes neither the two-stage synchronizer on ``bist_en``
+nor the cycle on which the march starts, and the march keeps its length.
 
 7. Floorplan
 ============
