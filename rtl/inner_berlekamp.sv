@@ -129,45 +129,48 @@ module inner_berlekamp
       length   <= 4'd0;
       erasures <= 4'd0;
       clean    <= 1'b0;
-    end else if (clear) begin
-      state    <= BM_IDLE;
-    end else if (start) begin
-      step     <= start_erasures;
-      index    <= 4'd0;
-      length   <= start_erasures;
-      erasures <= start_erasures;
-      clean    <= (start_syndromes == '0);
-      if (start_syndromes == '0)
-        state <= BM_SOLVED;
-      else if (start_erasures != 4'd0)
-        state <= BM_ERASE;
-      else
-        state <= BM_DISCREPANCY;
     end else begin
-      case (state)
-        BM_ERASE: begin
-          index <= index + 4'd1;
-          if (index == erasures - 4'd1)
-            state <= (erasures == 4'd10) ? BM_SOLVED : BM_DISCREPANCY;
-        end
-        BM_DISCREPANCY: begin
-          branch <= ({length, 1'b0} <= 5'(step) + 5'(erasures));
-          if (!discrepancy_zero)
-            state <= BM_UPDATE;
-          else begin
-            step <= step + 4'd1;
-            if (last_step)
-              state <= BM_SOLVED;
+      if (start) begin
+        step     <= start_erasures;
+        index    <= 4'd0;
+        length   <= start_erasures;
+        erasures <= start_erasures;
+        clean    <= (start_syndromes == '0);
+        if (start_syndromes == '0)
+          state <= BM_SOLVED;
+        else if (start_erasures != 4'd0)
+          state <= BM_ERASE;
+        else
+          state <= BM_DISCREPANCY;
+      end else begin
+        case (state)
+          BM_ERASE: begin
+            index <= index + 4'd1;
+            if (index == erasures - 4'd1)
+              state <= (erasures == 4'd10) ? BM_SOLVED : BM_DISCREPANCY;
           end
-        end
-        BM_UPDATE: begin
-          if (branch)
-            length <= new_length;
-          step  <= step + 4'd1;
-          state <= last_step ? BM_SOLVED : BM_DISCREPANCY;
-        end
-        default: ;
-      endcase
+          BM_DISCREPANCY: begin
+            branch <= ({length, 1'b0} <= 5'(step) + 5'(erasures));
+            if (!discrepancy_zero)
+              state <= BM_UPDATE;
+            else begin
+              step <= step + 4'd1;
+              if (last_step)
+                state <= BM_SOLVED;
+            end
+          end
+          BM_UPDATE: begin
+            if (branch)
+              length <= new_length;
+            step  <= step + 4'd1;
+            state <= last_step ? BM_SOLVED : BM_DISCREPANCY;
+          end
+          default: ;
+        endcase
+      end
+
+      if (clear)
+        state <= BM_IDLE;
     end
   end
 

@@ -128,35 +128,38 @@ module inner_chien
       served     <= 8'h00;
       drain      <= 2'd0;
       root_count <= 4'd0;
-    end else if (clear) begin
-      state      <= SEARCH_IDLE;
-    end else if (start) begin
-      state      <= SEARCH_SCAN;
-      block      <= 5'd0;
-      served     <= 8'h00;
-      root_count <= 4'd0;
     end else begin
-      if (pick_valid)
-        root_count <= root_count + 4'd1;
-      case (state)
-        SEARCH_SCAN: begin
-          if (block_finished) begin
-            served <= 8'h00;
-            block  <= block + 5'd1;
-            if (block == LAST_BLOCK) begin
-              state <= SEARCH_DRAIN;
-              drain <= 2'd0;
-            end
-          end else
-            served <= served | pick;
-        end
-        SEARCH_DRAIN: begin
-          drain <= drain + 2'd1;
-          if (drain == 2'd1)
-            state <= SEARCH_DONE;
-        end
-        default: ;
-      endcase
+      if (start) begin
+        state      <= SEARCH_SCAN;
+        block      <= 5'd0;
+        served     <= 8'h00;
+        root_count <= 4'd0;
+      end else begin
+        if (pick_valid)
+          root_count <= root_count + 4'd1;
+        case (state)
+          SEARCH_SCAN: begin
+            if (block_finished) begin
+              served <= 8'h00;
+              block  <= block + 5'd1;
+              if (block == LAST_BLOCK) begin
+                state <= SEARCH_DRAIN;
+                drain <= 2'd0;
+              end
+            end else
+              served <= served | pick;
+          end
+          SEARCH_DRAIN: begin
+            drain <= drain + 2'd1;
+            if (drain == 2'd1)
+              state <= SEARCH_DONE;
+          end
+          default: ;
+        endcase
+      end
+
+      if (clear)
+        state <= SEARCH_IDLE;
     end
   end
 

@@ -267,8 +267,6 @@ module inner_dec
       job_row      <= 8'd0;
       job_fail     <= 1'b0;
       favour_pass2 <= 1'b0;
-    end else if (clear) begin
-      state        <= JOB_IDLE;
     end else begin
       case (state)
         JOB_IDLE: begin
@@ -302,6 +300,9 @@ module inner_dec
         end
         default: state <= JOB_IDLE;
       endcase
+
+      if (clear)
+        state <= JOB_IDLE;
     end
   end
 

@@ -71,8 +71,6 @@ module inner_p2_syndrome
       word    <= 5'd0;
       job_buf <= 1'b0;
       job_row <= 8'd0;
-    end else if (clear) begin
-      state   <= READER_IDLE;
     end else begin
       case (state)
         READER_IDLE: begin
@@ -100,6 +98,9 @@ module inner_p2_syndrome
         end
         default: state <= READER_IDLE;
       endcase
+
+      if (clear)
+        state <= READER_IDLE;
     end
   end
 
@@ -109,10 +110,8 @@ module inner_p2_syndrome
       return_valid <= 2'b00;
       return_first <= 2'b00;
       return_last  <= 2'b00;
-    end else if (clear) begin
-      return_valid <= 2'b00;
     end else begin
-      return_valid <= {return_valid[0], issued};
+      return_valid <= clear ? 2'b00 : {return_valid[0], issued};
       return_first <= {return_first[0], word == 5'd0};
       return_last  <= {return_last[0], word == LAST_WORD};
     end

@@ -245,31 +245,33 @@ module outer_bm
       cycle <= '0;
       running <= 1'b0;
       finished <= 1'b0;
-    end else if (clear) begin
-      running <= 1'b0;
-      finished <= 1'b0;
-    end else if (load) begin
-      for (int p = 0; p < RING; p++) begin
-        slot[p] <= next_slot[p];
-        for (int i = 0; i < 16; i++)
-          slot[p].vector[i] <= syndrome[p][(i + 1) % 16];
-        slot[p].round <= 5'd0;
-      end
-      did <= '0;
-      delta <= 8'h00;
-      cycle <= '0;
-      running <= 1'b1;
-      finished <= 1'b0;
     end else begin
-      for (int p = 0; p < RING; p++)
-        slot[p] <= next_slot[p];
-      did <= {did[RING-2:1], s1_do};
-      delta <= s1_dot;
-      cycle <= cycle + 1'b1;
-      if (cycle == $bits(cycle)'(CYCLES - 1)) begin
-        running <= 1'b0;
-        finished <= 1'b1;
+      if (load) begin
+        for (int p = 0; p < RING; p++) begin
+          slot[p] <= next_slot[p];
+          for (int i = 0; i < 16; i++)
+            slot[p].vector[i] <= syndrome[p][(i + 1) % 16];
+          slot[p].round <= 5'd0;
+        end
+        did <= '0;
+        delta <= 8'h00;
+        cycle <= '0;
+        running <= 1'b1;
+        finished <= 1'b0;
+      end else begin
+        for (int p = 0; p < RING; p++)
+          slot[p] <= next_slot[p];
+        did <= {did[RING-2:1], s1_do};
+        delta <= s1_dot;
+        cycle <= cycle + 1'b1;
+        if (cycle == $bits(cycle)'(CYCLES - 1)) begin
+          running <= 1'b0;
+          finished <= 1'b1;
+        end
       end
+
+      if (clear)
+        running <= 1'b0;
     end
   end
 

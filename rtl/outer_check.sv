@@ -85,19 +85,21 @@ module outer_check
       step <= 7'd0;
       running <= 1'b0;
       finished <= 1'b0;
-    end else if (clear) begin
-      running <= 1'b0;
-      finished <= 1'b0;
-    end else if (load) begin
-      step <= 7'd0;
-      running <= 1'b1;
-      finished <= 1'b0;
     end else begin
-      step <= step + 7'd1;
-      if (step == 7'd104) begin
-        running <= 1'b0;
-        finished <= 1'b1;
+      if (load) begin
+        step <= 7'd0;
+        running <= 1'b1;
+        finished <= 1'b0;
+      end else begin
+        step <= step + 7'd1;
+        if (step == 7'd104) begin
+          running <= 1'b0;
+          finished <= 1'b1;
+        end
       end
+
+      if (clear)
+        running <= 1'b0;
     end
   end
 

@@ -96,7 +96,7 @@ module outer_chien
 
   mantis_clock_gate u_gate_step (
     .clk_in      (clk),
-    .enable      (load || pair_take || clear),
+    .enable      (load || pair_take),
     .test_enable (scan_en),
     .clk_out     (clk_step)
   );
@@ -152,23 +152,30 @@ module outer_chien
   always_ff @(posedge clk_step or negedge rst_n) begin
     if (!rst_n) begin
       step <= 7'd0;
-      searching <= 1'b0;
       gamma_term <= '0;
       ok <= '0;
-    end else if (clear) begin
-      searching <= 1'b0;
     end else if (load) begin
       step <= 7'd0;
-      searching <= 1'b1;
       gamma_term <= gamma;
       ok <= lane_ok;
     end else begin
       step <= step + 7'd1;
-      if (step == 7'd103)
-        searching <= 1'b0;
       for (int k = 1; k < 17; k++)
         gamma_term[k] <= gf_mul(gamma_term[k], POWER[255 - 2 * k]);
     end
+  end
+
+  // The search flag runs on the block's own clock rather than the step
+  // clock, so that the march clear reaches it while no pair is taken.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      searching <= 1'b0;
+    else if (clear)
+      searching <= 1'b0;
+    else if (load)
+      searching <= 1'b1;
+    else if (pair_take && step == 7'd103)
+      searching <= 1'b0;
   end
 
   // ----------------------------------------------------------------------------

@@ -115,7 +115,8 @@ module outer_dec
   // A copy of the MBIST march flag, loaded from the same synchronized
   // bist_en and placed beside the decoder. It rises with bist_active, so the
   // decoder is idle from the second march cycle, and the flag's own tree to
-  // the macros gains no loads.
+  // the macros gains no loads. It overrides the control state only, so the
+  // data registers keep their logic.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       clear <= 1'b0;
@@ -128,9 +129,6 @@ module outer_dec
       phase <= IDLE;
       block_buf <= 1'b0;
       job_row <= 8'd0;
-      dec_done <= 1'b0;
-    end else if (clear) begin
-      phase <= IDLE;
       dec_done <= 1'b0;
     end else begin
       dec_done <= 1'b0;
@@ -176,6 +174,11 @@ module outer_dec
         end
         default: phase <= IDLE;
       endcase
+
+      if (clear) begin
+        phase <= IDLE;
+        dec_done <= 1'b0;
+      end
     end
   end
 
@@ -194,7 +197,7 @@ module outer_dec
   logic [15:0][7:0]  erasure_x;
   logic              start;
 
-  assign start = phase == IDLE && dec_start && !clear;
+  assign start = phase == IDLE && dec_start;
 
   outer_erasure u_erasure (
     .clk           (clk),
@@ -257,11 +260,6 @@ module outer_dec
       read_data <= '0;
       read_valid <= '0;
       read_patch <= '0;
-    end else if (clear) begin
-      tag_issue <= '0;
-      tag_wait <= '0;
-      read_valid <= '0;
-      read_patch <= '0;
     end else begin
       tag_issue <= port_patch;
       tag_wait <= tag_issue;
@@ -270,6 +268,13 @@ module outer_dec
       for (int c = 0; c < 2; c++)
         if (port_rvalid[c])
           read_data[c] <= port_rdata[c];
+
+      if (clear) begin
+        tag_issue <= '0;
+        tag_wait <= '0;
+        read_valid <= '0;
+        read_patch <= '0;
+      end
     end
   end
 
@@ -317,28 +322,31 @@ module outer_dec
       issue_group <= 5'd0;
       issue_a <= 8'd0;
       issue_b <= 8'd0;
-    end else if (clear) begin
-      issue_active <= 1'b0;
-    end else if (start) begin
-      issue_active <= 1'b1;
-      issue_group <= 5'd0;
-      issue_a <= 8'd0;
-      issue_b <= 8'd0;
-    end else if (issue_active) begin
-      if (take_a)
-        issue_a <= issue_a + 8'd1;
-      if (take_b)
-        issue_b <= issue_b + 8'd1;
-      // next group once the ring is free to take this one
-      if (issue_complete) begin
-        if (last_issue_group) begin
-          issue_active <= 1'b0;
-        end else if (ring_idle && erasure_ready) begin
-          issue_group <= issue_group + 5'd1;
-          issue_a <= 8'd0;
-          issue_b <= 8'd0;
+    end else begin
+      if (start) begin
+        issue_active <= 1'b1;
+        issue_group <= 5'd0;
+        issue_a <= 8'd0;
+        issue_b <= 8'd0;
+      end else if (issue_active) begin
+        if (take_a)
+          issue_a <= issue_a + 8'd1;
+        if (take_b)
+          issue_b <= issue_b + 8'd1;
+        // next group once the ring is free to take this one
+        if (issue_complete) begin
+          if (last_issue_group) begin
+            issue_active <= 1'b0;
+          end else if (ring_idle && erasure_ready) begin
+            issue_group <= issue_group + 5'd1;
+            issue_a <= 8'd0;
+            issue_b <= 8'd0;
+          end
         end
       end
+
+      if (clear)
+        issue_active <= 1'b0;
     end
   end
 
@@ -387,43 +395,50 @@ module outer_dec
       fold_group <= 5'd0;
       syndrome_ready <= 1'b0;
       syndrome_group <= 5'd0;
-    end else if (start || clear) begin
-      hold_valid <= '0;
-      fold_count_a <= 8'd0;
-      fold_count_b <= 8'd0;
-      fold_group <= 5'd0;
-      syndrome_ready <= 1'b0;
     end else begin
-      // a read that arrives before its partner waits in the hold register
-      if (HALVES == 1) begin
-        for (int c = 0; c < 2; c++) begin
-          if (fold_a) begin
-            if (hold_valid[c]) begin
-              hold_valid[c] <= read_valid[c] && !read_patch[c];
+      if (start) begin
+        hold_valid <= '0;
+        fold_count_a <= 8'd0;
+        fold_count_b <= 8'd0;
+        fold_group <= 5'd0;
+        syndrome_ready <= 1'b0;
+      end else begin
+        // a read that arrives before its partner waits in the hold register
+        if (HALVES == 1) begin
+          for (int c = 0; c < 2; c++) begin
+            if (fold_a) begin
+              if (hold_valid[c]) begin
+                hold_valid[c] <= read_valid[c] && !read_patch[c];
+                hold_data[c] <= read_data[c];
+              end
+            end else if (read_valid[c] && !read_patch[c]) begin
+              hold_valid[c] <= 1'b1;
               hold_data[c] <= read_data[c];
             end
-          end else if (read_valid[c] && !read_patch[c]) begin
-            hold_valid[c] <= 1'b1;
-            hold_data[c] <= read_data[c];
           end
+        end
+
+        if (group_folded) begin
+          fold_count_a <= 8'd0;
+          fold_count_b <= 8'd0;
+          fold_group <= fold_group + 5'd1;
+        end else begin
+          if (fold_a)
+            fold_count_a <= fold_count_a + 8'd1;
+          if (fold_b && HALVES == 2)
+            fold_count_b <= fold_count_b + 8'd1;
+        end
+
+        if (group_folded) begin
+          syndrome_ready <= 1'b1;
+          syndrome_group <= fold_group;
+        end else if (ring_load) begin
+          syndrome_ready <= 1'b0;
         end
       end
 
-      if (group_folded) begin
-        fold_count_a <= 8'd0;
-        fold_count_b <= 8'd0;
-        fold_group <= fold_group + 5'd1;
-      end else begin
-        if (fold_a)
-          fold_count_a <= fold_count_a + 8'd1;
-        if (fold_b && HALVES == 2)
-          fold_count_b <= fold_count_b + 8'd1;
-      end
-
-      if (group_folded) begin
-        syndrome_ready <= 1'b1;
-        syndrome_group <= fold_group;
-      end else if (ring_load) begin
+      if (clear) begin
+        hold_valid <= '0;
         syndrome_ready <= 1'b0;
       end
     end
@@ -503,13 +518,16 @@ module outer_dec
     if (!rst_n) begin
       ring_full <= 1'b0;
       ring_group <= 5'd0;
-    end else if (clear) begin
-      ring_full <= 1'b0;
-    end else if (ring_load) begin
-      ring_full <= 1'b1;
-      ring_group <= syndrome_group;
-    end else if (check_load) begin
-      ring_full <= 1'b0;
+    end else begin
+      if (ring_load) begin
+        ring_full <= 1'b1;
+        ring_group <= syndrome_group;
+      end else if (check_load) begin
+        ring_full <= 1'b0;
+      end
+
+      if (clear)
+        ring_full <= 1'b0;
     end
   end
 
@@ -557,13 +575,16 @@ module outer_dec
     if (!rst_n) begin
       check_full <= 1'b0;
       check_group <= 5'd0;
-    end else if (clear) begin
-      check_full <= 1'b0;
-    end else if (check_load) begin
-      check_full <= 1'b1;
-      check_group <= ring_group;
-    end else if (chien_load) begin
-      check_full <= 1'b0;
+    end else begin
+      if (check_load) begin
+        check_full <= 1'b1;
+        check_group <= ring_group;
+      end else if (chien_load) begin
+        check_full <= 1'b0;
+      end
+
+      if (clear)
+        check_full <= 1'b0;
     end
   end
 
@@ -634,30 +655,34 @@ module outer_dec
       col_set <= 1'b0;
       col_idx <= 8'd0;
       outer_done <= 1'b0;
-    end else if (clear) begin
-      chien_full <= 1'b0;
-      column_pending <= '0;
-      col_set <= 1'b0;
-      outer_done <= 1'b0;
-    end else if (start) begin
-      outer_done <= 1'b0;
     end else begin
-      col_set <= 1'b0;
-      if (chien_load) begin
-        chien_full <= 1'b1;
-        chien_group <= check_group;
-        column_pending <= check_lanes & ~check_ok;
+      if (start) begin
+        outer_done <= 1'b0;
       end else begin
-        if (chien_full && !chien_running) begin
-          chien_full <= 1'b0;
-          if (chien_group == 5'(GROUPS - 1))
-            outer_done <= 1'b1;
+        col_set <= 1'b0;
+        if (chien_load) begin
+          chien_full <= 1'b1;
+          chien_group <= check_group;
+          column_pending <= check_lanes & ~check_ok;
+        end else begin
+          if (chien_full && !chien_running) begin
+            chien_full <= 1'b0;
+            if (chien_group == 5'(GROUPS - 1))
+              outer_done <= 1'b1;
+          end
+          if (column_pending != '0) begin
+            col_set <= 1'b1;
+            col_idx <= 8'(LANES * int'(chien_group) + int'(column_lane));
+            column_pending[column_lane] <= 1'b0;
+          end
         end
-        if (column_pending != '0) begin
-          col_set <= 1'b1;
-          col_idx <= 8'(LANES * int'(chien_group) + int'(column_lane));
-          column_pending[column_lane] <= 1'b0;
-        end
+      end
+
+      if (clear) begin
+        chien_full <= 1'b0;
+        column_pending <= '0;
+        col_set <= 1'b0;
+        outer_done <= 1'b0;
       end
     end
   end
@@ -717,10 +742,6 @@ module outer_dec
       patch_mask <= '0;
       patch_value <= '0;
       half_sent <= '0;
-    end else if (clear) begin
-      for (int e = 0; e < 2; e++)
-        patch_state[e] <= PATCH_IDLE;
-      half_sent <= '0;
     end else begin
       half_sent <= entry_taken ? '0 : half_sent | patch_send;
       for (int e = 0; e < 2; e++) begin
@@ -758,6 +779,12 @@ module outer_dec
           end
           default: patch_state[e] <= PATCH_IDLE;
         endcase
+      end
+
+      if (clear) begin
+        for (int e = 0; e < 2; e++)
+          patch_state[e] <= PATCH_IDLE;
+        half_sent <= '0;
       end
     end
   end

@@ -64,33 +64,37 @@ module outer_erasure
       x_valid <= 1'b0;
       x_value <= 8'h00;
       erasure_x <= '0;
-    end else if (clear) begin
-      scanning <= 1'b0;
-      x_valid <= 1'b0;
-    end else if (start) begin
-      scanning <= 1'b1;
-      position <= 9'd207;
-      x_power <= 8'h01;
-      found <= 5'd0;
-      x_valid <= 1'b0;
     end else begin
-      x_valid <= take && found <= 5'd16;
-      x_value <= take_x;
-      if (take && found < 5'd16)
-        erasure_x[found[3:0]] <= take_x;
-      if (take && found != 5'd17)
-        found <= found + 5'd1;
+      if (start) begin
+        scanning <= 1'b1;
+        position <= 9'd207;
+        x_power <= 8'h01;
+        found <= 5'd0;
+        x_valid <= 1'b0;
+      end else begin
+        x_valid <= take && found <= 5'd16;
+        x_value <= take_x;
+        if (take && found < 5'd16)
+          erasure_x[found[3:0]] <= take_x;
+        if (take && found != 5'd17)
+          found <= found + 5'd1;
 
-      if (scanning) begin
-        if (step_one) begin
-          position <= position - 9'd1;
-          x_power <= gf_mul(x_power, POWER[1]);
-        end else begin
-          position <= position - 9'd2;
-          x_power <= gf_mul(x_power, POWER[2]);
+        if (scanning) begin
+          if (step_one) begin
+            position <= position - 9'd1;
+            x_power <= gf_mul(x_power, POWER[1]);
+          end else begin
+            position <= position - 9'd2;
+            x_power <= gf_mul(x_power, POWER[2]);
+          end
+          if (!step_one && position <= 9'd1)
+            scanning <= 1'b0;
         end
-        if (!step_one && position <= 9'd1)
-          scanning <= 1'b0;
+      end
+
+      if (clear) begin
+        scanning <= 1'b0;
+        x_valid <= 1'b0;
       end
     end
   end
