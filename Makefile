@@ -38,6 +38,8 @@ timed = /usr/bin/time -a -o $(abspath $(BUILD))/stage_times.txt -f "$(1) %e s"
 
 include tools/tools.mk
 include tools/sim.mk
+include flow/eco.mk
+include tools/eco.mk
 
 SIGNOFF_CONFIG = signoff/mantis_chip.toml
 
