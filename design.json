@@ -45,6 +45,7 @@
     "rtl/readout_queue.sv",
     "rtl/readout_writer.sv",
     "rtl/readout.sv",
+    "rtl/march_check.sv",
     "rtl/mantis_core.sv",
     "rtl/mantis_chip.sv"
   ],

@@ -594,6 +594,27 @@ module mantis_core
     .bist_fail             (bist_macro_fail[9:0])
   );
 
+  // decoder state around a march, for simulation
+  march_check u_march_check (
+    .clk         (core_clk_b),
+    .rst_n       (core_rst_n),
+    .bist_active (bist_active),
+    .inner_idle  (inner_idle),
+    .outer_idle  (outer_idle),
+    .inr_req     (inr_req),
+    .row_set     (row_set),
+    .row_clr     (row_clr),
+    .p2_gnt      (p2_gnt),
+    .p2_done     (p2_done),
+    .oua_req     (oua_req),
+    .oub_req     (oub_req),
+    .col_set     (col_set),
+    .dec_done    (dec_done),
+    .p2_req      (p2_req),
+    .dec_start   (dec_start),
+    .rd_start    (rd_start)
+  );
+
   // ==========================================================================
   // Group c: readout, window, concealment, output FIFO, status
   // ==========================================================================
