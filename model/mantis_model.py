@@ -508,19 +508,31 @@ class BlockPacket:
 
 
 @dataclass
+class March:
+    """A memory BIST march met by the input stream. The input path drops the
+    bytes sent while it runs, and the march drops the last in_flight whole
+    blocks, those still in a buffer or in the window when it started."""
+    in_flight: int = 0
+    dropped_bytes: int = 0
+
+
+@dataclass
 class ParseResult:
     blocks: list
     config_errors: int = 0
     discarded_blocks: int = 0
     config_error: bool = False
+    march_lost_blocks: int = 0
 
 
 def parse_stream(stream):
-    """Splits a list of (start, erase, data) input bytes into block packets."""
+    """Splits a list of (start, erase, data) input bytes and March events into
+    block packets. Indices count bytes only."""
     result = ParseResult([])
     config = Config()
     pending_discontinuity = False
     packet = None
+    index = -1
 
     def close():
         nonlocal config, pending_discontinuity
@@ -542,7 +554,20 @@ def parse_stream(stream):
             result.config_errors += 1
             result.config_error = True
 
-    for index, (start, erase, byte) in enumerate(stream):
+    for item in stream:
+        # the open packet and the blocks in flight are lost, the configuration stays
+        if isinstance(item, March):
+            close()
+            packet = None
+            lost = min(item.in_flight, len(result.blocks))
+            del result.blocks[len(result.blocks) - lost:]
+            result.march_lost_blocks += lost
+            if lost or item.dropped_bytes:
+                pending_discontinuity = True
+            continue
+
+        start, erase, byte = item
+        index += 1
         if start:
             close()
             if byte == PACKET_BLOCK:

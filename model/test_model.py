@@ -260,6 +260,38 @@ class StreamTest(unittest.TestCase):
         self.assertEqual(parse.blocks[0].first_index, len(stream) - 1 - model.BLOCK_BYTES)
         self.assertEqual((parse.config_errors, parse.discarded_blocks), (1, 1))
 
+    def test_march(self):
+        rng = np.random.default_rng(5)
+        blocks = [rng.integers(0, 256, (208, 182), dtype=np.uint8) for _ in range(3)]
+        hints = np.zeros((208, 182), dtype=bool)
+        packets = [model.block_packet(block, hints) for block in blocks]
+        dsd = Config(1, 2, 16, 4, True)
+
+        # a whole block still in flight, then one cut by the march
+        stream = model.config_packet(dsd) + packets[0] + [model.March(in_flight=1)] + packets[1]
+        stream += packets[2][:500] + [model.March()] + packets[2]
+        parse = model.parse_stream(stream)
+        self.assertEqual([int(p.received[5, 7]) for p in parse.blocks],
+                         [int(blocks[1][5, 7]), int(blocks[2][5, 7])])
+        self.assertEqual([p.discontinuity for p in parse.blocks], [True, True])
+        self.assertEqual([p.config for p in parse.blocks], [dsd, dsd])
+        self.assertEqual((parse.march_lost_blocks, parse.discarded_blocks), (1, 1))
+        self.assertEqual(parse.blocks[1].first_index, len(stream) - 2 - model.BLOCK_BYTES)
+
+        # bytes dropped during a march, the packet-less rest of their block, an idle march
+        stream = model.config_packet(dsd) + [model.March(dropped_bytes=40)] + packets[0][40:900] + packets[1]
+        stream += [model.March()] + packets[2]
+        parse = model.parse_stream(stream)
+        self.assertEqual(len(parse.blocks), 2)
+        self.assertEqual([p.discontinuity for p in parse.blocks], [True, False])
+        self.assertEqual((parse.march_lost_blocks, parse.discarded_blocks), (0, 0))
+
+        # the march outcome reaches the first header
+        output = model.run_stream(packets[0] + [model.March(in_flight=1)] + packets[1])
+        self.assertEqual(len(output.outputs), 1)
+        self.assertTrue(output.words[0][1] >> 24 & model.STATUS_DISCONTINUITY)
+        self.assertFalse(model.run_stream(packets[1]).words[0][1] >> 24 & model.STATUS_DISCONTINUITY)
+
 
 if __name__ == "__main__":
     unittest.main()

@@ -301,6 +301,7 @@ module mantis_tb;
   bit     sent_delivered     [SENT_DEPTH];
   bit     sent_skipped       [SENT_DEPTH];
   bit     sent_released      [SENT_DEPTH];
+  longint sent_header_cycle  [SENT_DEPTH];
   bit     default_required = 1'b1;
 
   // ==========================================================================
@@ -386,6 +387,7 @@ module mantis_tb;
     sent_delivered[sent_count]     = 1'b0;
     sent_skipped[sent_count]       = 1'b0;
     sent_released[sent_count]      = 1'b0;
+    sent_header_cycle[sent_count]  = -1;
     if (mark_required) begin
       marked_sent   = sent_count;
       mark_required = 1'b0;
@@ -450,6 +452,9 @@ module mantis_tb;
     end
   endtask
 
+  int     driven_index = -1;
+  longint driven_cycle = 0;
+
   task automatic drive_byte(input int index);
     @(posedge fe_clk);
     #(drive_delay());
@@ -459,6 +464,8 @@ module mantis_tb;
     fe_data  = in_bytes[index][7:0];
     note_byte(index);
     bytes_sent++;
+    driven_index = index;
+    driven_cycle = core_cycle;
   endtask
 
   // Sends [first, last). A pending abort count ends the range early.
@@ -665,6 +672,7 @@ module mantis_tb;
     current_sent   = found;
     word_index     = 0;
     next_sent      = found + 1;
+    sent_header_cycle[found] = core_cycle;
     blocks_started++;
     release_queue.push_back(found);
   endtask
@@ -739,6 +747,16 @@ module mantis_tb;
       expect_dropped = 1'b0;
       expect_config  = 1'b0;
     end
+  endtask
+
+  // Called once a march has stopped the DSP port's stream
+  task automatic note_march();
+    if (in_block) begin
+      blocks_abandoned++;
+      in_block = 1'b0;
+    end
+    expect_gap_bit = 1'b1;
+    release_queue.delete();
   endtask
 
   // ==========================================================================
@@ -1263,6 +1281,7 @@ module mantis_tb;
 
     if (!chains_found)
       test_window_skip();
+    test_marches();
     test_scan_clocks(1'b1, 1'b1);
   endtask
 
@@ -1436,6 +1455,281 @@ module mantis_tb;
   endtask
 
   // ==========================================================================
+  // Marches in mid-traffic
+  // ==========================================================================
+
+  // Each part starts a march at one point in the flow of the march case's
+  // block and sends the same block again 200 core cycles after bist_en falls.
+  // Block lost must show once the status returns, busy must read 0 until that
+  // block is accepted, and the block must come out word for word with the
+  // discontinuity bit. The outer-pass part runs first, on a fresh chip, so
+  // that its block is decoded in buffer 0 and the block after it lands there.
+
+  // The front end runs at 100 MHz to keep the run short. The core takes a
+  // byte per cycle, and a pass-1 correction (50 cycles) fits in a row (191
+  // cycles), so in_fifo does not fill. BLOCK_GAP covers the hand-over that
+  // waits for the correction of row 207.
+  localparam real MARCH_FE_NS   = 10.0;
+  localparam int  BLOCK_GAP     = 100;
+  localparam int  FOLLOW_CYCLES = 200;
+  localparam int  SHOWN_CYCLES  = 30;
+  localparam int  MARCH_LIMIT   = 12000;
+  localparam real FOLLOW_NS     = 2.0e6;
+
+  // Aims in core cycles from the one in which the bench drives the last byte
+  // of a row or of the block, measured on the RTL at MARCH_FE_NS. bist_active
+  // rises 3 cycles after bist_en. The pass-1 corrections of rows 3, 40 and 207
+  // run from 11 to 53 cycles after their row's last byte, the outer pass from
+  // 57 to 4,655 cycles after the block's last byte and pass 2 from there to
+  // 6,226.
+  localparam int  INGEST_ROW    = 3;
+  localparam int  READOUT_ROW   = 40;
+  localparam int  JOB_AIM       = 28;
+  localparam int  OUTER_AIM     = 2000;
+  localparam int  PASS2_AIM     = 5400;
+
+  // The block's first header reaches the DSP port this long after its last
+  // byte. A change in the decoders' timing moves the aims and this sum alike,
+  // so every part checks it on the block sent after its march.
+  localparam int  FIRST_WORD_CYCLES = 6515;
+  localparam int  FIRST_WORD_SLACK  = 12;
+
+  // Readout part: words taken before the DSP holds one, and cycles it holds
+  // that word into the march
+  localparam int  HOLD_WORD     = 200;
+  localparam int  HOLD_CYCLES   = 2000;
+
+  // Arrival part: block bytes sent from this cycle of the march on
+  localparam int  ARRIVAL_DELAY = 1000;
+  localparam int  ARRIVAL_BYTES = 4000;
+
+  string  march_parts = "all";
+  int     follow_sent = -1;
+
+  function automatic bit march_selected(input string name);
+    return march_parts == "all" || march_parts == name;
+  endfunction
+
+  task automatic raise_bist(input string what, input longint cycle, input bit quiet);
+    if (core_cycle > cycle)
+      fail($sformatf("%s: march aimed at cycle %0d, already at %0d", what, cycle, core_cycle));
+    while (core_cycle < cycle)
+      @(posedge core_clk);
+    #(1.0);
+    bist_en     = 1'b1;
+    bist_quiet  = quiet;
+    march_start = core_cycle;
+  endtask
+
+  // Blocks sent from index first on are lost, except the one at the DSP port
+  task automatic drop_in_flight(input int first);
+    for (int j = first; j < sent_count; j++) begin
+      sent_required[j] = 1'b0;
+      if (!(in_block && j == current_sent))
+        sent_out[j] = -1;
+    end
+    expect_dropped = 1'b1;
+  endtask
+
+  // The block sent after the last march must be out, with its first header
+  // at the measured time
+  task automatic check_follow(input string what);
+    longint cycles;
+    if (follow_sent < 0)
+      return;
+    if (!sent_delivered[follow_sent]) begin
+      fail($sformatf("%s: block %0d sent after the previous march not delivered", what, follow_sent));
+      return;
+    end
+    cycles = sent_header_cycle[follow_sent] - sent_last_cycle[follow_sent];
+    if (cycles < FIRST_WORD_CYCLES - FIRST_WORD_SLACK || cycles > FIRST_WORD_CYCLES + FIRST_WORD_SLACK)
+      fail($sformatf("%s: first header %0d cycles after the last byte, %0d measured; the march aims need measuring again",
+                     what, cycles, FIRST_WORD_CYCLES));
+  endtask
+
+  task automatic wait_follow(input string what);
+    realtime start;
+    start = $realtime;
+    while (follow_sent >= 0 && !sent_delivered[follow_sent] && $realtime - start < FOLLOW_NS)
+      @(posedge core_clk);
+    check_follow(what);
+  endtask
+
+  // The march runs to its end. Busy must then read 0 up to the next block.
+  task automatic finish_march(input string what);
+    longint fall;
+    while (core_cycle < march_start + SHOWN_CYCLES)
+      @(posedge core_clk);
+    while (!scan_out[0] && core_cycle - march_start < MARCH_LIMIT)
+      @(posedge core_clk);
+    if (!scan_out[0])
+      fail({what, ": BIST done not shown"});
+    else if (scan_out[1])
+      fail({what, ": BIST fail shown"});
+    @(posedge core_clk);
+    #(1.0);
+    bist_en = 1'b0;
+    fall    = core_cycle;
+    note_march();
+    for (int b = 0; b < 6; b++)
+      check_armed[b] = 1'b0;
+
+    while (core_cycle < fall + SHOWN_CYCLES)
+      @(posedge core_clk);
+    if (!status_shown())
+      fail({what, ": status not shown after the march"});
+    else if (scan_out[2] != 1'b1)
+      fail({what, ": block lost not shown after the march"});
+    else if (scan_out[5] != 1'b1)
+      fail({what, ": link down after the march"});
+    while (core_cycle < fall + FOLLOW_CYCLES) begin
+      if (scan_out[4])
+        fail({what, ": busy set after the march"});
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic send_block();
+    send_range(segment_first(0), segment_last(0));
+    end_stream();
+    drive_idle(BLOCK_GAP);
+  endtask
+
+  task automatic send_follow();
+    follow_sent = sent_count;
+    bist_quiet  = 1'b0;
+    send_block();
+  endtask
+
+  // Sends the block until a march stops it in the pass-1 correction of the
+  // given row. With held set, the DSP must hold a word of the block before.
+  task automatic send_into_row(input string what, input int row, input bit held);
+    int last;
+    int copy;
+    last = block_first[0] + (row + 1) * ROW_BYTES - 1;
+    copy = sent_count;
+    fork
+      send_range(segment_first(0), segment_last(0));
+      begin
+        wait (open_sent == copy && driven_index >= last);
+        check_follow(what);
+        if (held && !(dsp_valid && !dsp_ready && in_block && current_sent == copy - 1))
+          fail({what, ": no word of the block held at the DSP port as the march starts"});
+        raise_bist(what, driven_cycle + JOB_AIM, !held);
+        stream_abort = 0;
+      end
+    join
+    end_stream();
+    drop_in_flight(held ? copy - 1 : copy);
+  endtask
+
+  // A block arrives while a march runs on an idle chip
+  task automatic march_arrival();
+    wait_follow("arrival");
+    raise_bist("arrival", core_cycle + 1, 1'b1);
+    while (core_cycle < march_start + ARRIVAL_DELAY)
+      @(posedge core_clk);
+    send_range(0, ARRIVAL_BYTES);
+    end_stream();
+    if (scan_out[0])
+      fail("arrival: the march ended before the block's last byte");
+    finish_march("arrival");
+    send_follow();
+  endtask
+
+  // Within ingest, during the correction of row 3
+  task automatic march_ingest();
+    wait_follow("ingest");
+    send_into_row("ingest", INGEST_ROW, 1'b0);
+    finish_march("ingest");
+    send_follow();
+  endtask
+
+  // Whole block in, aimed at a point after its last byte
+  task automatic march_after_block(input string what, input int aim);
+    int copy;
+    copy = sent_count;
+    send_range(segment_first(0), segment_last(0));
+    end_stream();
+    check_follow(what);
+    raise_bist(what, sent_last_cycle[copy] + aim, 1'b1);
+    drop_in_flight(copy);
+    finish_march(what);
+    send_follow();
+  endtask
+
+  // The DSP holds a word of the block being read out while the next copy
+  // arrives. The march starts in that copy's correction of row 40, and the
+  // held word must stay until the DSP takes it.
+  int hold_sent = -1;
+
+  always @(dsp_sample)
+    if (hold_sent >= 0 && in_block && current_sent == hold_sent && word_index >= HOLD_WORD) begin
+      ready_mode = READY_STALL;
+      hold_sent  = -1;
+    end
+
+  task automatic march_readout();
+    realtime limit;
+    hold_sent = sent_count;
+    send_block();
+    send_into_row("readout", READOUT_ROW, 1'b1);
+
+    repeat (HOLD_CYCLES)
+      @(posedge core_clk);
+    if (!dsp_valid)
+      fail("readout: held word withdrawn during the march");
+    ready_mode = READY_ALWAYS;
+    limit      = $realtime + 10.0 * dsp_period;
+    while (dsp_valid && $realtime < limit)
+      @(dsp_sample);
+    if (dsp_valid)
+      fail("readout: the stream goes on during the march");
+    @(dsp_sample);
+    bist_quiet = 1'b1;
+    finish_march("readout");
+    send_follow();
+  endtask
+
+  // The parts on a fresh chip, with the march case
+  task automatic test_marches();
+    if (!(march_parts inside {"all", "outer", "ingest", "arrival", "pass1", "pass2", "readout"})) begin
+      fail({"unknown march part ", march_parts});
+      return;
+    end
+    load_case("march");
+    reset_chip();
+    status_model     = 1'b1;
+    default_required = 1'b1;
+    after_reset      = 1'b1;
+    expect_dropped   = 1'b0;
+    expect_config    = 1'b0;
+    ready_mode       = READY_ALWAYS;
+    fe_period        = MARCH_FE_NS;
+    dsp_period       = FAST_DSP_NS;
+    follow_sent      = -1;
+
+    if (march_selected("outer"))
+      march_after_block("outer", OUTER_AIM);
+    if (march_selected("ingest"))
+      march_ingest();
+    if (march_selected("arrival"))
+      march_arrival();
+    if (march_selected("pass1"))
+      march_after_block("pass1", JOB_AIM);
+    if (march_selected("pass2"))
+      march_after_block("pass2", PASS2_AIM);
+    if (march_selected("readout"))
+      march_readout();
+
+    wait_follow("last march");
+    wait_delivered(3.0e6);
+    check_idle();
+    fe_period  = fe_nominal;
+    dsp_period = dsp_nominal;
+  endtask
+
+  // ==========================================================================
   // Capture with the scan clocks apart
   // ==========================================================================
 
@@ -1445,11 +1739,13 @@ module mantis_tb;
 
   // The outer pass takes about 4,650 cycles. Pulses of all three clocks cover
   // its first 4,200, and rounds of one such pulse and a row read on scan_clk_a
-  // alone cover the rest and the first pass-2 request.
+  // alone cover the rest and the first pass-2 request. The quiet time after
+  // capture exceeds the block's whole decode (about 6,400 cycles), so a block
+  // that missed the stall still comes out within it and fails the run.
   localparam int SETTLE_PULSES  = 4200;
   localparam int CAPTURE_ROUNDS = 900;
   localparam int ROW_PULSES     = 26;
-  localparam real STALL_NS      = 50000.0;
+  localparam real STALL_NS      = 100000.0;
 
   // Short pulses, because the functional clocks keep running unselected and
   // their edges cost simulation time
@@ -1459,13 +1755,16 @@ module mantis_tb;
   // byte and searches from 13 to 38 pulses after that. Row 0 of the next block
   // ends 8 pulses after the take, and a byte takes 6 pulses from the pins to
   // pass 1. A change in the decoders' timing moves these, and the scan_en pulse
-  // then misses the search without failing the run, so they must be measured
-  // again after such a change.
+  // would then miss the search without a visible effect. Block 1's first header
+  // reaches the DSP port HEADER_CYCLES after its last byte, counted in pulses
+  // and then core cycles, and moves with them, so the run checks it instead.
   localparam int PASS2_TAKE     = 4672;
   localparam int ROW_END_AFTER  = 8;
   localparam int BYTE_PULSES    = 6;
   localparam int SEARCH_MIDDLE  = 25;
   localparam int STARTED_BYTES  = 7;
+  localparam int HEADER_CYCLES  = 6266;
+  localparam int HEADER_SLACK   = 4;
 
   int scan_count = 0;
 
@@ -1552,11 +1851,16 @@ module mantis_tb;
   // 2, which fails and marks that row. Block 2 is cut short, and block 1 must
   // come out as the model gives it.
   task automatic test_scan_enable();
-    int second;
-    int started;
-    int last;
+    int     second;
+    int     started;
+    int     last;
+    int     first_sent;
+    int     pulses;
+    longint resumed;
+    longint cycles;
 
-    second  = block_first[0] + PACKET_BYTES;
+    second     = block_first[0] + PACKET_BYTES;
+    first_sent = sent_count;
     started = second + 1 + ROW_BYTES + STARTED_BYTES;
     status_model     = 1'b1;
     default_required = 1'b1;
@@ -1573,13 +1877,21 @@ module mantis_tb;
     scan_pulse(1'b1, 1'b0, 1'b0);
     scan_en = 1'b0;
     scan_pulse(1'b1, 1'b1, 1'b1);
+    pulses = scan_count - last;
     set_test_mode(1'b0);
+    resumed = core_cycle;
 
     // The DSP runs fast to keep the run short
     ready_mode = READY_ALWAYS;
     dsp_period = FAST_DSP_NS;
     test_stream_from(started);
     dsp_period = dsp_nominal;
+
+    // block 1's first header, counted in capture pulses and then core cycles
+    cycles = pulses + sent_header_cycle[first_sent] - resumed;
+    if (cycles < HEADER_CYCLES - HEADER_SLACK || cycles > HEADER_CYCLES + HEADER_SLACK)
+      fail($sformatf("scan enable: first header %0d cycles after the last byte, %0d measured; PASS2_TAKE and the counts after it need measuring again",
+                     cycles, HEADER_CYCLES));
   endtask
 
   // Both parts on a fresh chip, with the scan_enable case
@@ -1627,12 +1939,14 @@ module mantis_tb;
 
     case (test_name)
       "backpressure", "mbist": case_name = "workload";
+      "march":                 case_name = "march";
       "ready_toggle":          case_name = "conceal";
       "resets":                case_name = "resets_stream";
       "capture_stall":         case_name = "scan_enable";
       default:                 case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("march=%s", march_parts));
     $display("run %s, case %s, seed %0d, periods %0.3f / %0.3f / %0.3f ns",
              test_name, case_name, seed, core_period, fe_period, dsp_period);
 
@@ -1659,6 +1973,7 @@ module mantis_tb;
       "backpressure":  test_backpressure();
       "resets":        test_resets();
       "mbist":         test_mbist();
+      "march":         test_marches();
       "capture_stall", "scan_enable": begin
         probe_chains();
         test_scan_clocks(test_name == "capture_stall", test_name == "scan_enable");

@@ -790,6 +790,38 @@ def case_scan_enable(rng):
     return stream, check
 
 
+def case_march(rng):
+    # Rows 3, 40 and 207 carry hinted errors that pass 1 corrects, and the
+    # mbist run's marches aim at those corrections. The 18 rows that fail
+    # pass 1 keep pass 2 busy for about 1,600 cycles after the outer pass.
+    draft = BlockDraft(rng, 0x030A00)
+    aimed = [3, 40, 207]
+    sectors = [int(s) for s in rng.permutation(model.SECTORS)]
+    cluster = int(rng.integers(16, 60))
+    single = int(rng.integers(150, 168))
+    bad = [cluster + 4 * i for i in range(6)] + [single]
+
+    candidates = [s for s in sectors if all(row not in aimed for row in sector_rows_of(s))]
+    stubborn = [data_row(s, int(rng.integers(0, 12))) for s in candidates[:9]] + [parity_row(candidates[9])]
+    weak = pick(rng, ALL_ROWS, 8, stubborn + aimed)
+    damage_product(draft, stubborn, weak_assignment(rng, weak, bad, 3), bad, 6, 7)
+
+    hinted = aimed + pick(rng, ALL_ROWS, 9, stubborn + weak + aimed)
+    damage_hinted(draft, hinted, lambda index, count: (10 - count) // 2 if index % 3 == 0 else 0)
+    stream = draft.packet()
+
+    def check(result):
+        problems = []
+        expect(problems, len(result.outputs) == 1, "block count")
+        decoded = result.decoded[0]
+        expect_sets(problems, "block 1", decoded, stubborn + weak, bad, stubborn)
+        for row in aimed:
+            expect(problems, decoded.pass1[row].status == "corrected", f"row {row}: {decoded.pass1[row]}")
+        return problems
+
+    return stream, check
+
+
 CASES = [
     ("workload", 1, case_workload),
     ("formats", 2, case_formats),
@@ -801,6 +833,7 @@ CASES = [
     ("passthrough", 8, case_passthrough),
     ("conceal", 9, case_conceal),
     ("scan_enable", 10, case_scan_enable),
+    ("march", 11, case_march),
 ]
 
 
