@@ -178,13 +178,15 @@ $(CHIP_GDS): $(MERGED_GDS) flow/chip_gds.py
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-HANDOFF_DIR = $(BUILD)/handoff
-FINAL_ODB   = $(RESULTS)/6_final.odb
-FINAL_SPEF  = $(RESULTS)/6_final.spef
+HANDOFF_DIR      = $(BUILD)/handoff
+HANDOFF_RESULTS ?= $(RESULTS)
+FINAL_ODB        = $(HANDOFF_RESULTS)/6_final.odb
+FINAL_SPEF       = $(HANDOFF_RESULTS)/6_final.spef
 
 # One session a corner, so that each timing view keeps its own delays; the
 # slow one also writes the abstract, the netlist and the SDC of each mode
-$(HANDOFF_DIR)/mantis_chip.lef: $(FINAL_DEF) $(CHIP_GDS) flow/handoff.tcl $(CONSTRAINTS)
+$(HANDOFF_DIR)/mantis_chip.lef: $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_RESULTS)/6_final.gds flow/handoff.tcl \
+                                $(CONSTRAINTS)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	for corner in slow typ fast; do \
@@ -192,4 +194,4 @@ $(HANDOFF_DIR)/mantis_chip.lef: $(FINAL_DEF) $(CHIP_GDS) flow/handoff.tcl $(CONS
 	    $(call timed,handoff_$$corner) $(ROUTER) -threads $(THREADS) -exit flow/handoff.tcl \
 	    > $(HANDOFF_DIR)/$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$$corner.log; rm -f $@; exit 1; }; \
 	done
-	cp $(CHIP_GDS) $(HANDOFF_DIR)/mantis_chip.gds || { rm -f $@; exit 1; }
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/mantis_chip.gds || { rm -f $@; exit 1; }
