@@ -5,12 +5,15 @@
 BUILD   ?= build
 RESULTS ?= $(abspath $(BUILD))/flow/results/ihp-sg13g2/mantis_chip/base
 
-# Final layout by default; CHECK_STAGE=3_place runs on the placed database
+# The layout that the checks judge, the release's by default, and its final
+# stage; CHECK_STAGE=3_place runs on the start's placed database
+CHECK_RESULTS ?= $(RESULTS)
 CHECK_STAGE   ?= 6_final
-CHECK_DB      ?= $(RESULTS)/$(CHECK_STAGE).odb
-CHECK_DEF     ?= $(RESULTS)/$(if $(filter 3_place,$(CHECK_STAGE)),placed,$(CHECK_STAGE)).def
-CHECK_GDS     ?= $(RESULTS)/$(CHECK_STAGE).gds
-CHAIN_TABLE   ?= $(RESULTS)/chains.csv
+CHECK_FOLDER   = $(if $(filter 3_place,$(CHECK_STAGE)),$(RESULTS),$(CHECK_RESULTS))
+CHECK_DB      ?= $(CHECK_FOLDER)/$(CHECK_STAGE).odb
+CHECK_DEF     ?= $(CHECK_FOLDER)/$(if $(filter 3_place,$(CHECK_STAGE)),placed,$(CHECK_STAGE)).def
+CHECK_GDS     ?= $(CHECK_FOLDER)/$(CHECK_STAGE).gds
+CHAIN_TABLE   ?= $(CHECK_FOLDER)/chains.csv
 CHECK_DIR      = $(abspath $(BUILD))/checks/$(CHECK_STAGE)
 CHECK_NETLIST  = $(CHECK_DIR)/netlist.v
 
@@ -139,7 +142,7 @@ check-antenna:
 # Insertion delay and skew per clock, mode and corner
 # ----------------------------------------------------------------------------
 
-CHECK_SPEF      ?= $(RESULTS)/$(CHECK_STAGE).spef
+CHECK_SPEF      ?= $(CHECK_FOLDER)/$(CHECK_STAGE).spef
 CLOCK_TREE_SDCS ?= constraints/func.sdc constraints/mbist.sdc constraints/capture.sdc constraints/shift.sdc
 
 check-clock-tree:
@@ -258,6 +261,7 @@ TIMER            ?= sta
 check-handoff:
 	$(call need_file,$(HANDOFF_DIR)/mantis_chip.lef)
 	@mkdir -p $(HANDOFF_CHECK_DIR)
-	$(PYTHON) checks/handoff_readback.py --handoff $(HANDOFF_DIR) --build $(BUILD) --out $(HANDOFF_CHECK_DIR) \
+	$(PYTHON) checks/handoff_readback.py --handoff $(HANDOFF_DIR) --build $(BUILD) --config $(SIGNOFF_CONFIG) \
+	  --out $(HANDOFF_CHECK_DIR) \
 	  --timer "$(TIMER)" --synthesis "$(SYNTH_TOOL)" --jobs $(THREADS) 2>&1 | tee $(HANDOFF_CHECK_DIR)/readback.log; \
 	  test $${PIPESTATUS[0]} -eq 0

@@ -118,3 +118,15 @@ $(ECO_CHIP_GDS): $(ECO_FINAL_DEF) flow/chip_gds.py
 $(ECO_FROZEN): $(ECO_FINAL_DEF) flow/eco_frozen.py
 	python3 flow/eco_frozen.py $(START_RESULTS)/6_final.def $(ECO_FINAL_DEF) $(ECO_RESULTS)/eco_actions.txt > $@
 	@head -8 $@
+
+# The sign-off's frozen exceptions are generated and committed beside its
+# configuration; eco-except-check fails when they are not this build's
+ECO_EXCEPT = signoff/mantis_chip_eco_frozen.toml
+
+.PHONY: eco-except eco-except-check
+eco-except: $(ECO_FROZEN) flow/eco_except.py
+	python3 flow/eco_except.py $(ECO_FROZEN) > $(ECO_EXCEPT)
+
+eco-except-check: $(ECO_FROZEN) flow/eco_except.py
+	python3 flow/eco_except.py $(ECO_FROZEN) | diff -q - $(ECO_EXCEPT) > /dev/null \
+	  || { echo "eco: $(ECO_EXCEPT) is not this build's list; make eco-except"; exit 1; }

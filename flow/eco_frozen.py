@@ -115,7 +115,8 @@ for name in removed:
     reason = "swept: drove only logic that the patch replaced" if name in swept else "removed by repair"
     print(f"  removed  {name}  {start_cells[name][0]}  {reason}")
 for name in resized:
-    print(f"  resized  {name}  {start_cells[name][0]} -> {eco_cells[name][0]}  sized by timing repair")
+    moves = ", moved in legalization" if name in moved else ""
+    print(f"  resized  {name}  {start_cells[name][0]} -> {eco_cells[name][0]}  sized by timing repair{moves}")
 for name in moved:
     if name in resized:
         continue

@@ -7,10 +7,9 @@
 
 set -euo pipefail
 
-ROOT=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
+ROOT=$(realpath "$(dirname "$0")/../..")
 HERE=$ROOT/tests/march_1_1
 WORK=$(realpath -m "${1:-$ROOT/build/march_1_1}")
-RELEASE=6b1fb7b
 SRAM_MODELS=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 PARTS="outer ingest arrival pass1 pass2 readout"
 JOBS=4
@@ -23,9 +22,12 @@ rm -rf "$WORK"
 mkdir -p "$WORK/rtl_1_1" "$WORK/rtl_now"
 cd "$ROOT"
 
-git show "$RELEASE:design.json" > "$WORK/design_1_1.json"
+# Release 1.1's file list has no march assertions, and its versions of the
+# files that release 1.2 changed are kept in release_1_1/rtl
+jq '.files -= ["rtl/march_check.sv"]' design.json > "$WORK/design_1_1.json"
 for file in $(jq -r '.files[]' "$WORK/design_1_1.json"); do
-  git show "$RELEASE:$file" > "$WORK/rtl_1_1/$(basename "$file")"
+  kept=release_1_1/rtl/$(basename "$file")
+  cp "$([ -f "$kept" ] && echo "$kept" || echo "$file")" "$WORK/rtl_1_1/"
 done
 patch -s -p1 -d "$WORK/rtl_1_1" < "$HERE/idle_flags.patch"
 cp rtl/march_check.sv "$WORK/rtl_1_1/"
