@@ -288,6 +288,7 @@ def cone_blif(netlist, net, cut_name, prefix, lines, inputs):
 
 cut_ids = {}
 proved = {}
+refused = set()
 
 
 def prove_equal(new_net, start_net):
@@ -319,6 +320,7 @@ def start_match(net):
         value = net_value(new, net, new_memo, new_cut_name)
         match = start_net_of_value.get(value)
         if match and not prove_equal(net, start.cells[match[0]][1][match[1]]):
+            refused.add(net)
             match = None
         proved[net] = match
     return proved[net]
@@ -467,4 +469,5 @@ with open(patch_path, "w") as patch:
         patch.write(f"connect {tcl(instance)} {tcl(pin)} {tcl(spec(net))}\n")
 
 print(f"eco cone: {len(targets)} targets, {len(copied)} gates and {len(eco_net)} nets copied, "
-      f"{len(reused)} start nets reused, {len(added)} registers added, {len(reclocked)} moved to another clock")
+      f"{len(reused)} start nets reused, {len(refused)} matches refused by the proof, {len(added)} registers added, "
+      f"{len(reclocked)} moved to another clock")
