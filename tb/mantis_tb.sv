@@ -1464,6 +1464,8 @@ module mantis_tb;
   // block is accepted, and the block must come out word for word with the
   // discontinuity bit. The outer-pass part runs first, on a fresh chip, so
   // that its block is decoded in buffer 0 and the block after it lands there.
+  // The idle part marches with every block delivered, so there block lost
+  // must stay clear and the next block carries the model's discontinuity bit.
 
   // The front end runs at 100 MHz to keep the run short. The core takes a
   // byte per cycle, and a pass-1 correction (50 cycles) fits in a row (191
@@ -1555,9 +1557,11 @@ module mantis_tb;
     check_follow(what);
   endtask
 
-  // The march runs to its end. Busy must then read 0 up to the next block.
-  task automatic finish_march(input string what);
+  // The march runs to its end. Busy must then read 0 up to the next block,
+  // and block lost must show exactly when the march met a block.
+  task automatic finish_march(input string what, input bit lost);
     longint fall;
+    bit     lost_noted;
     while (core_cycle < march_start + SHOWN_CYCLES)
       @(posedge core_clk);
     while (!scan_out[0] && core_cycle - march_start < MARCH_LIMIT)
@@ -1570,7 +1574,8 @@ module mantis_tb;
     #(1.0);
     bist_en = 1'b0;
     fall    = core_cycle;
-    note_march();
+    if (lost)
+      note_march();
     for (int b = 0; b < 6; b++)
       check_armed[b] = 1'b0;
 
@@ -1578,13 +1583,22 @@ module mantis_tb;
       @(posedge core_clk);
     if (!status_shown())
       fail({what, ": status not shown after the march"});
-    else if (scan_out[2] != 1'b1)
+    else if (lost && !scan_out[2])
       fail({what, ": block lost not shown after the march"});
+    else if (!lost && scan_out[2])
+      fail({what, ": block lost shown after a march on an idle chip"});
     else if (scan_out[5] != 1'b1)
       fail({what, ": link down after the march"});
+
+    // block lost holds up to the next block, noted once
+    lost_noted = !status_shown() || scan_out[2] != lost;
     while (core_cycle < fall + FOLLOW_CYCLES) begin
       if (scan_out[4])
         fail({what, ": busy set after the march"});
+      if (status_shown() && scan_out[2] != lost && !lost_noted) begin
+        fail({what, ": block lost changed before the next block"});
+        lost_noted = 1'b1;
+      end
       @(posedge core_clk);
     end
   endtask
@@ -1633,7 +1647,7 @@ module mantis_tb;
     end_stream();
     if (scan_out[0])
       fail("arrival: the march ended before the block's last byte");
-    finish_march("arrival");
+    finish_march("arrival", 1'b1);
     send_follow();
   endtask
 
@@ -1641,7 +1655,7 @@ module mantis_tb;
   task automatic march_ingest();
     wait_follow("ingest");
     send_into_row("ingest", INGEST_ROW, 1'b0);
-    finish_march("ingest");
+    finish_march("ingest", 1'b1);
     send_follow();
   endtask
 
@@ -1654,7 +1668,7 @@ module mantis_tb;
     check_follow(what);
     raise_bist(what, sent_last_cycle[copy] + aim, 1'b1);
     drop_in_flight(copy);
-    finish_march(what);
+    finish_march(what, 1'b1);
     send_follow();
   endtask
 
@@ -1687,13 +1701,39 @@ module mantis_tb;
       fail("readout: the stream goes on during the march");
     @(dsp_sample);
     bist_quiet = 1'b1;
-    finish_march("readout");
+    finish_march("readout", 1'b1);
+    send_follow();
+  endtask
+
+  // Every block out and taken, both buffers free and no byte on the way. Run
+  // alone, the part first sends a block of its own.
+  task automatic march_idle();
+    realtime limit;
+    if (follow_sent < 0)
+      send_block();
+    wait_follow("idle");
+    wait_delivered(FOLLOW_NS);
+
+    limit = $realtime + FOLLOW_NS;
+    while ((scan_out[4] || in_block || dsp_valid || release_queue.size() != 0) && $realtime < limit)
+      @(posedge core_clk);
+    if (!status_shown())
+      fail("idle: status not shown before the march");
+    else if (scan_out[4])
+      fail("idle: busy set with every block delivered");
+    else if (scan_out[2])
+      fail("idle: block lost shown before the march");
+    if (in_block || dsp_valid || release_queue.size() != 0 || fe_valid)
+      fail("idle: a block still in flight before the march");
+
+    raise_bist("idle", core_cycle + 1, 1'b1);
+    finish_march("idle", 1'b0);
     send_follow();
   endtask
 
   // The parts on a fresh chip, with the march case
   task automatic test_marches();
-    if (!(march_parts inside {"all", "outer", "ingest", "arrival", "pass1", "pass2", "readout"})) begin
+    if (!(march_parts inside {"all", "outer", "ingest", "arrival", "pass1", "pass2", "readout", "idle"})) begin
       fail({"unknown march part ", march_parts});
       return;
     end
@@ -1721,6 +1761,8 @@ module mantis_tb;
       march_after_block("pass2", PASS2_AIM);
     if (march_selected("readout"))
       march_readout();
+    if (march_selected("idle"))
+      march_idle();
 
     wait_follow("last march");
     wait_delivered(3.0e6);

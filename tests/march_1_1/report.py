@@ -16,6 +16,7 @@ AIMS = {
     "pass1": "pass1_job_met",
     "pass2": "pass2_job_met",
     "readout": "pass1_job_met",
+    "idle": None,
 }
 COVERS = ("pass1_job_met", "outer_pass_met", "pass2_job_met")
 
@@ -92,6 +93,8 @@ def main():
             problems.append(f"{part}: no march assertion failed on release 1.1")
         if part == "outer" and old["verdict"] != "fail":
             problems.append("outer: release 1.1 passes the bench")
+        if part == "idle" and (old["verdict"] != "pass" or old["assertions"]):
+            problems.append("idle: release 1.1 fails a march on an idle chip")
 
     print()
     for text in problems:

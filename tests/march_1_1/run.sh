@@ -11,7 +11,7 @@ ROOT=$(realpath "$(dirname "$0")/../..")
 HERE=$ROOT/tests/march_1_1
 WORK=$(realpath -m "${1:-$ROOT/build/march_1_1}")
 SRAM_MODELS=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-PARTS="outer ingest arrival pass1 pass2 readout"
+PARTS="outer ingest arrival pass1 pass2 readout idle"
 JOBS=4
 
 # ============================================================================
