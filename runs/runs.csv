@@ -53,3 +53,9 @@ drc-4,2026-12-26,31470c5,6 final and GDS (sign-off drc with the extra rules),,,,
 full-6,2026-12-26,6b1fb7b,6 final and GDS (whole sign-off),+0.249,0.000,+0.162,,0,8473339,release 1.1 run: make signoff from a clean checkout with --record; route-7 again (DEF identical; GDS identical but for date stamps); SIGNOFF OPEN: 28 checks pass; routing open (tool row); mutants 27 of 30 and 20 of 20; 100 min
 own-4,2026-12-26,6b1fb7b,6 final and GDS (own checks),,,,,,8473339,release 1.1 run: every own check on route-7 after full-6; output equal to own-3 apart from times and paths; strict antennas 0 markers; 73 min
 handoff-4,2026-12-26,6b1fb7b,6 final (hand-off views),,,,,,8473339,release 1.1 checkout after full-6: make handoff and make check-handoff pass; 720 arc values within 0.262% of flat timing; hand-off GDS identical to the judged GDS
+eco-1,2026-12-27,bb6d2c0,ECO patch on route-7 (first RTL of the march clear),,,,,,8473339,3406 changed points; 23200 gates copied; global route stops (GRT-0232); the clear held 2281 data registers (runs/eco.rst)
+eco-2,2026-12-27,491995d,ECO patch on route-7,,,,52718,,8473339,108 changed points; 4566 gates copied with structural reuse only; global route stops on congestion
+eco-3,2026-12-27,491995d,ECO route and final,,,,0,0,8473339,546 gates copied with reuse by simulation of the synthesized netlist; final equivalence finds 8 registers differ (repair's inverter pairs)
+eco-4,2026-12-27,491995d,ECO route and final,,,,0,0,8473339,538 gates copied with reuse by simulation of the layout netlist; final equivalence finds lost_pending differs (a false random match)
+eco-5,2026-12-27,780c285,ECO route and final,,,,0,0,8473339,release 1.2 layout: 108 points; 571 gates copied; 372 start nets reused by proof; 243 swept; 1397 nets routed again; 0 antenna violations; layout netlist EQUIVALENT to the new netlist
+so-eco-2,2026-12-27,a3a4d51,6 final (sign-off frozen slack electrical),+0.073,0.000,+0.130,,,8473339,eco-5 DEF (SHA-256 2b027188...); slack 78 of 78 and electrical 37 of 37 pass; frozen placement passes with 257 exceptions; frozen failed its listed item on 29 resized cells that did not move (list fixed in a3abc5c)
