@@ -59,3 +59,4 @@ eco-3,2026-12-27,491995d,ECO route and final,,,,0,0,8473339,546 gates copied wit
 eco-4,2026-12-27,491995d,ECO route and final,,,,0,0,8473339,538 gates copied with reuse by simulation of the layout netlist; final equivalence finds lost_pending differs (a false random match)
 eco-5,2026-12-27,780c285,ECO route and final,,,,0,0,8473339,release 1.2 layout: 108 points; 571 gates copied; 372 start nets reused by proof; 243 swept; 1397 nets routed again; 0 antenna violations; layout netlist EQUIVALENT to the new netlist
 so-eco-2,2026-12-27,a3a4d51,6 final (sign-off frozen slack electrical),+0.073,0.000,+0.130,,,8473339,eco-5 DEF (SHA-256 2b027188...); slack 78 of 78 and electrical 37 of 37 pass; frozen placement passes with 257 exceptions; frozen failed its listed item on 29 resized cells that did not move (list fixed in a3abc5c)
+march-1,2026-12-27,d226ed6,RTL simulation (march parts on releases 1.1 and 1.2),,,,,,,tests/march_1_1/run.sh: MARCH_1_1 PASS in 4 min 12 s; on 1.1 the outer part fails by output and every part with a block in flight by assertions; all 7 parts pass on 1.2 (runs/march.rst)
