@@ -8,7 +8,7 @@
 # name a kept copy instead. ECO_START_DEF_MD5 pins it to that release.
 ECO_START         ?= $(BUILD)
 ECO_START_DEF_MD5 ?= 9952b9a0469b2ef20194ac605499467b
-START_RESULTS      = $(ECO_START)/flow/results/ihp-sg13g2/mantis_chip/base
+START_RESULTS      = $(abspath $(ECO_START))/flow/results/ihp-sg13g2/mantis_chip/base
 START_NETLIST      = $(ECO_START)/synth/mantis_chip.v
 
 # The ECO build is a build folder of its own, so that the release rules for
@@ -55,7 +55,7 @@ eco-start-check: $(START_RESULTS)/6_final.def
 # Register pairs and changed points
 # ----------------------------------------------------------------------------
 
-$(ECO_POINTS)/pairs.txt: $(ECO_NETLIST) $(ECO_SOURCES) | eco-start-check
+$(ECO_POINTS)/pairs.txt: $(ECO_NETLIST) $(START_NETLIST) $(ECO_SOURCES) | eco-start-check
 	rm -rf $(ECO_POINTS)
 	mkdir -p $(ECO_POINTS)
 	$(call timed,eco_pairs) python3 flow/eco_pair.py $(START_NETLIST) $(ECO_NETLIST) $(ECO_POINTS) $(ECO_LEFS)
