@@ -506,3 +506,34 @@ not compared. On these paths the view shows 0.5 to 1.5 ns more slack than
 flat timing, and it has no arc for the falling reset inputs. The view also
 leaves out the bounds of the clock crossings. These paths are timed on the
 flat layout by sign-off.
+
+11. Releases and their layouts
+==============================
+
+Release 1.2 is a functional ECO of release 1.1's routed layout. Its GDS is
+release 1.1's layout with the cells and wires of the march clear added and
+the cells that the change left without loads removed. Ports, pins, pads,
+outline, macros, power grid and clock trees are those of release 1.1, and
+no other cell of release 1.1 was moved except 14 cells that the ECO's
+timing repair resized.
+
+The start of the ECO is rebuilt from sources, not kept as a file. The RTL
+files that release 1.2 changed are kept in their release 1.1 versions in
+``release_1_1/rtl``, and the stages from synthesis to the final database
+(``make final``) build release 1.1's layout from them. Synthesis and layout
+run at a fixed thread count and repeat exactly, so the rebuilt final DEF is
+the released one. The ECO stage checks its MD5 (9952b9a0...) before it
+starts and stops on any other start. ``make eco-final`` then builds release
+1.2's final database in ``build/eco`` and ``make eco-gds`` its chip GDS,
+while release 1.1's stay in ``build/flow``.
+
+The table below names the target of each release's layout.
+
+.. table:: Layouts by release
+
+   =========  ============================  ===================================
+   Release    Chip GDS                      Target
+   =========  ============================  ===================================
+   1.1        ``build/flow/.../base``       ``make gds`` (from release_1_1/rtl)
+   1.2        ``build/eco/flow/.../base``   ``make eco-gds``
+   =========  ============================  ===================================

@@ -29,8 +29,8 @@ for the assertions) and on the current RTL. It ended ``MARCH_1_1 PASS`` in
                                                                 assertions
    =========  ================================================  ==============  =========================
    outer      fail: block lost not shown, a garbled header, a   fail (20,494)   pass, aimed state reached
-              word outside a block, next block never delivered,
-              watchdog
+              word outside a block, the next block never
+              delivered, watchdog
    ingest     pass (the input path reports the cut block)       fail (20,504)   pass, aimed state reached
    arrival    pass                                              pass            pass
    pass1      pass (the input path reports the cut block)       fail (20,494)   pass, aimed state reached
