@@ -30,9 +30,6 @@ ECO_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.
 
 ECO_SOURCES = flow/eco_netlist.py flow/eco_pair.py flow/eco_cone.py
 
-# Unchanged registers whose cones are copied all the same
-ECO_RESTRUCTURE = flow/eco_restructure.txt
-
 .PHONY: eco-synth eco-points eco-patch eco-layout eco-final eco-gds eco-frozen eco-start-check \
         eco-patch-session
 
@@ -69,9 +66,9 @@ $(ECO_POINTS)/pairs.txt: $(ECO_NETLIST) $(START_NETLIST) $(ECO_SOURCES) | eco-st
 # Cones
 # ----------------------------------------------------------------------------
 
-$(ECO_PATCH): $(ECO_POINTS)/points.txt $(ECO_POINTS)/pairs.txt $(ECO_SOURCES) $(ECO_RESTRUCTURE)
+$(ECO_PATCH): $(ECO_POINTS)/points.txt $(ECO_POINTS)/pairs.txt $(ECO_SOURCES)
 	@mkdir -p $(dir $@)
-	ECO_LIBERTY=$(firstword $(SLOW_LIBS)) ECO_RESTRUCTURE=$(ECO_RESTRUCTURE) $(call timed,eco_cones) python3 flow/eco_cone.py $(ECO_NETLIST) $(START_RESULTS)/6_final.v \
+	ECO_LIBERTY=$(firstword $(SLOW_LIBS)) $(call timed,eco_cones) python3 flow/eco_cone.py $(ECO_NETLIST) $(START_RESULTS)/6_final.v \
 	  $(ECO_POINTS)/pairs.txt \
 	  $(ECO_POINTS)/points.txt $@ $(ECO_LEFS)
 

@@ -95,23 +95,6 @@ for point in (line.strip() for line in open(points_path)):
 for register in sorted(added):
     targets.append((register, "D", new.cells[register][1]["D"]))
 
-# Registers whose logic is unchanged but which are copied all the same, so
-# that the layout takes the new netlist's structure of their cones. Their
-# data nets are never matched to the start; the nets below them may be.
-restructured = []
-if os.environ.get("ECO_RESTRUCTURE"):
-    for line in open(os.environ["ECO_RESTRUCTURE"]):
-        name = line.split("#", 1)[0].strip()
-        if not name:
-            continue
-        cells = [cell for cell in new.cells if new.is_register(cell) and cell.split("$_", 1)[0] == name]
-        if len(cells) != 1 or cells[0] not in start_name:
-            sys.exit(f"eco cone: {name} in {os.environ['ECO_RESTRUCTURE']} is no register of both netlists")
-        if any(target[2] == new.cells[cells[0]][1]["D"] for target in targets):
-            sys.exit(f"eco cone: {name} is a changed point already")
-        targets.append((start_name[cells[0]], "D", new.cells[cells[0]][1]["D"]))
-        restructured.append(new.cells[cells[0]][1]["D"])
-
 # ----------------------------------------------------------------------------
 # Cones
 # ----------------------------------------------------------------------------
@@ -326,7 +309,7 @@ def prove_equal(new_net, start_net):
     return "UNSATISFIABLE" in result.stdout
 
 
-banned = set(restructured)
+banned = set()
 
 
 def start_match(net):
@@ -487,5 +470,4 @@ with open(patch_path, "w") as patch:
 
 print(f"eco cone: {len(targets)} targets, {len(copied)} gates and {len(eco_net)} nets copied, "
       f"{len(reused)} start nets reused, {len(refused)} matches refused by the proof, {len(added)} registers added, "
-      f"{len(restructured)} restructured, "
       f"{len(reclocked)} moved to another clock")
