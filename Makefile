@@ -22,7 +22,7 @@ CONSTRAINTS  = $(wildcard constraints/*.sdc constraints/*.tcl)
 # Scripts of the stages after placement, which a placement does not wait for
 LATE_SOURCES = flow/cts_post.tcl flow/macro_clock.tcl flow/fastroute.tcl flow/global_route_post.tcl \
                flow/decap.tcl flow/eco.tcl flow/congestion_picture.tcl
-FLOW_SOURCES = $(filter-out $(LATE_SOURCES),$(wildcard flow/*.tcl)) flow/config.mk
+FLOW_SOURCES = $(filter-out $(LATE_SOURCES) flow/eco_%,$(wildcard flow/*.tcl)) flow/config.mk
 
 # Build folders
 SYNTH_DIR  = $(BUILD)/synth
