@@ -1466,6 +1466,8 @@ module mantis_tb;
   // that its block is decoded in buffer 0 and the block after it lands there.
   // The idle part marches with every block delivered, so there block lost
   // must stay clear and the next block carries the model's discontinuity bit.
+  // The early part uses the case's second block and sends it again as soon
+  // as the input path takes bytes after the march.
 
   // The front end runs at 100 MHz to keep the run short. The core takes a
   // byte per cycle, and a pass-1 correction (50 cycles) fits in a row (191
@@ -1505,6 +1507,14 @@ module mantis_tb;
   localparam int  ARRIVAL_DELAY = 1000;
   localparam int  ARRIVAL_BYTES = 4000;
 
+  // Early part: the case's second block, the march aim after the block's
+  // row 0, cycles from the bist_en fall to the next copy's type byte, and
+  // that copy's first header after its last byte
+  localparam int  EARLY_PACKET      = 1;
+  localparam int  EARLY_AIM         = 10;
+  localparam int  EARLY_DELAY       = 10;
+  localparam int  EARLY_WORD_CYCLES = 5623;
+
   string  march_parts = "all";
   int     follow_sent = -1;
 
@@ -1537,16 +1547,18 @@ module mantis_tb;
   // at the measured time
   task automatic check_follow(input string what);
     longint cycles;
+    longint measured;
     if (follow_sent < 0)
       return;
     if (!sent_delivered[follow_sent]) begin
       fail($sformatf("%s: block %0d sent after the previous march not delivered", what, follow_sent));
       return;
     end
-    cycles = sent_header_cycle[follow_sent] - sent_last_cycle[follow_sent];
-    if (cycles < FIRST_WORD_CYCLES - FIRST_WORD_SLACK || cycles > FIRST_WORD_CYCLES + FIRST_WORD_SLACK)
+    cycles   = sent_header_cycle[follow_sent] - sent_last_cycle[follow_sent];
+    measured = (sent_packet[follow_sent] == EARLY_PACKET) ? EARLY_WORD_CYCLES : FIRST_WORD_CYCLES;
+    if (cycles < measured - FIRST_WORD_SLACK || cycles > measured + FIRST_WORD_SLACK)
       fail($sformatf("%s: first header %0d cycles after the last byte, %0d measured; the march aims need measuring again",
-                     what, cycles, FIRST_WORD_CYCLES));
+                     what, cycles, measured));
   endtask
 
   task automatic wait_follow(input string what);
@@ -1557,11 +1569,8 @@ module mantis_tb;
     check_follow(what);
   endtask
 
-  // The march runs to its end. Busy must then read 0 up to the next block,
-  // and block lost must show exactly when the march met a block.
-  task automatic finish_march(input string what, input bit lost);
-    longint fall;
-    bit     lost_noted;
+  // The march runs to its end and bist_en falls
+  task automatic end_march(input string what, input bit lost, output longint fall);
     while (core_cycle < march_start + SHOWN_CYCLES)
       @(posedge core_clk);
     while (!scan_out[0] && core_cycle - march_start < MARCH_LIMIT)
@@ -1578,6 +1587,14 @@ module mantis_tb;
       note_march();
     for (int b = 0; b < 6; b++)
       check_armed[b] = 1'b0;
+  endtask
+
+  // Busy must then read 0 up to the next block, and block lost must show
+  // exactly when the march met a block.
+  task automatic finish_march(input string what, input bit lost);
+    longint fall;
+    bit     lost_noted;
+    end_march(what, lost, fall);
 
     while (core_cycle < fall + SHOWN_CYCLES)
       @(posedge core_clk);
@@ -1731,9 +1748,46 @@ module mantis_tb;
     send_follow();
   endtask
 
+  // A march meets the pass-1 job of row 0 in buffer 0, and the block is sent
+  // again as soon as the input path takes bytes after it. The march must
+  // clear the job. A job left waiting would run when bist_en falls and write
+  // its ten corrections about 50 cycles later, over words 0 and 1 of the new
+  // copy (written 25 and 33 cycles after the fall), whose columns 0 to 9 are
+  // at the outer code's capacity. Row 0's job waits from 7 to 19 cycles
+  // after the bench drives the row's last byte, and the march flag rises 3
+  // cycles after bist_en.
+  task automatic march_early();
+    int     copy;
+    int     last;
+    longint fall;
+    wait_follow("early");
+    copy = sent_count;
+    last = block_first[EARLY_PACKET] + ROW_BYTES;
+    fork
+      send_range(segment_first(EARLY_PACKET), segment_last(EARLY_PACKET));
+      begin
+        wait (open_sent == copy && driven_index >= last);
+        raise_bist("early", driven_cycle + EARLY_AIM, 1'b1);
+        stream_abort = 0;
+      end
+    join
+    end_stream();
+    drop_in_flight(copy);
+    end_march("early", 1'b1, fall);
+
+    while (core_cycle < fall + EARLY_DELAY)
+      @(posedge core_clk);
+    follow_sent = sent_count;
+    bist_quiet  = 1'b0;
+    send_range(segment_first(EARLY_PACKET), segment_last(EARLY_PACKET));
+    end_stream();
+    drive_idle(BLOCK_GAP);
+  endtask
+
   // The parts on a fresh chip, with the march case
   task automatic test_marches();
-    if (!(march_parts inside {"all", "outer", "ingest", "arrival", "pass1", "pass2", "readout", "idle"})) begin
+    if (!(march_parts inside {"all", "outer", "ingest", "arrival", "pass1", "pass2", "readout", "idle",
+                              "early"})) begin
       fail({"unknown march part ", march_parts});
       return;
     end
@@ -1763,6 +1817,8 @@ module mantis_tb;
       march_readout();
     if (march_selected("idle"))
       march_idle();
+    if (march_selected("early"))
+      march_early();
 
     wait_follow("last march");
     wait_delivered(3.0e6);

@@ -810,13 +810,36 @@ def case_march(rng):
     damage_hinted(draft, hinted, lambda index, count: (10 - count) // 2 if index % 3 == 0 else 0)
     stream = draft.packet()
 
+    # Block 2 is drawn after block 1, so that block 1 and the aims measured on
+    # it stay as they were. Row 0 carries ten hinted wrong bytes in columns 0
+    # to 9, and 16 failed rows hold errors in the same columns, so the outer
+    # pass decodes those columns with 16 erasures. A row 0 correction written
+    # again into the next copy of the block takes them beyond capacity.
+    draft = BlockDraft(rng, 0x030A10)
+    front = list(range(10))
+    draft.corrupt(0, front, hint=True)
+    erased = pick(rng, ALL_ROWS, 16, [0])
+    usage = np.zeros(model.COLUMNS, dtype=int)
+    for row in erased:
+        draft.corrupt(row, front + spread_columns(rng, usage, 3, front))
+    stream += draft.packet()
+
     def check(result):
         problems = []
-        expect(problems, len(result.outputs) == 1, "block count")
+        expect(problems, len(result.outputs) == 2, "block count")
         decoded = result.decoded[0]
         expect_sets(problems, "block 1", decoded, stubborn + weak, bad, stubborn)
         for row in aimed:
             expect(problems, decoded.pass1[row].status == "corrected", f"row {row}: {decoded.pass1[row]}")
+
+        decoded = result.decoded[1]
+        expect_sets(problems, "block 2", decoded, erased, [], [])
+        expect(problems, decoded.pass1[0].status == "corrected" and decoded.pass1[0].erasures == 10,
+               f"block 2 row 0: {decoded.pass1[0]}")
+        for column in front:
+            expect(problems, decoded.outer[column].erasures == 16 and decoded.outer[column].errors == 0,
+                   f"block 2 column {column}: {decoded.outer.get(column)}")
+        expect(problems, not result.outputs[1].uncorrectable, "block 2: uncorrectable")
         return problems
 
     return stream, check
