@@ -80,13 +80,23 @@ the table lists with their fixes.
                                                         layout's own netlist is now simulated.
    eco-4   538 gates copied; equivalence finds          A random match was false on rare input values.
            ``lost_pending`` differs                     Every match is now proved before use.
-   eco-5   571 gates copied, 0 routing and antenna      (final)
+   eco-5   571 gates copied, 0 routing and antenna      (release 1.2 layout)
            violations, EQUIVALENT
+   eco-6   765 gates copied, 311 swept; the sign-off's  The whole sign-off of eco-5 (full-7) left five
+           equiv passes, but setup misses by 4.51 ns    Galois-field registers undecided (section 6).
+           and 68 pins break the slew limit             eco-6 copied their new cones too, and the copies
+                                                        loaded start nets of the inner search by up to
+                                                        180 fF. A repair round on the routed wires left
+                                                        -2.23 ns. Not adopted (commit c8ade0d).
    ======  ===========================================  ==================================================
 
 The changes of eco-1 to eco-4 never reached the sign-off. Run eco-5 was
 repeated after the march assertions joined the RTL, with the same netlist,
-and its final DEF was the same file (SHA-256 2b027188...).
+and its final DEF was the same file (SHA-256 2b027188...). CI built it once
+more from a clean checkout of commit bc91ca5, start included, and its final
+DEF was again the same file. Run eco-6 was made in a separate build folder
+at commit 383c045 and judged with ``--only equiv`` (run so-eqtry, 6 of 6
+items) and ``--only frozen,slack,electrical`` (run so-eco-6).
 
 3. Frozen Figures
 =================

@@ -306,3 +306,47 @@ sector fails and the whole sector is flagged.
 
    ERROR 1725353.942 ns  block 1 (packet 2) word 7695: expected 11_00030132, observed 11_80030132
    ERROR 1727165.942 ns  block 1 (packet 2) word 7696: expected 00_f4f3063b, observed 10_00000000
+
+8. Release 1.2 draws
+====================
+
+Release 1.2 changed the text of the decoders, the buffer controller and the
+DSP port, so the draws moved and include mutants of the march clear. The
+three draws were run on the testbench with the march parts (commit
+d226ed6). Every score meets the bars, and the survivors are listed below.
+
+.. table:: Release 1.2 draws (testbench of commit d226ed6)
+
+   ========  ==================  ====================  =============================================
+   Draw      Run                 Caught                Survivors
+   ========  ==================  ====================  =============================================
+   default   mut-13 (CI)         27 of 30, 18 of 20    14, 16, 22, 93 (new), 104 (moved)
+   seed 2    mut-14              30 of 30, 19 of 20    111 (moved)
+   seed 3    mut-15              26 of 30, 20 of 20    10, 20, 22, 24 (as in mut-11)
+   ========  ==================  ====================  =============================================
+
+Mutant 93 holds the inner decoder's clear at 0 where it clears a waiting
+pass-1 row job. The job then runs after the march on its old row of a freed
+buffer, and the later block of every march part overwrote that row before
+anything read it. The early march part (commit 42457ad) sends the block
+again 10 cycles after ``bist_en`` falls, with errors in row 0 and columns 0
+to 9 at the outer code's capacity, so the stale job's corrections land in
+the new copy and push those columns past capacity. Run mut-16 (the default
+draw on that bench) caught mutant 93 with a garbled header. That run shared
+a loaded machine, and its mutants 19 to 30 and 90 to 92 ended as time-outs,
+so its score is not used. The whole sign-off of release 1.2 repeats the
+default draw.
+
+Mutant 104 inverts bit 5 of the next value of the outer ring's cycle count,
+both on load and on increment. The count then runs 32, 1, 34, 3 and so on,
+and it reaches the ring's last cycle (183, which inverts to 151) on the
+same cycle as the true count, so ``finished`` rises on time. The two counts
+differ only when the ring's clock runs with ``scan_en`` high before any
+load, and then ``finished`` is cleared by the next load before it is read.
+Mutant 111 (seed 2) inverts the condition of ``readout``'s sector index
+update under its clear. The index only selects a bit of ``sector_fail``,
+which the buffer controller reads only as an OR into the block's
+uncorrectable status, so the OR is unchanged. Both are reasoned, not
+proved, and no test was added for them. Mutants 14, 16 and 22 (default) and
+the four of seed 3 are those of sections 2 and 3, in new places of the same
+code.

@@ -60,3 +60,10 @@ eco-4,2026-12-27,491995d,ECO route and final,,,,0,0,8473339,538 gates copied wit
 eco-5,2026-12-27,780c285,ECO route and final,,,,0,0,8473339,release 1.2 layout: 108 points; 571 gates copied; 372 start nets reused by proof; 243 swept; 1397 nets routed again; 0 antenna violations; layout netlist EQUIVALENT to the new netlist
 so-eco-2,2026-12-27,a3a4d51,6 final (sign-off frozen slack electrical),+0.073,0.000,+0.130,,,8473339,eco-5 DEF (SHA-256 2b027188...); slack 78 of 78 and electrical 37 of 37 pass; frozen placement passes with 257 exceptions; frozen failed its listed item on 29 resized cells that did not move (list fixed in a3abc5c)
 march-1,2026-12-27,d226ed6,RTL simulation (march parts on releases 1.1 and 1.2),,,,,,,tests/march_1_1/run.sh: MARCH_1_1 PASS in 4 min 12 s; on 1.1 the outer part fails by output and every part with a block in flight by assertions; all 7 parts pass on 1.2 (runs/march.rst)
+full-7,2026-12-27,d226ed6,6 final and GDS (whole sign-off),+0.073,0.000,+0.130,,0,8473339,first whole sign-off of eco-5; killed by the machine's memory limit after 57 min while other runs shared it; 20 checks passed before; equiv ERROR: 5 of 13533 next states undecided (root_omega[3] and pair_gamma_low[2 3 5 6]); no report
+eco-6,2026-12-27,383c045,ECO route and final,,,,0,0,8473339,eco-5 with the new cones of the five undecided registers copied: 765 gates copied; 311 swept; equiv passes (so-eqtry: 6 of 6); not adopted (so-eco-6)
+so-eco-6,2026-12-27,383c045,6 final (sign-off frozen slack electrical),-4.512,-741.100,+0.132,,,8473339,eco-6: frozen passes; setup fails in 215 endpoints of the inner search (lambda[31] to root_odd[7]); 68 pins over the slew limit; a repair round on the routed wires left -2.233 ns
+mut-13,2026-12-27,bc91ca5,RTL simulation (mutation check; default draw),,,,,,,CI from a clean checkout: 27 of 30 and 18 of 20; survivors 14 16 22 93 104 (runs/mutants.rst section 8)
+mut-14,2026-12-27,d226ed6,RTL simulation (mutation check; seed 2),,,,,,,30 of 30 and 19 of 20; survivor 111
+mut-15,2026-12-27,d226ed6,RTL simulation (mutation check; seed 3),,,,,,,26 of 30 and 20 of 20; survivors 10 20 22 24 as in mut-11
+mut-16,2026-12-27,42457ad,RTL simulation (mutation check; default draw),,,,,,,early march part catches mutant 93; run on a loaded machine with 15 mutants ending as time-outs; score not used
