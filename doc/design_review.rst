@@ -165,7 +165,7 @@ and cover the fix.
      - medium
      - A march started during a block's outer pass on buffer 0. buf_ctrl frees both buffers and withholds every grant, and ingest, readout, concealment and out_fifo are cleared, but outer_dec keeps its phase, group counter and patch state and resumes the job when ``bist_en`` falls. If the next block has been placed in that buffer by then, the old job overwrites its rows and marks columns failed. The busy bit reads 0 meanwhile
      - Fixed in release 1.2, an ECO of release 1.1's layout. Releases 1.0 and 1.1 required the decoder to be idle when a march starts. In release 1.2 each decoder has its own clear register beside it, loaded from the synchronized ``bist_en``, which holds inner_dec and outer_dec idle with no request, launch or strobe from the second march cycle, so a march may start at any time. The blocks in flight are dropped and reported (E1)
-     - run bist-1 (a copy of the bench with a march at chosen points of a stream). Idle, ingest, readout, pass 2 and buffer 1 passed. Marches 500 to 3,500 cycles into the outer pass of buffer 0, with the next block sent 200 cycles after ``bist_en`` fell, gave 1 to 53 wrong words, and none with that block 5,000 cycles later. A copy of outer_dec cleared during the march passed every case. The fix is covered by the bench's march parts in the mbist run, with the RTL's assertions that both decoders are idle with no request, strobe or launch one cycle after ``bist_active`` rises and one cycle after it falls, and by the sign-off's equiv and rtl checks on the ECO layout
+     - run bist-1 (a copy of the bench with a march at chosen points of a stream). Idle, ingest, readout, pass 2 and buffer 1 passed. Marches 500 to 3,500 cycles into the outer pass of buffer 0, with the next block sent 200 cycles after ``bist_en`` fell, gave 1 to 53 wrong words, and none with that block 5,000 cycles later. A copy of outer_dec cleared during the march passed every case. The fix is covered by the bench's march parts in the mbist run, with the RTL's assertions that both decoders are idle with no request, strobe or launch one cycle after ``bist_active`` rises and one cycle after it falls. In run march-1 the outer-pass part failed on release 1.1's RTL by its output and passed on release 1.2's. The ECO layout eco-5 was proved equivalent to release 1.2's synthesized netlist by the equivalence checker, and the sign-off's equiv check leaves five unchanged Galois-field registers undecided (a tool item of the pending list, run full-8)
 
 5. Findings on the release 1.2 plan
 ===================================
@@ -187,24 +187,24 @@ are listed below with their case, fix and covering check.
      - high
      - Block A is 1,000 cycles into its outer pass, a march runs and block C arrives 200 cycles after ``bist_en`` falls. A is dropped, but status bit 2 stays 0 and C's first header has discontinuity bit 4 at 0, because the lost-block state was set only by a readout abort during a read, and the march ends the read on the same edge
      - buf_ctrl sets its lost-block state when ``bist_active`` rises while a buffer is not free or the window holds words. The interface specification says so and drops its idle-decoder rule. Words that have already left the window (out_fifo and the DSP port's skid stage) are not covered, so a march with both buffers free and the window empty cuts the end of the last block without the report
-     - every march part of the bench's mbist run checks status bit 2 and discontinuity bit 4
+     - every march part of the bench's mbist run checks status bit 2 and discontinuity bit 4. In run march-1 the outer-pass and pass-2 parts failed on release 1.1's RTL by a missing block-lost report, and every part passed on release 1.2's. The idle part checks that a march on an idle chip reports nothing
    * - E2
      - medium
      - Marches during ingest, pass 2, readout and on buffer 1 already pass on release 1.1, and only a march 500 to 3,500 cycles into buffer 0's outer pass gives wrong words. A resumed inner job touches only rows that are rewritten, so a missing inner clear shows at no output and its mutants survive
      - only the outer-pass march on buffer 0 must fail on release 1.1 by its output. Every march asserts, one cycle after ``bist_active`` rises and one cycle after it falls, that both decoders are idle with no request, strobe or launch
-     - the bench's march parts in the mbist run with the RTL's march assertions, on release 1.1's RTL, where the assertions must fail for every march, and on release 1.2's, and the mutation runs with mutants of the clear
+     - run march-1: on release 1.1's RTL the assertions failed in every part with a block in flight (the arrival and idle parts start with both decoders idle and cannot fail so), and only the outer-pass part failed by its output. The mutation check drops assertions, so a mutant of the inner clear survived the default draw (mut-13) until the early march part made its effect reach an output (mut-16)
    * - E3
      - high
      - The clear cones hang about a hundred loads on the ``bist_active`` net, which already feeds a repaired tree to eleven macros, and some copied cones carry unsized grant logic, so slew, capacitance and fanout fail and slow-corner setup is at risk
      - each decoder's clear comes from its own register beside it. The patched layout gets electrical repair and setup and hold repair with the unchanged cells locked before the incremental route
-     - the sign-off's electrical and slack checks on the ECO layout, and its frozen check with every exception listed
+     - the sign-off's electrical, slack and frozen checks on eco-5 passed (runs so-eco-2 and full-8), with 243 swept and 14 resized and moved cells listed as exceptions
    * - E4
      - medium
      - Gating the decoders' requests with ``bist_active`` in the first march cycle changes the buffer macros' functional inputs (A_ADDR, A_WEN, A_REN, A_DIN, A_BM) outside the copied register cones, which equiv and rtl compare
      - the registered clear idles the requests and strobes from the second march cycle, and the first cycle is covered by the inverted march flag already in the grants and macro enables. Every compare point whose logic changed, macro inputs included, has its cone copied
-     - the sign-off's equiv and rtl checks on the ECO layout
+     - the changed-point search of eco-5 found no macro input or clock-gate enable changed, and the layout was proved equivalent to the new netlist; the sign-off's equiv and rtl checks on eco-5 ran in full-8
    * - E5
      - medium
      - The DSP holds ``dsp_ready`` low on a shown word and a march starts during readout. Two dsp_clk edges after the core side goes down, dsp_port drops ``dsp_valid`` without a transfer, which the interface forbids
      - dsp_port never withdraws a shown word. The stream stops after the DSP takes it, and the lost block is reported as in E1
-     - the readout march of the bench's mbist run, which holds ``dsp_ready`` low and asserts that ``dsp_valid`` never falls without a transfer
+     - the readout march of the bench's mbist run, which holds ``dsp_ready`` low and checks that ``dsp_valid`` never falls without a transfer. In run march-1 it failed on release 1.1's RTL (the held word withdrawn) and passed on release 1.2's

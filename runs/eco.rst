@@ -170,3 +170,48 @@ In eco-5 the proof refused 2 of the matches that random simulation had
 proposed. The check of the whole patch against a second draw of random
 values failed, as it should, on a copy of ``flow/eco_cone.py`` that turned
 the first copied OR gate into an AND gate.
+
+6. Whole Sign-off of Release 1.2
+================================
+
+Run full-8 is ``make signoff THREADS=8 OWN_CHECK_JOBS=5
+SIGNOFF_FLAGS=--record`` on eco-5 in the working build at commit 42457ad,
+alone on the machine after the first attempt (full-7) had been stopped by
+the memory limit. It took 126 minutes and ended SIGNOFF FAIL: 27 checks
+pass, rtl fails, and equiv and routing are open on 'tool:' rows. The own
+checks of run own-5 were run beside and after it, and the hand-off views
+in run handoff-5. The table compares release 1.2 with release 1.1's
+release run check by check.
+
+.. table:: Release 1.1 (full-6, own-4, handoff-4) against release 1.2 (full-8, own-5, handoff-5)
+
+   ===============================  ==================================  ==================================================
+   Check or figure                  Release 1.1                         Release 1.2
+   ===============================  ==================================  ==================================================
+   Verdict                          OPEN, 28 pass                       FAIL, 27 pass, rtl fails, equiv and routing open
+   frozen                           not applicable                      pass, 257 listed exceptions
+   equiv                            pass                                open: 5 of 13,533 next states undecided
+   rtl                              pass, 340 points by random runs     fail: 5 readout registers, 59 macro inputs
+   gatesim                          24 of 24                            24 of 24
+   bench, coverage                  pass, 99.8% and 98.9%               pass, 99.8% and 99.0%
+   mutants, default draw            27 of 30, 20 of 20                  27 of 30, 19 of 20
+   setup, func, slow corner         +0.249 ns                           +0.073 ns
+   hold, worst mode and corner      +0.162 ns                           +0.130 ns
+   electrical                       pass                                pass
+   drc, lvs                         pass                                pass
+   power, workload                  45.3 mW                             45.4 mW
+   ir, sign-off                     0.24%                               0.23%
+   routing                          open (tool row)                     open (tool row)
+   own checks                       all pass (own-4)                    pass as run; IR not finished, strict antennas
+                                                                        not run (own-5)
+   hand-off read-back               pass, 0.262%                        pass, 0.262%
+   ===============================  ==================================  ==================================================
+
+The rtl failure lies in readout, which the ECO did not touch and whose RTL
+and layout are release 1.1's. The check also found one register of
+readout's queue without a partner (``lane_data[26]`` in the RTL against
+``lane_data[1][8]`` in the layout), where release 1.1's check paired every
+register. Gate-level simulation of every bench run passes on the final
+netlist, and the equivalence checker proves the layout equal to the new
+synthesized netlist, so the failure is not explained yet and must be found
+before release 1.2's release run.

@@ -8,7 +8,7 @@ descrambles, checks each sector's EDC, conceals flagged linear-PCM samples and
 streams the payload to the audio DSP over a 32-bit valid/ready port. It runs
 at 105 MHz with eleven SRAM macros inside an 86-pad ring.
 
-![Layout route-7: pads, bond pads, SRAM macros, standard cells and power grid](doc/layout.png)
+![Layout eco-5, release 1.2: pads, bond pads, SRAM macros, standard cells and power grid](doc/layout.png)
 
 The specification is in `doc/` (design specification, interface
 specification, design review, integration notes with the pad table, scan
@@ -25,47 +25,66 @@ named in its commit message. One change followed: commit c9c9a8d drives the
 output drive (finding L2 of the design review, run dsp-1). CI runs the
 coverage check with the testbench.
 
+Release 1.2 changes the RTL for design review finding F1 and for findings
+E1 and E5 of the review of its plan. Commits 9024c3c and 491995d clear both
+decoders from the second cycle of a memory BIST march, report the dropped
+block by status bit 2 and the next header's discontinuity bit, and keep a
+word shown at the DSP port until it is taken. Commit 3c13544 adds the march
+assertions, which only simulation reads. The change is made on release
+1.1's routed layout as a functional ECO (`runs/eco.rst`), and
+`release_1_1/rtl` keeps release 1.1's versions of the changed files, from
+which the start of the ECO is rebuilt.
+
 ## Targets and results
 
 Each figure names the run and the commit it comes from. Runs are listed in
-`runs/runs.csv` and described in `runs/`. The release run of release 1.1 is
-one `make signoff` from a clean checkout of commit 6b1fb7b, followed by
-`make handoff` and `make check-handoff` (runs/release.rst). It built layout
-route-7 again and ran the whole sign-off (full-6), the project's own checks
-(own-4) and the hand-off views with their read-back (handoff-4).
+`runs/runs.csv` and described in `runs/`. Release 1.2's figures come from
+the whole sign-off of the ECO layout eco-5 in the working build (run
+full-8, commit 42457ad), the project's own checks on it (own-5) and its
+hand-off views (handoff-5). Release 1.1's figures come from its release run
+(full-6, own-4 and handoff-4 at commit 6b1fb7b, `runs/release.rst`).
+`runs/eco.rst` compares the two releases check by check.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Release 1.2, eco-5 | Release 1.1, route-7 |
 |---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | OPEN: 28 checks pass, routing open on a tool finding (below) | full-6, 6b1fb7b |
-| core_clk setup, slow corner, func and mbist | 105 MHz, WNS >= 0 | +0.249 ns | full-6, 6b1fb7b |
-| Setup in capture and shift | WNS >= 0 | +1.574 ns, +5.697 ns | full-6, 6b1fb7b |
-| Hold, every mode and corner | >= 0 | +0.162 ns | full-6, 6b1fb7b |
-| DSP port, dsp_clk pad to loaded output pad | 14 ns of 40 ns | 7.809 ns used, setup +4.991 ns (slow), hold +2.297 ns (fast) | own-4, 6b1fb7b |
-| Port timing of every interface and mode | >= 0 | pass, worst +0.323 ns (scan_in in func) | own-4, 6b1fb7b |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | pass | full-6, 6b1fb7b |
-| Clock trees, func, slow corner | macros about 0.7 ns early | core_clk 2.61 to 2.97 ns from its pad, skew 0.363 ns, macros 0.69 to 1.11 ns ahead | own-4, 6b1fb7b |
-| DRC with the kit's density rules, LVS | clean | pass, 0 markers outside the kit's black boxes | full-6, 6b1fb7b |
-| DRC with the kit's extra rules | clean | pass, 0 markers in 863 rules outside the kit's black boxes (245 filler spacing markers before commit 2b9c51e, drc-3) | drc-4, 31470c5 |
-| Antennas, strict copy of the kit's deck | no marker | 0 markers in 31 rules | own-4, 6b1fb7b |
-| Static drop, each rail | 2% at 1.25 x the heavier power | 0.51% VDD, 0.31% VSS (workload windows and shift at 1.25 x 38.1 mW); sign-off 0.24% at the workload's 36.2 mW in the core | own-4, full-6 |
-| RTL against the final netlist, gate-level simulation | pass | pass (340 of 43,540 points by random runs) | full-6, 6b1fb7b |
-| Block budget (`bench_block_cycles`) | 40,000 cycles | 38,820 | full-6, 6b1fb7b |
-| MBIST length | about 10,300 cycles | 10,248 (RTL and final netlist) | full-6, own-4 |
-| RTL coverage | 90% of lines and branches | 99.8%, 98.9% | full-6, 6b1fb7b |
-| Mutants caught, CI draw | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | full-6, 6b1fb7b |
-| Mutants caught, draws of seeds 2 and 3 | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20; 26 of 30, 20 of 20 | mut-10, mut-11, 27f8778 |
-| Standard cells | 184,000 (twice the 92,000 planned) | 91,850 after synthesis (13,530 flops) | full-6, 6b1fb7b |
-| Die area | 13,340,000 um2 | 13,337,104 um2 (3,652 um square) | full-6, 6b1fb7b |
-| Utilization at the floorplan | 54% | 54.0% | own-4, 6b1fb7b |
-| Scan groups and chains | groups within 5%, chains within 2% | 3 x 4,510 flops, 6 chains of 2,255 | own-4, 6b1fb7b |
-| Scan shift, MBIST, four-state reset on the final netlist | pass | pass | own-4, 6b1fb7b |
-| Hold buffers | under 8% of cell area | 3.63% | own-4, 6b1fb7b |
-| TopMetal2 spacing (TM2.bR) on the GDS | 5 um | no violation | own-4, 6b1fb7b |
-| Routing | no violation, signals on Metal1 to Metal5 | 0 violations; no signal wire above Metal5 | full-6, own-4 |
-| Hand-off views read back | Liberty arcs within 1% of flat timing | 720 values within 0.262%; GDS identical to the judged one | handoff-4, 6b1fb7b |
-| DSP output bounce (own margin) | 0.33 V on a quiet line | 0.91 V at the fast corner with two I/O supply pairs (estimate, assumed 5 nH a lead) | dsp-1, 4d3dad4 |
+| Whole sign-off | SIGNOFF PASS | FAIL: 27 checks pass, rtl fails (see Status), equiv and routing open on tool rows (full-8) | OPEN: 28 checks pass, routing open on a tool finding (full-6) |
+| core_clk setup, slow corner, func and mbist | 105 MHz, WNS >= 0 | +0.073 ns (full-8) | +0.249 ns (full-6) |
+| Setup in capture and shift | WNS >= 0 | +1.574 ns, +5.648 ns (full-8) | +1.574 ns, +5.697 ns (full-6) |
+| Hold, every mode and corner | >= 0 | +0.130 ns (full-8) | +0.162 ns (full-6) |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | pass (full-8) | pass (full-6) |
+| Frozen against release 1.1 | ports, pins, pin order, outline, placement | pass: 607 cells added, 243 removed, 43 resized, 14 moved, 1,983 nets rerouted (full-8) | not applicable |
+| Equivalence with the synthesized netlist | proved | 13,528 of 13,533 next states proved; 5 undecided by the check, proved by the equivalence checker (full-8, eco-5) | pass (full-6) |
+| RTL against the final netlist, gate-level simulation | pass | gate-level simulation passes 24 of 24 runs on both netlists; the rtl check fails: 5 readout registers reported different and 59 macro inputs undecided (full-8) | pass (full-6) |
+| Clock trees, func, slow corner | macros about 0.7 ns early | core_clk 2.61 to 2.98 ns from its pad, skew 0.368 ns, macros 0.69 to 1.12 ns ahead (own-5) | 2.61 to 2.97 ns, skew 0.363 ns, macros 0.69 to 1.11 ns ahead (own-4) |
+| DRC with the kit's density rules, LVS | clean | pass, 0 markers outside the kit's black boxes; LVS 428,216 instances and 116,023 nets (full-8) | pass (full-6) |
+| DRC with the kit's extra rules | clean | not run on release 1.2 | pass, 0 markers in 863 rules (drc-4) |
+| Antennas, sign-off check | no violation | pass (full-8) | pass (full-6) |
+| Antennas, strict copy of the kit's deck | no marker | not run on release 1.2 | 0 markers in 31 rules (own-4) |
+| Power and static drop | 2% at 1.25 x the heavier power | 45.4 mW; sign-off drop 0.23% (full-8); own check not finished | 0.51% VDD, 0.31% VSS own; sign-off 0.24% at 36.2 mW (own-4, full-6) |
+| Block budget (`bench_block_cycles`) | 40,000 cycles | 38,820 (full-8) | 38,820 (full-6) |
+| MBIST length | about 10,300 cycles | 10,248 (full-8) | 10,248 (full-6, own-4) |
+| RTL coverage | 90% of lines and branches | 99.8%, 99.0% (full-8) | 99.8%, 98.9% (full-6) |
+| Mutants caught, default draw | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (full-8) | 27 of 30, 20 of 20 (full-6) |
+| Mutants caught, draws of seeds 2 and 3 | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20; 26 of 30, 20 of 20 (mut-14, mut-15) | 30 of 30, 20 of 20; 26 of 30, 20 of 20 (mut-10, mut-11) |
+| March parts on both releases | 1.1 fails, 1.2 passes | march-1: on 1.1 the outer part fails by output and every part with a block in flight by assertion; all seven pass on 1.2 | not applicable |
+| Standard cells | 184,000 | 91,838 after synthesis (13,533 flops) (full-8) | 91,850 (13,530 flops) (full-6) |
+| Die area, utilization at the floorplan | 13,340,000 um2, 54% | 13,337,104 um2, 54.0% (own-5) | the same (full-6, own-4) |
+| Scan groups and chains | groups within 5%, chains within 2% | 4,511, 4,512, 4,510 flops; chains of 2,255 to 2,257 (own-5) | 3 x 4,510; 6 x 2,255 (own-4) |
+| Scan shift, MBIST, four-state reset on the final netlist | pass | pass (own-5) | pass (own-4) |
+| Hold buffers | under 8% of cell area | 3.62% (own-5) | 3.63% (own-4) |
+| Routing | no violation, signals on Metal1 to Metal5 | 0 violations; no signal wire above Metal5 (top-layer own check) (full-8, own-5) | 0 violations; no signal wire above Metal5 (full-6, own-4) |
+| Hand-off views read back | Liberty arcs within 1% of flat timing | 720 values within 0.262%; GDS identical to the judged one (handoff-5) | 720 values within 0.262% (handoff-4) |
+| DSP output bounce (own margin) | 0.33 V on a quiet line | not run again; the pads and the ring are release 1.1's | 0.91 V at the fast corner (dsp-1) |
 
 ## Releases
+
+Release 1.2 clears the decoders under a memory BIST march (design review
+finding F1) as a functional ECO on release 1.1's routed layout. Its layout
+is eco-5 (`runs/eco.rst`), which changes 108 compare points with 571 copied
+gates and 243 swept ones. A march may now start at any time. Its release
+run from a clean checkout has not been made yet. The figures of release 1.2
+below come from the sign-off of the working build (run full-8), and release
+1.1's figures stand beside them.
 
 Release 1.1 is commit 6b1fb7b. It builds the same layout and the same chip
 GDS as release 1.0, and adds the testbench's capture runs, which catch the
@@ -80,8 +99,26 @@ are compared in runs/release.rst.
 
 ## Status
 
-The design is not signed off: the sign-off ends OPEN, not PASS. Two items
-stand in `signoff/pending`.
+The design is not signed off. Release 1.1's sign-off ends OPEN. Release
+1.2's whole sign-off (full-8) ends FAIL on its rtl check, and its release
+run from a clean checkout has not been made.
+
+- The rtl check of full-8 reports the next states of five registers of
+  readout (`u_writer.carry_flags[0]`, `[1]`, `win_wdata[24]` to `[26]`)
+  different from the RTL, 59 buffer-macro inputs undecided, and one
+  register of readout's queue unpaired (`lane_data[26]` of the RTL against
+  `lane_data[1][8]` of the layout). The ECO did not touch readout, whose
+  RTL and layout are release 1.1's, and release 1.1's rtl check paired every
+  register (full-6). Gate-level simulation of every bench run passes on the
+  final netlist, and the equivalence checker proves the layout equal to the
+  new synthesized netlist. The cause is not yet found.
+- The equiv check of full-8 leaves five Galois-field registers undecided.
+  Its 'tool:' row explains that the check's bounded SAT effort meets sums
+  that synthesis ordered differently in the two netlists, while the
+  equivalence checker proves them equal. A layout that copies their new
+  cones (eco-6) passes the check but misses setup.
+
+Three items stand in `signoff/pending`.
 
 - The routing check's top-layer item counts the 70 signal ports as nets above
   Metal5. Each port pin is the TopMetal2 square of its bond pad, joined to the
@@ -102,13 +139,20 @@ Noted and not closed:
   not proved (`runs/mutants.rst`). The capture run that catches the ingest
   survivor is aligned to a measured cycle count and must be measured again
   after a change in the decoders' timing.
-- A BIST march started during a block's outer pass leaves the outer
-  decoder's job running, and it corrupts the next block if that arrives
-  within about 4,700 cycles (run bist-1, design review finding F1). The RTL
-  is not changed. The specification and the integration notes require the
-  decoder to be idle when a march starts.
-- The testbench's runs took 63 s together in full-6, against the sign-off's
-  40 s aim.
+- Release 1.2 reports a block dropped by a march only when a buffer is
+  busy or the concealment window holds words. Words that have left the
+  window (the output FIFO and the DSP port's skid stage) are lost without
+  the report, as the interface specification states.
+- The march parts of the bench aim at decoder states by cycle counts. Inside
+  the sign-off they check only the measured time from a block's last byte
+  to its first header, and the covers of the aimed states count only in
+  `tests/march_1_1/run.sh` (run march-1). They run the front end at 100 MHz,
+  twice the specified rate, to save time.
+- The testbench's runs took 63 s together in full-6 and about 85 s with
+  the march parts, against the sign-off's 40 s aim. Gate-level simulation of
+  the mbist run takes about 16 minutes a start.
+- Not run on release 1.2: the kit's extra DRC rules, the strict antenna deck
+  and the DSP bounce estimate. The ECO keeps release 1.1's pads and ring.
 - The capture runs follow the RTL's scan groups, so they run on the RTL and
   the synthesized netlist but not on the final netlist, whose groups follow
   the layout.
@@ -119,34 +163,42 @@ Noted and not closed:
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off, and the tools listed in `tools/README.rst`, OpenROAD-flow-scripts
-in `$FLOW_HOME` and the ihp-sg13g2 kit in `$PDK_ROOT`.
+in `$FLOW_HOME`, the ihp-sg13g2 kit in `$PDK_ROOT`, and Yosys's ABC, which
+proves the start nets that the ECO reuses.
 
 The test command, which CI runs:
 
     make ci
 
-It runs the testbench with the mutation and coverage checks, synthesis, the
-flow through placement, placed timing, the floorplan and scan check, the
-early sign-off and equivalence of the placed netlist with the RTL, in about
-16 minutes.
+It runs the testbench with the mutation and coverage checks, synthesis of
+release 1.1's sources, the flow through placement, placed timing, the
+floorplan and scan check, the early sign-off and equivalence of the placed
+netlist with release 1.1's RTL, then the start's routed database, the ECO
+and the equivalence of its layout with the new netlist, and checks that the
+committed frozen exceptions are the build's. It took 23 minutes from a clean
+checkout of bc91ca5, whose ECO DEF was the same file as eco-5's.
 
 The rest of the build, outside CI:
 
-    make gds            # clock trees, routing, ECO, final database, chip GDS
-    make signoff        # the whole sign-off run, then the project's own checks
+    make gds            # release 1.1's layout: trees, routing, final database, chip GDS
+    make eco-final      # release 1.2: new synthesis, changed points, patch, repair, route
+    make eco-gds        # release 1.2's chip GDS with seal ring and fill
+    make eco-equiv      # release 1.2's layout against the new netlist
+    make eco-except     # signoff/mantis_chip_eco_frozen.toml from the ECO's frozen list
+    make signoff        # the whole sign-off of release 1.2, then the project's own checks
     make own-checks     # scan shift, MBIST, four-state reset, floorplan and hold
                         # area, TM2.bR, top layer, clock trees, clock slew, IR,
                         # strict antennas, port timing
     make handoff        # GDS, LEF, Liberty and SPEF by corner, netlist, SDC
     make check-handoff  # the views read back by other tools
-    make chain-table    # doc/scan_chains.rst from the stitching stage
-    make pinout         # doc/pinout.rst from the final DEF
+    make chain-table    # doc/scan_chains.rst from the ECO's chains
+    make pinout         # doc/pinout.rst from the ECO's final DEF
+    tests/march_1_1/run.sh  # the bench's march parts on release 1.1's and the current RTL
 
-`make signoff` builds the chip GDS as needed (about 33 minutes, most of it
-the fill), then runs the whole sign-off, which took 95 to 103 minutes and up
-to 40 GB with eight jobs and must run alone, and then the own checks, of
-which the strict antenna deck takes over an hour. In the release run it ran
-as `make signoff THREADS=8 OWN_CHECK_JOBS=4 SIGNOFF_FLAGS=--record`. The
-kit's extra DRC rules run with `signoff run signoff/mantis_chip.toml -D
-decks=extra --only drc`, which took 115 and 141 minutes and up to 37 GB in
-drc-3 and drc-4.
+`make signoff` builds the ECO's chip GDS as needed (about 45 minutes, most
+of it the fill), then runs the whole sign-off, which took 95 to 103 minutes
+and up to 40 GB with eight jobs and must run alone, and then the own checks,
+of which the strict antenna deck takes over an hour. The kit's extra DRC
+rules run with `signoff run signoff/mantis_chip_eco.toml -D decks=extra
+--only drc`, which took 115 and 141 minutes and up to 37 GB in drc-3 and
+drc-4 on release 1.1.
