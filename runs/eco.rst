@@ -175,7 +175,7 @@ the first copied OR gate into an AND gate.
 ================================
 
 Run full-8 is ``make signoff THREADS=8 OWN_CHECK_JOBS=5
-SIGNOFF_FLAGS=--record`` on eco-5 in the working build at commit 42457ad,
+SIGNOFF_FLAGS=--record`` on eco-5 in the working build with the sources of commit 263820e,
 alone on the machine after the first attempt (full-7) had been stopped by
 the memory limit. It took 126 minutes and ended SIGNOFF FAIL: 27 checks
 pass, rtl fails, and equiv and routing are open on 'tool:' rows. The own

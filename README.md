@@ -40,7 +40,7 @@ which the start of the ECO is rebuilt.
 Each figure names the run and the commit it comes from. Runs are listed in
 `runs/runs.csv` and described in `runs/`. Release 1.2's figures come from
 the whole sign-off of the ECO layout eco-5 in the working build (run
-full-8, commit 42457ad), the project's own checks on it (own-5) and its
+full-8, with the sources of commit 263820e), the project's own checks on it (own-5) and its
 hand-off views (handoff-5). Release 1.1's figures come from its release run
 (full-6, own-4 and handoff-4 at commit 6b1fb7b, `runs/release.rst`).
 `runs/eco.rst` compares the two releases check by check.
