@@ -176,8 +176,9 @@ the first copied OR gate into an AND gate.
 
 Run full-8 is ``make signoff THREADS=8 OWN_CHECK_JOBS=5
 SIGNOFF_FLAGS=--record`` on eco-5 in the working build with the sources of commit 263820e,
-alone on the machine after the first attempt (full-7) had been stopped by
-the memory limit. It took 126 minutes and ended SIGNOFF FAIL: 27 checks
+after the first attempt (full-7) had been stopped by the memory limit
+while other runs shared the machine. Only the lighter own checks and the
+hand-off views ran beside full-8. It took 126 minutes and ended SIGNOFF FAIL: 27 checks
 pass, rtl fails, and equiv and routing are open on 'tool:' rows. The own
 checks of run own-5 were run beside and after it, and the hand-off views
 in run handoff-5. The table compares release 1.2 with release 1.1's
