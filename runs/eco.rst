@@ -203,8 +203,8 @@ release run check by check.
    power, workload                  45.3 mW                             45.4 mW
    ir, sign-off                     0.24%                               0.23%
    routing                          open (tool row)                     open (tool row)
-   own checks                       all pass (own-4)                    pass as run; IR not finished, strict antennas
-                                                                        not run (own-5)
+   own checks                       all pass (own-4)                    pass as run, IR 0.51% VDD and 0.32% VSS;
+                                                                        strict antennas not run (own-5)
    hand-off read-back               pass, 0.262%                        pass, 0.262%
    ===============================  ==================================  ==================================================
 

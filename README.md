@@ -60,7 +60,7 @@ hand-off views (handoff-5). Release 1.1's figures come from its release run
 | DRC with the kit's extra rules | clean | not run on release 1.2 | pass, 0 markers in 863 rules (drc-4) |
 | Antennas, sign-off check | no violation | pass (full-8) | pass (full-6) |
 | Antennas, strict copy of the kit's deck | no marker | not run on release 1.2 | 0 markers in 31 rules (own-4) |
-| Power and static drop | 2% at 1.25 x the heavier power | 45.4 mW; sign-off drop 0.23% (full-8); own check not finished | 0.51% VDD, 0.31% VSS own; sign-off 0.24% at 36.2 mW (own-4, full-6) |
+| Power and static drop | 2% at 1.25 x the heavier power | 0.51% VDD, 0.32% VSS own (shift at 1.25 x 38.3 mW and workload windows, own-5); sign-off 0.23% at the workload's 45.4 mW (full-8) | 0.51% VDD, 0.31% VSS own; sign-off 0.24% at 36.2 mW (own-4, full-6) |
 | Block budget (`bench_block_cycles`) | 40,000 cycles | 38,820 (full-8) | 38,820 (full-6) |
 | MBIST length | about 10,300 cycles | 10,248 (full-8) | 10,248 (full-6, own-4) |
 | RTL coverage | 90% of lines and branches | 99.8%, 99.0% (full-8) | 99.8%, 98.9% (full-6) |
