@@ -83,7 +83,7 @@ finding F1) as a functional ECO on release 1.1's routed layout. Its layout
 is eco-5 (`runs/eco.rst`), which changes 108 compare points with 571 copied
 gates and 243 swept ones. A march may now start at any time. Its release
 run from a clean checkout has not been made yet. The figures of release 1.2
-below come from the sign-off of the working build (run full-8), and release
+above come from the sign-off of the working build (run full-8), and release
 1.1's figures stand beside them.
 
 Release 1.1 is commit 6b1fb7b. It builds the same layout and the same chip
