@@ -58,3 +58,32 @@ $(ECO_EQUIV)/equiv.log: $(ECO_FINAL_DEF) tools/eco_equiv.yaml tools/equiv.tcl to
 	cd $(ECO_EQUIV) && $(call timed,eco_equivalence) $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 \
 	  || { tail -30 equiv.log; exit 1; }
 	@grep -h "Verdict" $@
+
+# ----------------------------------------------------------------------------
+# Patched layout against the new RTL
+# ----------------------------------------------------------------------------
+
+# The release job of the placed netlist against the RTL (equiv.yaml), run on
+# the ECO layout's netlist with a reference read from the current sources.
+# It stands beside the sign-off's rtl check of the ECO layout.
+ECO_RTL_EQUIV = $(abspath $(ECO_BUILD))/rtl_equiv
+
+.PHONY: eco-rtl-equiv
+eco-rtl-equiv: $(ECO_RTL_EQUIV)/equiv.log
+
+$(ECO_RTL_EQUIV)/equiv.log: $(ECO_FINAL_DEF) $(RTL_FILES) tools/equiv.yaml tools/equiv.tcl tools/equiv_pads.v \
+                            tools/equiv_supply.v
+	rm -rf $(ECO_RTL_EQUIV)
+	mkdir -p $(ECO_RTL_EQUIV)/in
+	cp tools/equiv_pads.v $(ECO_RTL_EQUIV)/in/pads.v
+	$(call timed,eco_rtl_reference) $(SYNTH_TOOL) ref --top mantis_chip $(addprefix --lib ,$(EQUIV_LIBS)) \
+	  --blackbox sg13g2_Corner --remove-port scan_out -o $(ECO_RTL_EQUIV)/in/ref.v \
+	  $(RTL_FILES) $(ECO_RTL_EQUIV)/in/pads.v tools/equiv_supply.v \
+	  > $(ECO_RTL_EQUIV)/ref.log 2>&1 || { tail -20 $(ECO_RTL_EQUIV)/ref.log; exit 1; }
+	FLOW_SCRIPTS=flow EQUIV_DB=$(ECO_RESULTS)/6_final.odb EQUIV_NETLIST=$(ECO_RTL_EQUIV)/in/net.v \
+	  $(ROUTER) -exit tools/equiv.tcl > $(ECO_RTL_EQUIV)/netlist.log 2>&1
+	sed "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))|" \
+	  tools/equiv.yaml > $(ECO_RTL_EQUIV)/job.yaml
+	cd $(ECO_RTL_EQUIV) && $(call timed,eco_rtl_equivalence) $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 \
+	  || { tail -30 equiv.log; exit 1; }
+	@grep -h "Verdict" $@
