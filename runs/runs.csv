@@ -70,3 +70,6 @@ mut-16,2026-12-27,42457ad,RTL simulation (mutation check; default draw),,,,,,,ea
 handoff-5,2026-12-27,263820e,6 final (hand-off views),,,,,,8473339,eco-5: make handoff and make check-handoff pass; 720 arc values within 0.262% of flat timing; hand-off GDS identical to the ECO's chip GDS
 full-8,2026-12-27,263820e,6 final and GDS (whole sign-off),+0.073,0.000,+0.130,,0,8473339,release 1.2 layout eco-5 in the working build with --record; SIGNOFF FAIL: 27 checks pass; rtl fails (5 readout registers reported different; 59 macro inputs undecided; one readout queue register unpaired); equiv open (tool row: 5 registers undecided); routing open (tool row); frozen; gatesim 24 of 24; drc; lvs pass; power 45.4 mW; mutants 27 of 30 and 19 of 20; 126 min
 own-5,2026-12-27,263820e,6 final and GDS (own checks),,,,,,8473339,eco-5: scan shift; MBIST; four-state reset; floorplan and hold area (3.62%); top layer; clock trees; clock slew; TM2.bR; port timing; IR (0.51% VDD and 0.32% VSS) pass; strict antennas not run
+so-rtl-1,2026-12-27,97317cb,6 final (sign-off rtl alone),,,,,,8473339,eco-5 with --only rtl and patience 4; PASS 7 of 7 in 1840 s; 343 of 43546 points rest on random runs; the same layout and RTL that failed rtl inside full-8
+so-rtl-2,2026-12-27,97317cb,6 final (sign-off rtl alone),,,,,,8473339,so-rtl-1 with patience 8 in a copy of the checkout; PASS 7 of 7 in 1827 s with the same figures
+eco-rtl-1,2026-12-27,c552f7f,6 final (ECO layout against the RTL),,,,,,8473339,make eco-rtl-equiv on eco-5: EQUIVALENT against the current RTL; the reference read warns that readout.sv line 479 reads out_rows past its end
