@@ -30,6 +30,9 @@ ECO_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.
 
 ECO_SOURCES = flow/eco_netlist.py flow/eco_pair.py flow/eco_cone.py
 
+# Unchanged registers whose cones are copied all the same
+ECO_RESTRUCTURE = flow/eco_restructure.txt
+
 .PHONY: eco-synth eco-points eco-patch eco-layout eco-final eco-gds eco-frozen eco-start-check \
         eco-patch-session
 
@@ -66,9 +69,9 @@ $(ECO_POINTS)/pairs.txt: $(ECO_NETLIST) $(START_NETLIST) $(ECO_SOURCES) | eco-st
 # Cones
 # ----------------------------------------------------------------------------
 
-$(ECO_PATCH): $(ECO_POINTS)/points.txt $(ECO_POINTS)/pairs.txt $(ECO_SOURCES)
+$(ECO_PATCH): $(ECO_POINTS)/points.txt $(ECO_POINTS)/pairs.txt $(ECO_SOURCES) $(ECO_RESTRUCTURE)
 	@mkdir -p $(dir $@)
-	ECO_LIBERTY=$(firstword $(SLOW_LIBS)) $(call timed,eco_cones) python3 flow/eco_cone.py $(ECO_NETLIST) $(START_RESULTS)/6_final.v \
+	ECO_LIBERTY=$(firstword $(SLOW_LIBS)) ECO_RESTRUCTURE=$(ECO_RESTRUCTURE) $(call timed,eco_cones) python3 flow/eco_cone.py $(ECO_NETLIST) $(START_RESULTS)/6_final.v \
 	  $(ECO_POINTS)/pairs.txt \
 	  $(ECO_POINTS)/points.txt $@ $(ECO_LEFS)
 
@@ -78,7 +81,7 @@ $(ECO_PATCH): $(ECO_POINTS)/points.txt $(ECO_POINTS)/pairs.txt $(ECO_SOURCES)
 
 # One session on a copy of the start's final database; it writes the routed
 # database under the name that the release's final stage reads
-$(ECO_ROUTED): $(ECO_PATCH) flow/eco_patch.tcl | eco-start-check
+$(ECO_ROUTED): $(ECO_PATCH) flow/eco_patch.tcl flow/eco_size.tcl | eco-start-check
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_START)/flow/floorplan.mk $(ECO_FLOW_DIR)/floorplan.mk
 	cp $(START_RESULTS)/6_final.odb $(ECO_RESULTS)/5_5_eco_start.odb

@@ -95,6 +95,23 @@ for point in (line.strip() for line in open(points_path)):
 for register in sorted(added):
     targets.append((register, "D", new.cells[register][1]["D"]))
 
+# Registers whose logic is unchanged but which are copied all the same, so
+# that the layout takes the new netlist's structure of their cones. Their
+# data nets are never matched to the start; the nets below them may be.
+restructured = []
+if os.environ.get("ECO_RESTRUCTURE"):
+    for line in open(os.environ["ECO_RESTRUCTURE"]):
+        name = line.split("#", 1)[0].strip()
+        if not name:
+            continue
+        cells = [cell for cell in new.cells if new.is_register(cell) and cell.split("$_", 1)[0] == name]
+        if len(cells) != 1 or cells[0] not in start_name:
+            sys.exit(f"eco cone: {name} in {os.environ['ECO_RESTRUCTURE']} is no register of both netlists")
+        if any(target[2] == new.cells[cells[0]][1]["D"] for target in targets):
+            sys.exit(f"eco cone: {name} is a changed point already")
+        targets.append((start_name[cells[0]], "D", new.cells[cells[0]][1]["D"]))
+        restructured.append(new.cells[cells[0]][1]["D"])
+
 # ----------------------------------------------------------------------------
 # Cones
 # ----------------------------------------------------------------------------
@@ -309,7 +326,7 @@ def prove_equal(new_net, start_net):
     return "UNSATISFIABLE" in result.stdout
 
 
-banned = set()
+banned = set(restructured)
 
 
 def start_match(net):
@@ -429,6 +446,58 @@ else:
     sys.exit("eco cone: the patch still differs from the new netlist after five rounds")
 
 # ----------------------------------------------------------------------------
+# Isolation of the start nets that restructured cones read
+# ----------------------------------------------------------------------------
+
+# A restructured cone computes what the start already computes, so it reads
+# start nets that lie on the start's own paths. Each such net feeds the
+# copies through one buffer, which the patch places at the net's driver:
+# the start net takes one input pin more, and the buffer drives the wires
+# to the copies (run eco-6 loaded start nets of the inner search by up to
+# 180 fF without it).
+ISOLATION_MASTER = "sg13g2_buf_2"
+line_of_net = {}
+for line in cell_lines:
+    _, name, master, _, *connections = line
+    for pin, item in connections:
+        if pin in lef_outputs[master]:
+            line_of_net[item[1]] = line
+
+restructured_lines = []
+seen = set()
+stack = [spec(net) for net in restructured]
+while stack:
+    item = stack.pop()
+    if item[0] != "eco" or item[1] in seen:
+        continue
+    seen.add(item[1])
+    line = line_of_net[item[1]]
+    restructured_lines.append(line)
+    _, name, master, _, *connections = line
+    stack.extend(item for pin, item in connections if pin not in lef_outputs[master])
+
+isolation = {}
+for line in restructured_lines:
+    _, name, master, _, *connections = line
+    for index, (pin, item) in enumerate(connections):
+        if pin in lef_outputs[master] or item[0] != "inst":
+            continue
+        key = (item[1], item[2])
+        if key not in isolation:
+            isolation[key] = [f"eco_isolation_{len(isolation)}", f"eco_isolation_net_{len(isolation)}"]
+        line[4 + index] = [pin, ["eco", isolation[key][1]]]
+isolation_lines = [["cell", cell, ISOLATION_MASTER, "isolation", ["A", ["inst", *key]], ["X", ["eco", net]]]
+                   for key, (cell, net) in isolation.items()]
+cell_lines[0:0] = isolation_lines
+if ISOLATION_MASTER not in functions or "X" not in functions[ISOLATION_MASTER]:
+    sys.exit(f"eco cone: the Liberty file has no function of {ISOLATION_MASTER}")
+values = patch_values(CHECK_SALT)
+failed = [net for _, _, net in targets
+          if spec_value(spec(net), values, CHECK_SALT) != net_value(new, net, check_new_memo, new_cut_name, CHECK_SALT)]
+if failed:
+    sys.exit(f"eco cone: {len(failed)} targets differ after isolation, the first {failed[0]}")
+
+# ----------------------------------------------------------------------------
 # Clock and clear of added registers
 # ----------------------------------------------------------------------------
 
@@ -470,4 +539,5 @@ with open(patch_path, "w") as patch:
 
 print(f"eco cone: {len(targets)} targets, {len(copied)} gates and {len(eco_net)} nets copied, "
       f"{len(reused)} start nets reused, {len(refused)} matches refused by the proof, {len(added)} registers added, "
+      f"{len(restructured)} restructured with {len(restructured_lines)} gates and {len(isolation)} isolation buffers, "
       f"{len(reclocked)} moved to another clock")

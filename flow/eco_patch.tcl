@@ -319,7 +319,31 @@ proc load_centre {inst placed} {
 }
 
 set placed {}
-set waiting $new_cells
+
+# An isolation buffer, which feeds copied cones from a start net, stands at
+# the net's driver, so that the start net gains no wire
+set isolation {}
+foreach line $patch {
+  if {[lindex $line 0] eq "cell" && [lindex $line 3] eq "isolation"} {
+    dict set isolation [lindex $line 1] 1
+  }
+}
+foreach inst $new_cells {
+  if {![dict exists $isolation [$inst getName]]} continue
+  set source [driver [[$inst findITerm A] getNet]]
+  if {$source eq "" || [[$source getInst] getPlacementStatus] eq "NONE"} {
+    utl::error FLW 963 "eco patch: isolation buffer [$inst getName] has no placed driver"
+  }
+  $inst setLocation {*}[centre [$source getInst]]
+  $inst setPlacementStatus PLACED
+  dict set placed $inst 1
+}
+set waiting {}
+foreach inst $new_cells {
+  if {![dict exists $placed $inst]} {
+    lappend waiting $inst
+  }
+}
 while {[llength $waiting]} {
   set still {}
   foreach inst $waiting {
@@ -355,6 +379,64 @@ while {[llength $waiting]} {
     set still [lrange $still 1 end]
   }
   set waiting $still
+}
+
+# A cone placed at its loads alone piles up at the register that reads it,
+# and the start nets that it reads then drive long wires to the pile (runs
+# eco-6 and eco-7). Each copied gate therefore moves, pass after pass, to
+# the mean place of the cells that drive its inputs and of its loads, with
+# start cells, new flops and isolation buffers held, so that a cone spreads
+# between the cells it reads and the register that reads it.
+set moving {}
+foreach inst $new_cells {
+  if {[is_flop $inst] || [dict exists $isolation [$inst getName]]} continue
+  lappend moving $inst
+}
+proc neighbours {inst} {
+  set result {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$iterm isInputSignal]} {
+      set source [driver $net]
+      if {$source ne ""} {
+        lappend result [$source getInst]
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [loads $net] {
+        lappend result [$load getInst]
+      }
+    }
+  }
+  return $result
+}
+set neighbours_of {}
+foreach inst $moving {
+  dict set neighbours_of $inst [neighbours $inst]
+}
+for {set pass 1} {$pass <= 50} {incr pass} {
+  set shift 0
+  foreach inst $moving {
+    set xs {}
+    set ys {}
+    foreach other [dict get $neighbours_of $inst] {
+      lassign [centre $other] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set box [$inst getBBox]
+    set half_w [expr {([$box xMax] - [$box xMin]) / 2}]
+    set half_h [expr {([$box yMax] - [$box yMin]) / 2}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - $half_w}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - $half_h}]
+    lassign [$inst getLocation] old_x old_y
+    set shift [expr {$shift + abs($x - $old_x) + abs($y - $old_y)}]
+    $inst setLocation $x $y
+  }
+  if {$pass == 1 || $pass % 10 == 0} {
+    puts "eco patch: spreading pass $pass, [format %.1f [expr {[ord::dbu_to_microns $shift]}]] um moved"
+  }
 }
 
 # Start cells that are where they were stay put through legalization
@@ -697,6 +779,73 @@ check_placement
 
 eco_read_extraction 5_5_eco_after
 eco_timing after
+
+# ----------------------------------------------------------------------------
+# Sizing on the routed wires
+# ----------------------------------------------------------------------------
+
+# Repair before routing sees the new nets without wires, so a copied cone
+# that meets setup there can miss it on the extracted wires (run eco-8
+# missed by 0.37 ns at root_omega[3]). The new cells on the worst paths are
+# sized up on the extracted wires of the routed patch, each step kept only
+# where it gains (flow/eco_size.tcl); start cells, places and clock trees
+# stay. The router's own setup repair sized nothing here: it priced each
+# step's area above its gain (runs eco-11 to eco-13). The margin covers the
+# 0.26 ns by which the sign-off's timing of root_omega[3] fell short of this
+# session's own in run eco-8. The nets of the cells that changed, and of
+# any that legalization moved, are routed again.
+source [file join [file dirname [info script]] eco_size.tcl]
+set sized_before {}
+foreach inst [$block getInsts] {
+  if {[is_filler $inst]} continue
+  dict set sized_before $inst [cell_state $inst]
+}
+set sized [eco_size $new_cells 0.6 8]
+set resized [llength $sized]
+puts "eco patch: $resized new cells sized on the routed wires"
+foreach name $sized {
+  puts $log "sized $name [[[$block findInst $name] getMaster] getName]"
+}
+if {$resized} {
+  global_route -start_incremental
+  remove_fillers
+  set locked [lock_start_cells]
+  detailed_placement
+  unlock $locked
+  check_placement
+  # Every cell that changed size or place, new or not, has its nets routed
+  # again
+  set again {}
+  dict for {inst state} $sized_before {
+    if {$state eq [cell_state $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set again $net 1
+    }
+  }
+  dict for {net -} $again {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts $log "rerouted [$net getName]"
+  }
+  puts "eco patch: [dict size $again] nets to route again after sizing"
+  global_route -end_incremental
+  filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+  global_connect
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1
+  for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas]
+    puts "eco patch: antenna round $round after sizing, $violations nets"
+    if {$violations == 0} break
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1
+  }
+  check_placement
+  eco_read_extraction 5_5_eco_after
+  eco_timing sized
+}
 report_tns
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
