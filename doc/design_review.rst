@@ -197,12 +197,12 @@ are listed below with their case, fix and covering check.
      - high
      - The clear cones hang about a hundred loads on the ``bist_active`` net, which already feeds a repaired tree to eleven macros, and some copied cones carry unsized grant logic, so slew, capacitance and fanout fail and slow-corner setup is at risk
      - each decoder's clear comes from its own register beside it. The patched layout gets electrical repair and setup and hold repair with the unchanged cells locked before the incremental route
-     - the sign-off's electrical, slack and frozen checks on eco-5 passed (runs so-eco-2 and full-8), with 243 swept and 14 resized and moved cells listed as exceptions
+     - the sign-off's electrical, slack and frozen checks on eco-5 passed (runs so-eco-2 and full-8), with 243 swept and 14 resized and moved cells listed as exceptions. The release 1.2 layout eco-14 passed the electrical, slack and equiv checks (run so-eco-14), with 311 swept and 4 resized and moved cells listed
    * - E4
      - medium
      - Gating the decoders' requests with ``bist_active`` in the first march cycle changes the buffer macros' functional inputs (A_ADDR, A_WEN, A_REN, A_DIN, A_BM) outside the copied register cones, which equiv and rtl compare
      - the registered clear idles the requests and strobes from the second march cycle, and the first cycle is covered by the inverted march flag already in the grants and macro enables. Every compare point whose logic changed, macro inputs included, has its cone copied
-     - the changed-point search of eco-5 found no macro input or clock-gate enable changed, and the layout was proved equivalent to the new netlist; the sign-off's equiv and rtl checks on eco-5 ran in full-8
+     - the changed-point search of eco-5 found no macro input or clock-gate enable changed, and the layout was proved equivalent to the new netlist; the sign-off's equiv and rtl checks on eco-5 ran in full-8. On eco-14 the equivalence checker proves the layout equal to the new netlist and to the RTL (runs eco-14 and eco-rtl-2), and the sign-off's equiv check passes (so-eco-14)
    * - E5
      - medium
      - The DSP holds ``dsp_ready`` low on a shown word and a march starts during readout. Two dsp_clk edges after the core side goes down, dsp_port drops ``dsp_valid`` without a transfer, which the interface forbids

@@ -512,10 +512,12 @@ flat layout by sign-off.
 
 Release 1.2 is a functional ECO of release 1.1's routed layout. Its GDS is
 release 1.1's layout with the cells and wires of the march clear added and
-the cells that the change left without loads removed. Ports, pins, pads,
-outline, macros, power grid and clock trees are those of release 1.1, and
-no other cell of release 1.1 was moved except 14 cells that the ECO's
-timing repair resized.
+the cells that the change left without loads removed. Five Galois-field
+registers of the decoders' searches also take the new synthesis's form of
+their logic, so that the layout's logic can be compared with the new
+netlist register by register. Ports, pins, pads, outline, macros, power
+grid and clock trees are those of release 1.1, and no other cell of
+release 1.1 was moved except 4 cells that the ECO's timing repair resized.
 
 The start of the ECO is rebuilt from sources, not kept as a file. The RTL
 files that release 1.2 changed are kept in their release 1.1 versions in

@@ -12,29 +12,34 @@ on the routed database of release 1.1 by the scripted stage ``make
 eco-final`` and ``make eco-gds``. The stage rebuilds its start from
 ``release_1_1/rtl``, checks that the start's final DEF is release 1.1's
 (MD5 9952b9a0...), synthesizes the new RTL with the release script, and
-patches, repairs and reroutes the start. Runs eco-1 to eco-5 were made on
-this machine with eight threads. Each run's figures are in ``runs.csv``.
+patches, repairs and reroutes the start. Runs eco-1 to eco-14 were made on
+this machine with eight threads; eco-14 is the release 1.2 layout. Each
+run's figures are in ``runs.csv``.
 
 1. Stage
 ========
 
-The stage runs the following steps. The times are those of run eco-5.
+The stage runs the following steps. The times are those of run eco-14 in
+the working build (synthesis from run eco-5, whose netlist it reused).
 
-.. table:: ECO steps of run eco-5
+.. table:: ECO steps of run eco-14
 
    ==============================================  ===================================  ========
    Step                                            Result                               Time
    ==============================================  ===================================  ========
    Synthesis of the new RTL                        13,533 registers, 3 of them new      32 s
-   Register pairs by name                          13,530 paired, 0 renamed, 3 added    12 s
-   Changed points, start netlist against new       108 points, 0 undecided              12 s
-   Cones of the changed points                     571 gates copied, 372 start nets     50 s
-                                                   reused, 2 matches refused
-   Patch, repair and incremental route             574 cells added, 243 swept, 1,397    27 s
-                                                   nets routed again, 0 violations
+   Register pairs by name                          13,530 paired, 0 renamed, 3 added    6 s
+   Changed points, start netlist against new       108 points, 0 undecided              7 s
+   Cones of the changed points and of five         765 gates copied, 504 start nets     55 s
+   restructured registers                          reused, 2 matches refused, 167
+                                                   isolation buffers
+   Patch, spreading, repair, incremental route,    935 cells added, 311 swept, 1,908    34 s
+   sizing on the routed wires, second route        nets routed, 19 new cells sized
+                                                   up, 60 nets routed again, 0
+                                                   violations
    Final database                                  6_final.def                          13 s
-   Layout netlist against the new netlist          EQUIVALENT                           46 s
-   GDS merge, seal ring and fill                   chip GDS                             40 min
+   Layout netlist against the new netlist          EQUIVALENT                           11 s
+   GDS merge, seal ring and fill                   chip GDS                             46 min
    ==============================================  ===================================  ========
 
 The 108 changed points are the next-state functions of the control
@@ -47,14 +52,39 @@ inverted march flag.
 
 A start net is used in place of a copy only where its function equals the
 new net's. Random simulation on the layout's own netlist proposes the
-match, and ABC must prove the miter of the two cones unsatisfiable. The new
-cells are placed at the centre of their loads with every unchanged start
-cell locked, and each new flop is stitched into the chain of the nearest
-flop on the same clock tree, ahead of the next cell so that the hold delays
-of the shift path stay in place. Repair then runs with the release's ECO
-margins (setup 0.3 ns) and no cell moves, and hold repair pads only the
-ends that miss. Every net whose pins changed or whose cells were resized or
-moved loses its wires and is routed again.
+match, and ABC must prove the miter of the two cones unsatisfiable.
+
+Five registers whose logic did not change are copied as well:
+``root_omega[3]`` of the inner search and ``pair_gamma_low[2]``, ``[3]``,
+``[5]`` and ``[6]`` of the outer search (``flow/eco_restructure.txt``).
+Synthesis of the new RTL rebuilt their Galois-field sums in another order,
+and the sign-off's equivalence check, with its bounded SAT effort, left
+their next states undecided between the start's cones and the new
+netlist's (runs full-7 and full-8). Their data nets are always copied;
+below them a start net serves where the proof allows. Every start net that
+these cones read feeds them through one buffer placed at the net's driver,
+so that the start net gains one input pin and no wire. The patched netlist,
+buffers included, is checked once more against a second draw of random
+values.
+
+The new cells are first placed at the centre of their loads. Each copied
+gate then moves, in 50 passes, to the mean place of the cells that drive
+its inputs and of its loads, with start cells, new flops and isolation
+buffers held, so that a cone spreads between the cells it reads and the
+register it feeds. Legalization keeps every unchanged start cell locked,
+and each new flop is stitched into the chain of the nearest flop on the
+same clock tree, ahead of the next cell so that the hold delays of the
+shift path stay in place. Repair then runs with the release's ECO margins
+(setup 0.3 ns) and no cell moves, and hold repair pads only the ends that
+miss. Every net whose pins changed or whose cells were resized or moved
+loses its wires and is routed again.
+
+Repair before routing sees the new nets without wires. After the route the
+stage extracts the wires and sizes the new cells on the worst paths up,
+one step at a time, keeping a step only where the slack of the ends under
+0.6 ns gains (``flow/eco_size.tcl``); start cells, places and clock trees
+stay. The nets of the cells that changed are routed again, and the wires
+are extracted once more.
 
 2. Runs
 =======
@@ -80,14 +110,35 @@ the table lists with their fixes.
                                                         layout's own netlist is now simulated.
    eco-4   538 gates copied; equivalence finds          A random match was false on rare input values.
            ``lost_pending`` differs                     Every match is now proved before use.
-   eco-5   571 gates copied, 0 routing and antenna      (release 1.2 layout)
-           violations, EQUIVALENT
+   eco-5   571 gates copied, 0 routing and antenna      Judged by the whole sign-off full-8 (section 6):
+           violations, EQUIVALENT                       equiv left five Galois-field registers
+                                                        undecided.
    eco-6   765 gates copied, 311 swept; the sign-off's  The whole sign-off of eco-5 (full-7) left five
            equiv passes, but setup misses by 4.51 ns    Galois-field registers undecided (section 6).
            and 68 pins break the slew limit             eco-6 copied their new cones too, and the copies
                                                         loaded start nets of the inner search by up to
                                                         180 fF. A repair round on the routed wires left
                                                         -2.23 ns. Not adopted (commit c8ade0d).
+   eco-7   eco-6 with 167 isolation buffers; equiv      Start nets now feed the copies through a buffer
+           passes, setup misses by 0.29 ns at           at their driver. The copies still piled up at
+           ``root_omega[3]``, 3 pins over the slew      their register: a buffer drove 175 fF to them.
+           limit (so-eco-7)                             Copied gates are now spread between their
+                                                        drivers and loads.
+   eco-8   slew limits met; setup misses by 0.37 ns at  The copied cone joins seven start gates with
+           ``root_omega[3]`` (so-eco-8)                 thirteen copies of size 1.
+   eco-9   the five cones copied whole down to their    Not routable: 2,812 gates and 301 isolation
+           registers; global route overflow 15,668,     buffers. Reverted to copies that reuse proved
+           over 20,000 routing violations               start nets.
+   eco-10  start nets deeper than the new net refused,  Lost setup: -0.50 ns with the rule on the five
+           in the five cones (10a) or in all (10b)      cones, -0.62 ns and 70 ends with it everywhere.
+                                                        Dropped.
+   eco-11  eco-8 with the router's setup repair on the  Every sizing step was priced above its gain and
+           routed wires; nothing sized                  taken back; the same at a lower price of area
+                                                        (eco-12) and with start cells free (eco-13).
+   eco-14  eco-8 with the stage's own sizing of new     (release 1.2 layout) Equiv 6 of 6, slack 78 of
+           cells on the routed wires: 19 cells sized    78 (setup +0.076 ns, hold +0.152 ns),
+           up, 60 nets routed again, 0 violations,      electrical 37 of 37 (so-eco-14).
+           EQUIVALENT
    ======  ===========================================  ==================================================
 
 The changes of eco-1 to eco-4 never reached the sign-off. Run eco-5 was
@@ -101,61 +152,69 @@ items) and ``--only frozen,slack,electrical`` (run so-eco-6).
 3. Frozen Figures
 =================
 
-The frozen check of the sign-off compares the ECO's final DEF with the start
-(run so-eco-2, below). Its figures and the stage's own count follow.
+The stage's own count of the changes of eco-14 follows (``build/eco/
+frozen.txt``, written by ``flow/eco_frozen.py`` from the two DEF files). The
+sign-off's frozen figures of the whole run are in section 6.
 
-.. table:: Frozen figures of eco-5
+.. table:: Frozen figures of eco-14, by the stage's count
 
    ====================  ==========  =====================================================
    Figure                Count       Cells
    ====================  ==========  =====================================================
-   cells_added           607         3 new flops, 571 copied gates, 33 repair buffers
-   cells_removed         243         gates swept because they drove only replaced logic
-   cells_resized         43          sized by setup repair, start cells of paths that
-                                     were within the 0.3 ns margin
-   cells_moved           14          resized cells moved by legalization to fit
-   nets_rerouted         1,983       1,741 by the stage's own count of changed wiring
+   cells_added           963         3 new flops, 765 copied gates, 167 isolation
+                                     buffers, 28 repair and hold buffers
+   cells_removed         311         gates swept because they drove only replaced logic
+   cells_resized         20          start cells sized by setup repair before routing
+   cells_moved           4           resized cells moved by legalization to fit
+   nets_rerouted         2,786       963 of them new, 311 start nets gone
    ====================  ==========  =====================================================
 
-The 243 swept and 14 moved cells are the exceptions of ``[frozen]``, which
+The 311 swept and 4 moved cells are the exceptions of ``[frozen]``, which
 ``flow/eco_except.py`` writes into ``signoff/mantis_chip_eco_frozen.toml``.
 Resized cells that did not move are no placement change. Ports, pins, pin
 order and outline are unchanged. Filler and decap cells were removed, added
-or moved in 4,284 places by the stage's refill.
+or moved in 6,293 places by the stage's refill. Of the 19 cells that the
+sizing on the routed wires changed, all are new cells.
 
 4. Timing
 =========
 
-Run so-eco-2 judged the ECO layout with ``signoff run
-signoff/mantis_chip_eco.toml --only frozen,slack,electrical``. Every slack
-and electrical item passed. The worst slack of each mode is compared with
-release 1.1's whole sign-off (run full-6) below.
+Run so-eco-14 judged eco-14 with ``signoff run signoff/mantis_chip_eco.toml
+--only slack,electrical,equiv``, and every item passed. The worst slack of
+each mode is compared with release 1.1's whole sign-off (run full-6) and
+with eco-5 (run so-eco-2) below.
 
-.. table:: Worst slack, release 1.1 and the ECO (ns)
+.. table:: Worst slack, release 1.1 and the ECO runs (ns)
 
-   ================================  ==========  ==========
-   Mode and check                    full-6      so-eco-2
-   ================================  ==========  ==========
-   func setup, slow corner           +0.249      +0.073
-   func hold, fast corner            +0.162      +0.130
-   capture setup, slow corner        +1.574      +1.574
-   shift setup, slow corner          +5.697      +5.648
-   ================================  ==========  ==========
+   ================================  ==========  ==========  ==========
+   Mode and check                    full-6      so-eco-2    so-eco-14
+   ================================  ==========  ==========  ==========
+   func setup, slow corner           +0.249      +0.073      +0.076
+   func hold, fast corner            +0.162      +0.130      +0.152
+   capture setup, slow corner        +1.574      +1.574      +1.572
+   shift setup, slow corner          +5.697      +5.648      +5.674
+   ================================  ==========  ==========  ==========
 
-The worst setup path runs through the new logic. It starts at the inner
-solver's ``lambda[45]`` register and ends at the inner search's ``state[0]``
-through two copied gates (``eco_cell_111``, ``eco_cell_112``). A start net
-(``_148032_``) that it reuses drives 190 fF through a repair buffer
-(``load_slew31770``) to the copied gates, which stand at their loads.
+The worst setup path of eco-14 runs through a restructured cone. It starts
+at the inner solver's ``lambda[31]`` register, passes fourteen start gates
+to 8.38 ns, then an isolation buffer and eight copied gates, three of them
+sized up on the routed wires, and ends at the inner search's
+``root_omega[3]``.
 
 .. code-block:: text
 
-   _148032_/Y (sg13g2_nand4_1)          10.966
-   load_slew31770/X (sg13g2_buf_4)      11.246
-   eco_cell_111/Y (sg13g2_a22oi_1)      11.748
-   eco_cell_112/Y (sg13g2_a21oi_1)      11.938
-   u_core.u_inner_dec.u_chien.state[0]$_DFFE_PN0P_/D
-   data required 12.011, slack 0.0725 (MET)
+   _095973_/Y (sg13g2_xnor2_1)           8.382
+   eco_isolation_147/X (sg13g2_buf_2)    8.554
+   eco_cell_572/Y (sg13g2_nor2_2)        8.657
+   eco_cell_630/Y (sg13g2_a21oi_2)       9.652
+   eco_cell_632/Y (sg13g2_nand3_1)      10.952
+   eco_cell_662/X (sg13g2_or3_2)        12.000
+   u_core.u_inner_dec.u_chien.root_omega[3]$_DFF_PN0_/D
+   data required 12.080, slack 0.0763 (MET)
+
+Run eco-5's worst end, the inner search's ``state[0]``, is not among the
+five worst ends of core_clk that the report lists for eco-14 (the fifth is
+at +0.305 ns).
 
 5. Checks of the Stage
 ======================
@@ -169,7 +228,15 @@ build's. The final equivalence check failed on runs eco-3 and eco-4 (above).
 In eco-5 the proof refused 2 of the matches that random simulation had
 proposed. The check of the whole patch against a second draw of random
 values failed, as it should, on a copy of ``flow/eco_cone.py`` that turned
-the first copied OR gate into an AND gate.
+the first copied OR gate into an AND gate. The same check after the
+isolation buffers are added failed, naming 5 targets, on a copy that fed
+every isolation buffer from the first one's start net. ``make
+eco-rtl-equiv`` compares the ECO layout with the current RTL by the
+release's equivalence job. Given release 1.1's layout in place of the ECO's
+(run eco-rtl-bad), it ended INCONCLUSIVE with exit 2, reporting that the
+designs differ from some power-up state but that it found no difference
+after a reset, and the target failed. It ends EQUIVALENT on eco-5 and
+eco-14 (runs eco-rtl-1 and eco-rtl-2).
 
 6. Whole Sign-off of Release 1.2
 ================================
@@ -212,7 +279,15 @@ The rtl failure lies in readout, which the ECO did not touch and whose RTL
 and layout are release 1.1's. The check also found one register of
 readout's queue without a partner (``lane_data[26]`` in the RTL against
 ``lane_data[1][8]`` in the layout), where release 1.1's check paired every
-register. Gate-level simulation of every bench run passes on the final
-netlist, and the equivalence checker proves the layout equal to the new
-synthesized netlist, so the failure is not explained yet and must be found
-before release 1.2's release run.
+register. Its folder shows two readings of the RTL: the first compared for
+115 minutes, and a second one with optimization followed, from which the
+failure came. The flagged registers carry the readout's byte flags, which
+an out-of-range read feeds (``readout.sv`` line 479 reads ``out_rows``,
+12 bits, with a 4-bit index; the equivalence checker's reference read warns
+of it). Run alone on the same layout and RTL, the check passes 7 of 7 in 31
+minutes with patience 4 and with patience 8 (runs so-rtl-1 and so-rtl-2),
+and the equivalence checker proves the layout equal to the current RTL
+(eco-rtl-1). The failure is taken to come from the check's time-out under
+the load of the runs beside full-8; no message of the check says so. The
+sign-off configuration now gives the tools eight times their time-outs,
+and a whole sign-off runs with nothing beside it.

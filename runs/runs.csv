@@ -73,3 +73,15 @@ own-5,2026-12-27,263820e,6 final and GDS (own checks),,,,,,8473339,eco-5: scan s
 so-rtl-1,2026-12-27,97317cb,6 final (sign-off rtl alone),,,,,,8473339,eco-5 with --only rtl and patience 4; PASS 7 of 7 in 1840 s; 343 of 43546 points rest on random runs; the same layout and RTL that failed rtl inside full-8
 so-rtl-2,2026-12-27,97317cb,6 final (sign-off rtl alone),,,,,,8473339,so-rtl-1 with patience 8 in a copy of the checkout; PASS 7 of 7 in 1827 s with the same figures
 eco-rtl-1,2026-12-27,c552f7f,6 final (ECO layout against the RTL),,,,,,8473339,make eco-rtl-equiv on eco-5: EQUIVALENT against the current RTL; the reference read warns that readout.sv line 479 reads out_rows past its end
+eco-rtl-bad,2026-12-27,c552f7f,6 final (release 1.1 layout against the RTL),,,,,,8473339,make eco-rtl-equiv with release 1.1's layout in place of the ECO's: INCONCLUSIVE (exit 2); differs from some power-up state and no difference found after a reset; the target fails
+eco-7,2026-12-27,bb1e4d0,ECO route and final,,,,0,0,8473339,eco-6 with 167 isolation buffers at the start nets that the five restructured cones read; 765 gates copied; 311 swept; copies still at their loads
+so-eco-7,2026-12-27,bb1e4d0,6 final (sign-off frozen slack electrical equiv),-0.293,-0.293,+0.129,,,8473339,eco-7: frozen and equiv pass; setup misses at root_omega[3] through an isolation buffer driving 175 fF; 3 pins over the slew limit
+eco-8,2026-12-27,bb1e4d0,ECO route and final,,,,0,0,8473339,eco-7 with the copied gates spread between drivers and loads in 50 passes; 20 start cells resized and 4 moved
+so-eco-8,2026-12-27,bb1e4d0,6 final (sign-off frozen slack electrical equiv),-0.369,-0.369,+0.152,,,8473339,eco-8: frozen; equiv; electrical pass; setup misses at root_omega[3] (lambda[31] through seven start gates and thirteen copies of size 1)
+eco-9,2026-12-27,bb1e4d0,ECO route,,,,15668,21970,8473339,the five cones copied whole to their registers: 2812 gates and 301 isolation buffers; global route overflow and over 20000 routing violations; stopped
+eco-10a,2026-12-27,bb1e4d0,ECO route and final,,,,0,0,8473339,eco-8 refusing start nets deeper than the new net in the five cones; so-eco-10a: setup -0.497 ns at root_omega[3]; equiv open on two registers
+eco-10b,2026-12-27,bb1e4d0,ECO route and final,,,,0,0,8473339,eco-8 refusing deeper start nets in every cone; so-eco-10b: setup -0.623 ns and 70 ends miss; hold -0.172 ns at dsp_valid
+eco-11,2026-12-27,bb1e4d0,ECO route and final,,,,0,0,8473339,eco-8 with the router's setup repair on the routed wires; every step taken back; DEF timing as eco-8 (so-eco-11: -0.369 ns); eco-12 at a lower price of area and eco-13 with start cells free sized nothing either
+eco-14,2026-12-27,bb1e4d0,ECO route and final,,,,0,0,8473339,release 1.2 layout: eco-8 with the stage's own sizing on the routed wires; 19 new cells sized up; 60 nets routed again; 0 violations; EQUIVALENT to the new netlist; final DEF SHA-256 1c6dbced... in a separate folder and in the working build
+so-eco-14,2026-12-27,bb1e4d0,6 final (sign-off slack electrical equiv),+0.076,0.000,+0.152,,,8473339,eco-14: equiv 6 of 6; slack 78 of 78; electrical 37 of 37
+eco-rtl-2,2026-12-27,bb1e4d0,6 final (ECO layout against the RTL),,,,,,8473339,make eco-rtl-equiv on eco-14: EQUIVALENT; make eco-equiv on eco-14: EQUIVALENT
