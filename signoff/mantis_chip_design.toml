@@ -6,15 +6,7 @@
 # which differ only in the files that they judge
 
 design   = "design.json"
-
-# Time-outs at eight times the tools' own. The rtl check of the ECO layout
-# passes alone in 31 minutes (runs so-rtl-1 at four times and so-rtl-2 at
-# eight). Inside the whole sign-off, with other runs beside it (full-8), it
-# spent 115 minutes on its first comparison, then read the RTL a second
-# time with optimization and failed on readout flags fed by an out-of-range
-# read at readout.sv line 479. That the first comparison met its time-out
-# is inferred from the times of the check's files; no message says so.
-patience = 8
+patience = 4
 
 # The tester derives the three scan clocks from one source at fixed offsets
 related_clocks = [["scan_clk_a", "scan_clk_b", "scan_clk_c"]]
