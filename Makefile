@@ -124,8 +124,9 @@ early: $(PLACED_DEF)
 equiv: $(EQUIV_DIR)/equiv.log
 
 # The sequence that CI runs after the bench: the start's placement and its
-# checks, then the start's routed database, the ECO and its equivalence
-ci: bench place timing-place check-floorplan early equiv eco-final eco-equiv eco-except-check
+# checks, then the start's routed database, the ECO and its equivalence with
+# the new netlist and with the RTL
+ci: bench place timing-place check-floorplan early equiv eco-final eco-equiv eco-rtl-equiv eco-except-check
 	@cat $(BUILD)/stage_times.txt
 
 # Slack and electrical checks between layouts
