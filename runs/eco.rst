@@ -241,53 +241,65 @@ eco-14 (runs eco-rtl-1 and eco-rtl-2).
 6. Whole Sign-off of Release 1.2
 ================================
 
-Run full-8 is ``make signoff THREADS=8 OWN_CHECK_JOBS=5
-SIGNOFF_FLAGS=--record`` on eco-5 in the working build with the sources of commit 263820e,
-after the first attempt (full-7) had been stopped by the memory limit
-while other runs shared the machine. Only the lighter own checks and the
-hand-off views ran beside full-8. It took 126 minutes and ended SIGNOFF FAIL: 27 checks
-pass, rtl fails, and equiv and routing are open on 'tool:' rows. The own
-checks of run own-5 were run beside and after it, and the hand-off views
-in run handoff-5. The table compares release 1.2 with release 1.1's
-release run check by check.
+Two whole sign-offs of the ECO configuration were made in the working build,
+each with ``make signoff THREADS=8 OWN_CHECK_JOBS=4 SIGNOFF_FLAGS=--record``.
+Run full-8 judged eco-5 with the sources of commit 263820e, after the
+first attempt (full-7) had been stopped by the memory limit while other
+runs shared the machine; the lighter own checks and the hand-off views ran
+beside it. Run full-9 judged eco-14 with the sources of commit 34203f7 and
+patience 8, with nothing beside it; it took 119 minutes and ended SIGNOFF
+FAIL: 28 checks pass, rtl fails, and routing is open on its 'tool:' row.
+The own checks of eco-14 ran beside the GDS build and after full-9 (run
+own-6), and the hand-off views in run handoff-6. The table compares the
+runs check by check with release 1.1's release run.
 
-.. table:: Release 1.1 (full-6, own-4, handoff-4) against release 1.2 (full-8, own-5, handoff-5)
+.. table:: Release 1.1 (full-6, own-4, handoff-4) against release 1.2 (eco-5 in full-8; eco-14 in full-9, own-6, handoff-6)
 
-   ===============================  ==================================  ==================================================
-   Check or figure                  Release 1.1                         Release 1.2
-   ===============================  ==================================  ==================================================
-   Verdict                          OPEN, 28 pass                       FAIL, 27 pass, rtl fails, equiv and routing open
-   frozen                           not applicable                      pass, 257 listed exceptions
-   equiv                            pass                                open: 5 of 13,533 next states undecided
-   rtl                              pass, 340 points by random runs     fail: 5 readout registers, 59 macro inputs
-   gatesim                          24 of 24                            24 of 24
-   bench, coverage                  pass, 99.8% and 98.9%               pass, 99.8% and 99.0%
-   mutants, default draw            27 of 30, 20 of 20                  27 of 30, 19 of 20
-   setup, func, slow corner         +0.249 ns                           +0.073 ns
-   hold, worst mode and corner      +0.162 ns                           +0.130 ns
-   electrical                       pass                                pass
-   drc, lvs                         pass                                pass
-   power, workload                  45.3 mW                             45.4 mW
-   ir, sign-off                     0.24%                               0.23%
-   routing                          open (tool row)                     open (tool row)
-   own checks                       all pass (own-4)                    pass as run, IR 0.51% VDD and 0.32% VSS;
-                                                                        strict antennas not run (own-5)
-   hand-off read-back               pass, 0.262%                        pass, 0.262%
-   ===============================  ==================================  ==================================================
+   ===============================  ===========================  ==============================  ==============================
+   Check or figure                  Release 1.1                  eco-5 (full-8)                  eco-14 (full-9)
+   ===============================  ===========================  ==============================  ==============================
+   Verdict                          OPEN, 28 pass                FAIL, 27 pass, rtl fails,       FAIL, 28 pass, rtl fails,
+                                                                 equiv and routing open          routing open
+   frozen                           not applicable               pass, 257 listed exceptions     pass, 315 listed exceptions
+   equiv                            pass                         open: 5 of 13,533 next states   pass
+                                                                 undecided
+   rtl                              pass, 340 points by random   fail: 5 readout registers, 59   fail: 3 readout registers, 62
+                                    runs                         macro inputs                    macro inputs
+   gatesim                          24 of 24                     24 of 24                        24 of 24
+   bench, coverage                  pass, 99.8% and 98.9%        pass, 99.8% and 99.0%           pass, 99.8% and 99.0%
+   mutants, default draw            27 of 30, 20 of 20           27 of 30, 19 of 20              27 of 30, 19 of 20
+   setup, func, slow corner         +0.249 ns                    +0.073 ns                       +0.076 ns
+   hold, worst mode and corner      +0.162 ns                    +0.130 ns                       +0.152 ns
+   electrical                       pass                         pass                            pass
+   drc, lvs                         pass                         pass                            pass
+   power, workload                  45.3 mW                      45.4 mW                         45.4 mW
+   ir, sign-off                     0.24%                        0.23%                           0.23%
+   routing                          open (tool row)              open (tool row)                 open (tool row)
+   own checks                       all pass (own-4)             pass as run; strict antennas    pass as run; strict antennas
+                                                                 not run (own-5)                 stopped unfinished (own-6)
+   hand-off read-back               pass, 0.262%                 pass, 0.262%                    pass, 0.262% (handoff-6)
+   ===============================  ===========================  ==============================  ==============================
 
-The rtl failure lies in readout, which the ECO did not touch and whose RTL
-and layout are release 1.1's. The check also found one register of
-readout's queue without a partner (``lane_data[26]`` in the RTL against
-``lane_data[1][8]`` in the layout), where release 1.1's check paired every
-register. Its folder shows two readings of the RTL: the first compared for
-115 minutes, and a second one with optimization followed, from which the
-failure came. The flagged registers carry the readout's byte flags, which
-an out-of-range read feeds (``readout.sv`` line 479 reads ``out_rows``,
-12 bits, with a 4-bit index; the equivalence checker's reference read warns
-of it). Run alone on the same layout and RTL, the check passes 7 of 7 in 31
-minutes with patience 4 and with patience 8 (runs so-rtl-1 and so-rtl-2),
-and the equivalence checker proves the layout equal to the current RTL
-(eco-rtl-1). The failure is taken to come from the check's time-out under
-the load of the runs beside full-8; no message of the check says so. The
-sign-off configuration now gives the tools eight times their time-outs,
-and a whole sign-off runs with nothing beside it.
+Frozen figures of full-9: 963 cells added, 311 removed, 20 resized, 4
+moved and 3,097 nets rerouted (the stage's own count is 2,786; the two
+counts were not reconciled).
+
+Both rtl failures lie in readout, which the ECO did not touch and whose RTL
+and layout are release 1.1's. In each, one byte-flag register of readout's
+queue had no partner, a different one in each run: ``lane_data[26]`` of the
+RTL against ``lane_data[1][8]`` of the layout in full-8, ``lane_data[17]``
+against ``lane_data[2][8]`` in full-9. The differing registers are those
+that the flag feeds. The check's folder shows two readings of the RTL in
+both runs: the first compared for 115 and 102 minutes, and a second one with
+optimization followed, from which the failure came. The byte flags are fed
+by an out-of-range read (``readout.sv`` line 479 reads ``out_rows``, 12
+bits, with a 4-bit index), which the RTL leaves as X and which the
+equivalence checker's reference read warns of. Run alone on eco-5 and the
+same RTL, the check passes 7 of 7 in 31 minutes with patience 4 and with
+patience 8 (runs so-rtl-1 and so-rtl-2), and no second reading is made.
+The equivalence checker proves both ECO layouts equal to the current RTL
+(``make eco-rtl-equiv``, runs eco-rtl-1 and eco-rtl-2), which CI now runs.
+Eight times the tools' time-outs (full-9) did not change the outcome, so
+patience is back at 4. The rtl item is open on a 'tool:' row in
+``signoff/pending``; what inside the check makes the run under load take
+its second reading was not found.

@@ -85,3 +85,6 @@ eco-11,2026-12-27,bb1e4d0,ECO route and final,,,,0,0,8473339,eco-8 with the rout
 eco-14,2026-12-27,bb1e4d0,ECO route and final,,,,0,0,8473339,release 1.2 layout: eco-8 with the stage's own sizing on the routed wires; 19 new cells sized up; 60 nets routed again; 0 violations; EQUIVALENT to the new netlist; final DEF SHA-256 1c6dbced... in a separate folder and in the working build
 so-eco-14,2026-12-27,bb1e4d0,6 final (sign-off slack electrical equiv),+0.076,0.000,+0.152,,,8473339,eco-14: equiv 6 of 6; slack 78 of 78; electrical 37 of 37
 eco-rtl-2,2026-12-27,bb1e4d0,6 final (ECO layout against the RTL),,,,,,8473339,make eco-rtl-equiv on eco-14: EQUIVALENT; make eco-equiv on eco-14: EQUIVALENT
+full-9,2026-12-27,34203f7,6 final and GDS (whole sign-off),+0.076,0.000,+0.152,,0,8473339,release 1.2 layout eco-14 in the working build with --record and patience 8; nothing beside it; SIGNOFF FAIL: 28 checks pass; rtl fails (one readout flag register lane_data[17] unpaired; 3 registers and 62 macro inputs behind it); routing open (tool row); frozen (963 added; 311 removed; 20 resized; 4 moved; 3097 nets); equiv; gatesim 24 of 24; drc; lvs pass; power 45.4 mW; mutants 27 of 30 and 19 of 20; 119 min
+own-6,2026-12-27,34203f7,6 final and GDS (own checks),,,,,,8473339,eco-14: scan shift; MBIST; four-state reset; floorplan and hold area (3.62%); top layer; clock trees (core_clk 2.61 to 2.97 ns; skew 0.367 ns); TM2.bR; port timing (8 of 8); IR (0.51% VDD and 0.31% VSS) pass; clock slew not required; the first seven ran beside the GDS build and again after full-9; the strict antenna deck was stopped unfinished at the session's end
+handoff-6,2026-12-27,34203f7,6 final (hand-off views),,,,,,8473339,eco-14: make handoff and make check-handoff pass; 720 arc values within 0.262% of flat timing

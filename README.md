@@ -8,7 +8,7 @@ descrambles, checks each sector's EDC, conceals flagged linear-PCM samples and
 streams the payload to the audio DSP over a 32-bit valid/ready port. It runs
 at 105 MHz with eleven SRAM macros inside an 86-pad ring.
 
-![Layout eco-5, release 1.2: pads, bond pads, SRAM macros, standard cells and power grid](doc/layout.png)
+![Layout eco-14, release 1.2: pads, bond pads, SRAM macros, standard cells and power grid](doc/layout.png)
 
 The specification is in `doc/` (design specification, interface
 specification, design review, integration notes with the pad table, scan
@@ -39,52 +39,53 @@ which the start of the ECO is rebuilt.
 
 Each figure names the run and the commit it comes from. Runs are listed in
 `runs/runs.csv` and described in `runs/`. Release 1.2's figures come from
-the whole sign-off of the ECO layout eco-5 in the working build (run
-full-8, with the sources of commit 263820e), the project's own checks on it (own-5) and its
-hand-off views (handoff-5). Release 1.1's figures come from its release run
+the whole sign-off of the ECO layout eco-14 in the working build (run
+full-9, with the sources of commit 34203f7), the project's own checks on it
+(own-6) and its hand-off views (handoff-6). Release 1.1's figures come from its release run
 (full-6, own-4 and handoff-4 at commit 6b1fb7b, `runs/release.rst`).
 `runs/eco.rst` compares the two releases check by check.
 
-| Target | Limit | Release 1.2, eco-5 | Release 1.1, route-7 |
+| Target | Limit | Release 1.2, eco-14 | Release 1.1, route-7 |
 |---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | FAIL: 27 checks pass, rtl fails (see Status), equiv and routing open on tool rows (full-8) | OPEN: 28 checks pass, routing open on a tool finding (full-6) |
-| core_clk setup, slow corner, func and mbist | 105 MHz, WNS >= 0 | +0.073 ns (full-8) | +0.249 ns (full-6) |
-| Setup in capture and shift | WNS >= 0 | +1.574 ns, +5.648 ns (full-8) | +1.574 ns, +5.697 ns (full-6) |
-| Hold, every mode and corner | >= 0 | +0.130 ns (full-8) | +0.162 ns (full-6) |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | pass (full-8) | pass (full-6) |
-| Frozen against release 1.1 | ports, pins, pin order, outline, placement | pass: 607 cells added, 243 removed, 43 resized, 14 moved, 1,983 nets rerouted (full-8) | not applicable |
-| Equivalence with the synthesized netlist | proved | 13,528 of 13,533 next states proved; 5 undecided by the check, proved by the equivalence checker (full-8, eco-5) | pass (full-6) |
-| RTL against the final netlist, gate-level simulation | pass | gate-level simulation passes 24 of 24 runs on both netlists; the rtl check fails: 5 readout registers reported different and 59 macro inputs undecided (full-8) | pass (full-6) |
-| Clock trees, func, slow corner | macros about 0.7 ns early | core_clk 2.61 to 2.98 ns from its pad, skew 0.368 ns, macros 0.69 to 1.12 ns ahead (own-5) | 2.61 to 2.97 ns, skew 0.363 ns, macros 0.69 to 1.11 ns ahead (own-4) |
-| DRC with the kit's density rules, LVS | clean | pass, 0 markers outside the kit's black boxes; LVS 428,216 instances and 116,023 nets (full-8) | pass (full-6) |
+| Whole sign-off | SIGNOFF PASS | FAIL: 28 checks pass, rtl fails inside the whole run (see Status), routing open on a tool row (full-9) | OPEN: 28 checks pass, routing open on a tool finding (full-6) |
+| core_clk setup, slow corner, func and mbist | 105 MHz, WNS >= 0 | +0.076 ns (full-9) | +0.249 ns (full-6) |
+| Setup in capture and shift | WNS >= 0 | +1.572 ns, +5.674 ns (full-9) | +1.574 ns, +5.697 ns (full-6) |
+| Hold, every mode and corner | >= 0 | +0.152 ns (full-9) | +0.162 ns (full-6) |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | pass (full-9) | pass (full-6) |
+| Frozen against release 1.1 | ports, pins, pin order, outline, placement | pass: 963 cells added, 311 removed, 20 resized, 4 moved, 3,097 nets rerouted (full-9) | not applicable |
+| Equivalence with the synthesized netlist | proved | pass, 13,533 of 13,533 next states (full-9) | pass (full-6) |
+| RTL against the final netlist, gate-level simulation | pass | gate-level simulation passes 24 of 24 runs on both netlists (full-9); the rtl check fails inside the whole run on one readout flag register without a partner and the 3 registers and 62 macro inputs behind it (full-9), and passes alone (so-rtl-1, so-rtl-2, on eco-5); the equivalence checker proves the layout equal to the RTL (eco-rtl-2) | pass (full-6) |
+| Clock trees, func, slow corner | macros about 0.7 ns early | core_clk 2.61 to 2.97 ns from its pad, skew 0.367 ns, macros 0.69 to 1.11 ns ahead (own-6) | 2.61 to 2.97 ns, skew 0.363 ns, macros 0.69 to 1.11 ns ahead (own-4) |
+| DRC with the kit's density rules, LVS | clean | pass, 0 markers outside the kit's black boxes; LVS 428,423 instances and 116,311 nets (full-9) | pass (full-6) |
 | DRC with the kit's extra rules | clean | not run on release 1.2 | pass, 0 markers in 863 rules (drc-4) |
-| Antennas, sign-off check | no violation | pass (full-8) | pass (full-6) |
-| Antennas, strict copy of the kit's deck | no marker | not run on release 1.2 | 0 markers in 31 rules (own-4) |
-| Power and static drop | 2% at 1.25 x the heavier power | 0.51% VDD, 0.32% VSS own (shift at 1.25 x 38.3 mW and workload windows, own-5); sign-off 0.23% at the workload's 45.4 mW (full-8) | 0.51% VDD, 0.31% VSS own; sign-off 0.24% at 36.2 mW (own-4, full-6) |
-| Block budget (`bench_block_cycles`) | 40,000 cycles | 38,820 (full-8) | 38,820 (full-6) |
-| MBIST length | about 10,300 cycles | 10,248 (full-8) | 10,248 (full-6, own-4) |
-| RTL coverage | 90% of lines and branches | 99.8%, 99.0% (full-8) | 99.8%, 98.9% (full-6) |
-| Mutants caught, default draw | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (full-8) | 27 of 30, 20 of 20 (full-6) |
+| Antennas, sign-off check | no violation | pass (full-9) | pass (full-6) |
+| Antennas, strict copy of the kit's deck | no marker | not finished on release 1.2: stopped at the session's end (own-6) | 0 markers in 31 rules (own-4) |
+| Power and static drop | 2% at 1.25 x the heavier power | 0.51% VDD, 0.31% VSS own (shift at 1.25 x 38.2 mW and workload windows, own-6); sign-off 0.23% at the workload's 45.4 mW (full-9) | 0.51% VDD, 0.31% VSS own; sign-off 0.24% at 36.2 mW (own-4, full-6) |
+| Block budget (`bench_block_cycles`) | 40,000 cycles | 38,820 (full-9) | 38,820 (full-6) |
+| MBIST length | about 10,300 cycles | 10,248 (full-9) | 10,248 (full-6, own-4) |
+| RTL coverage | 90% of lines and branches | 99.8%, 99.0% (full-9) | 99.8%, 98.9% (full-6) |
+| Mutants caught, default draw | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (full-9) | 27 of 30, 20 of 20 (full-6) |
 | Mutants caught, draws of seeds 2 and 3 | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20; 26 of 30, 20 of 20 (mut-14, mut-15) | 30 of 30, 20 of 20; 26 of 30, 20 of 20 (mut-10, mut-11) |
 | March parts on both releases | 1.1 fails, 1.2 passes | march-1: on 1.1 the outer part fails by output and every part with a block in flight by assertion; all seven pass on 1.2 | not applicable |
-| Standard cells | 184,000 | 91,838 after synthesis (13,533 flops) (full-8) | 91,850 (13,530 flops) (full-6) |
-| Die area, utilization at the floorplan | 13,340,000 um2, 54% | 13,337,104 um2, 54.0% (own-5) | the same (full-6, own-4) |
-| Scan groups and chains | groups within 5%, chains within 2% | 4,511, 4,512, 4,510 flops; chains of 2,255 to 2,257 (own-5) | 3 x 4,510; 6 x 2,255 (own-4) |
-| Scan shift, MBIST, four-state reset on the final netlist | pass | pass (own-5) | pass (own-4) |
-| Hold buffers | under 8% of cell area | 3.62% (own-5) | 3.63% (own-4) |
-| Routing | no violation, signals on Metal1 to Metal5 | 0 violations; no signal wire above Metal5 (top-layer own check) (full-8, own-5) | 0 violations; no signal wire above Metal5 (full-6, own-4) |
-| Hand-off views read back | Liberty arcs within 1% of flat timing | 720 values within 0.262%; GDS identical to the judged one (handoff-5) | 720 values within 0.262% (handoff-4) |
+| Standard cells | 184,000 | 91,807, the sign-off's synth_cells figure (13,533 flops) (full-9) | 91,850 (13,530 flops) (full-6) |
+| Die area, utilization at the floorplan | 13,340,000 um2, 54% | 13,337,104 um2, 54.0% (own-6) | the same (full-6, own-4) |
+| Scan groups and chains | groups within 5%, chains within 2% | 4,511, 4,512, 4,510 flops; chains of 2,255 to 2,257 (own-6) | 3 x 4,510; 6 x 2,255 (own-4) |
+| Scan shift, MBIST, four-state reset on the final netlist | pass | pass (own-6) | pass (own-4) |
+| Hold buffers | under 8% of cell area | 3.62% (own-6) | 3.63% (own-4) |
+| Routing | no violation, signals on Metal1 to Metal5 | 0 violations; no signal wire above Metal5 (top-layer own check) (full-9, own-6) | 0 violations; no signal wire above Metal5 (full-6, own-4) |
+| Hand-off views read back | Liberty arcs within 1% of flat timing | 720 values within 0.262% (handoff-6) | 720 values within 0.262% (handoff-4) |
 | DSP output bounce (own margin) | 0.33 V on a quiet line | not run again; the pads and the ring are release 1.1's | 0.91 V at the fast corner (dsp-1) |
 
 ## Releases
 
 Release 1.2 clears the decoders under a memory BIST march (design review
 finding F1) as a functional ECO on release 1.1's routed layout. Its layout
-is eco-5 (`runs/eco.rst`), which changes 108 compare points with 571 copied
-gates and 243 swept ones. A march may now start at any time. Its release
-run from a clean checkout has not been made yet. The figures of release 1.2
-above come from the sign-off of the working build (run full-8), and release
-1.1's figures stand beside them.
+is eco-14 (`runs/eco.rst`), which changes 108 compare points and copies the
+new cones of five Galois-field registers, with 765 copied gates, 167
+isolation buffers and 311 swept gates. A march may now start at any time.
+Its release run from a clean checkout has not been made yet. The figures of
+release 1.2 above come from the sign-off of the working build (run full-9),
+and release 1.1's figures stand beside them.
 
 Release 1.1 is commit 6b1fb7b. It builds the same layout and the same chip
 GDS as release 1.0, and adds the testbench's capture runs, which catch the
@@ -100,32 +101,31 @@ are compared in runs/release.rst.
 ## Status
 
 The design is not signed off. Release 1.1's sign-off ends OPEN. Release
-1.2's whole sign-off (full-8) ends FAIL on its rtl check, and its release
+1.2's whole sign-off (full-9) ends FAIL on its rtl check, and its release
 run from a clean checkout has not been made.
 
-- The rtl check of full-8 reports the next states of five registers of
-  readout (`u_writer.carry_flags[0]`, `[1]`, `win_wdata[24]` to `[26]`)
-  different from the RTL, 59 buffer-macro inputs undecided, and one
-  register of readout's queue unpaired (`lane_data[26]` of the RTL against
-  `lane_data[1][8]` of the layout). The ECO did not touch readout, whose
-  RTL and layout are release 1.1's, and release 1.1's rtl check paired every
-  register (full-6). Gate-level simulation of every bench run passes on the
-  final netlist, and the equivalence checker proves the layout equal to the
-  new synthesized netlist. The cause is not yet found.
-- The equiv check of full-8 leaves five Galois-field registers undecided.
-  Its 'tool:' row explains that the check's bounded SAT effort meets sums
-  that synthesis ordered differently in the two netlists, while the
-  equivalence checker proves them equal. A layout that copies their new
-  cones (eco-6) passes the check but misses setup.
+- Inside the whole sign-off the rtl check reads the RTL a second time with
+  optimization and leaves one byte-flag register of readout's queue without
+  a partner, a different one in each run (`lane_data[26]` in full-8,
+  `lane_data[17]` in full-9), and fails the registers behind it. The flags
+  come from an out-of-range read that the RTL leaves as X (`readout.sv`
+  line 479). Run alone on the same layout and RTL the check passes 7 of 7
+  (so-rtl-1, so-rtl-2), and the equivalence checker proves the ECO layout
+  equal to the current RTL (`make eco-rtl-equiv`, eco-rtl-1 and eco-rtl-2,
+  and in CI), which stands in for the check. The item is open on a 'tool:'
+  row; the cause inside the check was not found. The RTL freeze keeps the
+  out-of-range read as it is in release 1.2.
+- The equiv check passes on eco-14 (full-9). Its pending row of eco-5 is
+  gone.
 
-Three items stand in `signoff/pending`.
+Three items stand in `signoff/pending`: the rtl row above and the two below.
 
 - The routing check's top-layer item counts the 70 signal ports as nets above
   Metal5. Each port pin is the TopMetal2 square of its bond pad, joined to the
   I/O cell by abutment, and the router draws nothing above Metal5. Its pending
   row starts with 'tool:', and `check-top-layer` (checks/top_layer.py) stands
   in for it and passes. The same item failed again with the current sign-off
-  version on route-5 and route-7 (routing-2, routing-3, full-6).
+  version on route-5, route-7 and eco-14 (routing-2, routing-3, full-6, full-9).
 - `dsp_bounce`: the 35 DSP outputs switch together on the ring's two IOVDD
   and two IOVSS pads. The 16 mA pads lower the quiet-line noise from 1.22 V
   to an estimated 0.91 V at the fast corner, against a 0.33 V margin. The
@@ -151,8 +151,8 @@ Noted and not closed:
 - The testbench's runs took 63 s together in full-6 and about 85 s with
   the march parts, against the sign-off's 40 s aim. Gate-level simulation of
   the mbist run takes about 16 minutes a start.
-- Not run on release 1.2: the kit's extra DRC rules, the strict antenna deck
-  and the DSP bounce estimate. The ECO keeps release 1.1's pads and ring.
+- Not run on release 1.2: the kit's extra DRC rules and the DSP bounce
+  estimate. The ECO keeps release 1.1's pads and ring.
 - The capture runs follow the RTL's scan groups, so they run on the RTL and
   the synthesized netlist but not on the final netlist, whose groups follow
   the layout.
@@ -176,7 +176,8 @@ floorplan and scan check, the early sign-off and equivalence of the placed
 netlist with release 1.1's RTL, then the start's routed database, the ECO
 and the equivalence of its layout with the new netlist, and checks that the
 committed frozen exceptions are the build's. It took 23 minutes from a clean
-checkout of bc91ca5, whose ECO DEF was the same file as eco-5's.
+checkout of 4303def, whose ECO DEF was the same file as eco-14's (SHA-256
+1c6dbced...).
 
 The rest of the build, outside CI:
 
@@ -184,6 +185,7 @@ The rest of the build, outside CI:
     make eco-final      # release 1.2: new synthesis, changed points, patch, repair, route
     make eco-gds        # release 1.2's chip GDS with seal ring and fill
     make eco-equiv      # release 1.2's layout against the new netlist
+    make eco-rtl-equiv  # release 1.2's layout against the current RTL
     make eco-except     # signoff/mantis_chip_eco_frozen.toml from the ECO's frozen list
     make signoff        # the whole sign-off of release 1.2, then the project's own checks
     make own-checks     # scan shift, MBIST, four-state reset, floorplan and hold
