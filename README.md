@@ -148,11 +148,16 @@ Noted and not closed:
   to its first header, and the covers of the aimed states count only in
   `tests/march_1_1/run.sh` (run march-1). They run the front end at 100 MHz,
   twice the specified rate, to save time.
-- The testbench's runs took 63 s together in full-6 and about 85 s with
-  the march parts, against the sign-off's 40 s aim. Gate-level simulation of
+- The testbench's runs took 63 s together in full-6 and 79 to 89 s with
+  the march parts (full-8, full-9), against the sign-off's 40 s aim. Gate-level simulation of
   the mbist run takes about 16 minutes a start.
 - Not run on release 1.2: the kit's extra DRC rules and the DSP bounce
-  estimate. The ECO keeps release 1.1's pads and ring.
+  estimate. The ECO keeps release 1.1's pads and ring. The strict antenna
+  deck was started on eco-14 and stopped unfinished at the session's end.
+- `readout.sv` line 479 reads the 12-bit `out_rows` with a 4-bit index, so
+  the RTL gives X for the byte flags at indices 12 to 15, and the netlist
+  some value. Whether a push can happen at those indices was not checked.
+  Under the RTL freeze the read stays as it is.
 - The capture runs follow the RTL's scan groups, so they run on the RTL and
   the synthesized netlist but not on the final netlist, whose groups follow
   the layout.
