@@ -179,10 +179,11 @@ It runs the testbench with the mutation and coverage checks, synthesis of
 release 1.1's sources, the flow through placement, placed timing, the
 floorplan and scan check, the early sign-off and equivalence of the placed
 netlist with release 1.1's RTL, then the start's routed database, the ECO
-and the equivalence of its layout with the new netlist, and checks that the
+and the equivalence of its layout with the new netlist and with the RTL,
+and checks that the
 committed frozen exceptions are the build's. It took 23 minutes from a clean
-checkout of 4303def, whose ECO DEF was the same file as eco-14's (SHA-256
-1c6dbced...).
+checkout of 5be7667, whose ECO DEF was the same file as eco-14's (SHA-256
+1c6dbced...), with both equivalence runs of the ECO layout EQUIVALENT.
 
 The rest of the build, outside CI:
 
