@@ -303,3 +303,12 @@ Eight times the tools' time-outs (full-9) did not change the outcome, so
 patience is back at 4. The rtl item is open on a 'tool:' row in
 ``signoff/pending``; what inside the check makes the run under load take
 its second reading was not found.
+
+The check's note in full-9 offers ``[[retimed]]`` for registers that
+synthesis moved or recoded. Run so-rtl-3 listed the 16 flag bits of the
+queue (bit 8 of each lane, ``lane_data[8]``, ``[17]``, ``[26]`` and
+``[35]`` of the four groups) there and ran the check alone on eco-14 at
+patience 4. It ended in error after 1,523 s: nothing behind the listed
+registers (``win_wdata[24]`` to ``[26]``) changed in the check's random
+cycles, which rarely set a byte flag. The listing was withdrawn, and the
+sign-off configuration has no ``[[retimed]]`` entry.

@@ -88,3 +88,5 @@ eco-rtl-2,2026-12-27,bb1e4d0,6 final (ECO layout against the RTL),,,,,,8473339,m
 full-9,2026-12-27,34203f7,6 final and GDS (whole sign-off),+0.076,0.000,+0.152,,0,8473339,release 1.2 layout eco-14 in the working build with --record and patience 8; nothing beside it; SIGNOFF FAIL: 28 checks pass; rtl fails (one readout flag register lane_data[17] unpaired; 3 registers and 62 macro inputs behind it); routing open (tool row); frozen (963 added; 311 removed; 20 resized; 4 moved; 3097 nets); equiv; gatesim 24 of 24; drc; lvs pass; power 45.4 mW; mutants 27 of 30 and 19 of 20; 119 min
 own-6,2026-12-27,34203f7,6 final and GDS (own checks),,,,,,8473339,eco-14: scan shift; MBIST; four-state reset; floorplan and hold area (3.62%); top layer; clock trees (core_clk 2.61 to 2.97 ns; skew 0.367 ns); TM2.bR; port timing (8 of 8); IR (0.51% VDD and 0.31% VSS) pass; clock slew not required; the first seven ran beside the GDS build and again after full-9; the strict antenna deck was stopped unfinished at the session's end
 handoff-6,2026-12-27,34203f7,6 final (hand-off views),,,,,,8473339,eco-14: make handoff and make check-handoff pass; 720 arc values within 0.262% of flat timing
+so-rtl-3,2026-12-27,d91beb3,6 final (sign-off rtl alone),,,,,,8473339,eco-14 with --only rtl at patience 4 and a trial [[retimed]] entry for the 16 flag bits of readout's queue; error after 1523 s: nothing behind the listed registers (win_wdata[24] to [26]) changed in the random cycles; the entry was withdrawn and not committed
+routing-4,2026-12-27,d91beb3,6 final (sign-off routing only),,,,,,8473339,eco-14 with --only routing to try the top_layer tool row again; stopped after 27 min in the rules item to leave the machine to the release run; no result
