@@ -284,6 +284,11 @@ Frozen figures of full-9: 963 cells added, 311 removed, 20 resized, 4
 moved and 3,097 nets rerouted (the stage's own count is 2,786; the two
 counts were not reconciled).
 
+The release run of release 1.2 from a clean checkout of commit d91beb3
+(full-10, own-7 and handoff-7; runs/release.rst) rebuilt eco-14 byte for
+byte and repeated every figure of full-9, the rtl failure included. Its
+strict antenna deck ran to the end and found 0 markers in 31 rules.
+
 Both rtl failures lie in readout, which the ECO did not touch and whose RTL
 and layout are release 1.1's. In each, one byte-flag register of readout's
 queue had no partner, a different one in each run: ``lane_data[26]`` of the

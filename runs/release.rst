@@ -9,12 +9,140 @@ Release Runs
 Releases 1.0 and 1.1 build the same layout and the same chip GDS. Release 1.1
 adds the testbench's capture runs that catch the last two open mutation
 survivors, and the specification's rules for capture and for MBIST: a reset
-after scan test, and an idle decoder when a march starts.
+after scan test, and an idle decoder when a march starts. Release 1.2 clears
+the decoders under a march (design review finding F1) as a functional ECO on
+release 1.1's routed layout (runs/eco.rst).
 
-1. Release 1.1
+1. Release 1.2
 ==============
 
 1.1 Run
+-------
+
+Release 1.2 is commit d91beb3. Its release run was the same sequence as
+those of releases 1.0 and 1.1: one ``make signoff THREADS=8
+OWN_CHECK_JOBS=4 SIGNOFF_FLAGS=--record`` from a clean checkout into an
+empty build folder, then ``make handoff`` and ``make check-handoff``, alone
+on the machine. From the committed files it rebuilt release 1.1's routed
+database (the ECO's start), the ECO stage and the release 1.2 chip GDS,
+then ran the whole sign-off of the ECO configuration (run full-10), every
+own check (own-7) and the hand-off views with their read-back (handoff-7).
+It took 2 hours 48 minutes from the checkout to the end of the read-back.
+
+.. table:: Release 1.2 run steps
+
+   ===============================================  ===========  ==============
+   Step                                             Time         Result
+   ===============================================  ===========  ==============
+   Release 1.1 synthesis to final database          2.2 min      start, route-7
+   ECO: synthesis, compare, cones, patch, final     1.6 min      eco-14
+   GDS merge, seal ring and fill                    24.2 min     chip GDS
+   Whole sign-off (full-10)                         89 min       SIGNOFF OPEN
+   Own checks, four at a time (own-7)               49 min       all pass
+   Hand-off views and read-back (handoff-7)         1.5 min      all pass
+   ===============================================  ===========  ==============
+
+The start DEF has release 1.1's MD5 (9952b9a0...), and the ECO stage's
+final DEF has eco-14's SHA-256 (1c6dbced...), byte for byte. The chip GDS
+differs from the working build's eco-14 GDS, which full-9 judged, only in
+the date stamps of its library and cell headers: with those 412 stamps
+zeroed, the 29,197,936 records of both files have the same SHA-256. The
+short script outside the project that release 1.1's comparison used made
+this one too.
+
+1.2 Verdict
+-----------
+
+The sign-off ends SIGNOFF OPEN. Two items are open, each on a pending row
+that starts with 'tool:': the routing check's top_layer, as in every release
+run, and the rtl check, which failed inside the whole run as it had in full-8
+and full-9. Its summary lines are quoted below.
+
+.. code-block:: text
+
+   PASS  lock design size placement bench structure antenna grid crossings
+         parasitics electrical coverage slack corners frozen equiv
+         exceptions clocks constrained sdc power macros ir drc lvs mutants
+         gatesim goals
+   OPEN  routing      5 of 6 items passed, 3496 s
+         fail top_layer: 70 nets above Metal5: bist_en on TopMetal2 at
+              481.000 105.000 um, ... [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 4060 s
+   PASS  lvs          26 of 26 items passed, 4612 s
+   PASS  gatesim      24 of 24 items passed, 5136 s
+   OPEN  rtl          4 of 6 items passed, 5339 s
+         fail registers: 3 of 13444 registers' next states differ from the
+              RTL: u_core.u_readout.win_wdata[24], ...[25], ...[26]
+              [open: tool: ...]
+         error macros: 62 of 3176 macro inputs are undecided, with
+              differences elsewhere: ... A_ADDR[2], ...
+         note: 1 registers of the RTL have no partner:
+              u_core.u_readout.u_queue.g_group[2].lane_data[17]
+         note: 1 registers of the final netlist have no partner:
+              u_core.u_readout.u_queue.g_group[2].lane_data[2][8]
+   SIGNOFF OPEN mantis_chip (not signed off): 28 passed; open: rtl, routing;
+         not applicable: rebuilt, levels, faults, record
+
+The rtl failure is the one of full-9: the same unpaired register, the same
+three registers and 62 macro inputs. The check's folder again shows a first
+reading of the RTL (from 16:15 to 17:36) and a second, optimized one from
+which the failure came. The proof calls seen during the first reading
+worked on small parts (AIGs of 9.6 and 46 KB at a conflict limit of 100),
+where the check run alone made one call on a 473 KB AIG at a limit of
+3,000 (so-rtl-1). Run alone on the same
+layout and RTL the check passes (so-rtl-1 and so-rtl-2 on eco-5), and the
+equivalence checker proves the layout equal to the RTL (eco-rtl-2, and in
+CI). runs/eco.rst, section 6, has what was tried.
+
+frozen, equiv (13,533 of 13,533 next states, 3,176 of 3,176 macro inputs)
+and gatesim (24 of 24) pass, and timing is non-negative in every mode and
+corner: setup +0.076 ns and hold +0.152 ns at worst. Every own check passed
+(own-7), including the strict antenna deck, which found 0 markers in 31
+rules on the release 1.2 GDS, and ``make signoff`` ended with exit 0.
+``make check-handoff`` read every view back (handoff-7): the hand-off GDS
+has the same SHA-256 as the GDS that full-10 judged, and the timing view's
+720 arc values were within 0.262% of flat timing. The four inputs bounded
+by set_max_delay were not compared, as before.
+
+The done condition of release 1.2 asks for the rtl check to pass. It does
+not pass in this run, so release 1.2 is not closed: the verdict is OPEN on
+two 'tool:' rows, not on the routing row alone.
+
+1.3 Comparison with the working build
+-------------------------------------
+
+Every figure of the README's table was compared with the working build's
+runs (full-9, own-6, handoff-6). The sign-off's 15 recorded figures in
+runs/signoff.csv are equal to full-9's, digit for digit, and the file is
+unchanged. The figures that differ are listed below.
+
+.. table:: Figures that moved
+
+   ==============================  =====================  =====================
+   Figure                          full-9, own-6          full-10, own-7
+   ==============================  =====================  =====================
+   Bench runs, all together        89 s                   54 s
+   Whole sign-off time             119 min                89 min
+   rtl check time                  7,117 s                5,339 s
+   Strict antenna deck             stopped unfinished     0 markers in 31 rules
+   ==============================  =====================  =====================
+
+Every other figure, from slack, frozen counts, power and static drop to the
+cell count, area, chains, hold cells, clock trees, port timing and the
+hand-off arcs, came out the same.
+
+1.4 Not checked
+---------------
+
+The kit's extra DRC rules were not run on release 1.2: the sign-off leaves
+them out above 10,000 cells (``decks.extra_rules``), and no separate run was
+made. The DSP output bounce estimate was not repeated; the ECO keeps
+release 1.1's pads and ring.
+
+2. Release 1.1
+==============
+
+2.1 Run
 -------
 
 Release 1.1 is commit 6b1fb7b. Its release run was the same sequence as
@@ -45,7 +173,7 @@ that comparison, and gave another digest when one coordinate byte was
 changed. The extra-rule DRC run drc-4 on release 1.0's GDS therefore holds
 for this GDS too.
 
-1.2 Verdict
+2.2 Verdict
 -----------
 
 The sign-off ends SIGNOFF OPEN, and the one open item is again the routing
@@ -80,7 +208,7 @@ has the same SHA-256 as the GDS that full-6 judged, and the timing view's
 720 arc values were again within 0.262% of flat timing. The four inputs
 bounded by set_max_delay were not compared, as before.
 
-1.3 Comparison with release 1.0
+2.3 Comparison with release 1.0
 -------------------------------
 
 Every figure of the README's table was compared with release 1.0's run.
@@ -107,19 +235,19 @@ the README's table, from slack, power and static drop to the cell count,
 area, chains, hold cells, clock trees, port timing and the hand-off arcs,
 came out the same.
 
-1.4 Not checked
+2.4 Not checked
 ---------------
 
 The kit's extra DRC rules were not run in this release run, for the reason
-given in section 1.1. The capture parts of the mbist run were not simulated
+given in section 2.1. The capture parts of the mbist run were not simulated
 on the final netlist, whose scan groups follow the layout. The estimate of
 the DSP outputs' bounce was not repeated, and the BIST precondition of
 design review finding F1 stands as before.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Run
+3.1 Run
 -------
 
 Release 1.0 is commit 31470c5. The release run was one ``make signoff
@@ -150,7 +278,7 @@ only in the run's label. The chip GDS differs from full-4's by the
 fill spacing fix of commit 2b9c51e, which leaves 144 metal fill pieces
 fewer, and by the Metal2 fill bars of commit 639fa26.
 
-2.2 Verdict
+3.2 Verdict
 -----------
 
 The sign-off ends SIGNOFF OPEN, and the one open item is the routing
@@ -179,7 +307,7 @@ timing, and the four inputs bounded by set_max_delay were not compared.
 The project's own row ``dsp_bounce`` stays in signoff/pending. It is no
 sign-off check, and its estimate (run dsp-1) was not repeated.
 
-2.3 Comparison with the README
+3.3 Comparison with the README
 ------------------------------
 
 Every figure that the README took from full-4 and own-2 was compared with
@@ -204,7 +332,7 @@ Every other figure of the README's table, from setup, capture, shift and
 hold slack to power, static drop, coverage, mutants, cell count, area, scan
 chains, hold cells, clock trees and port timing, came out the same.
 
-2.4 Not checked
+3.4 Not checked
 ---------------
 
 The kit's extra DRC rules were not run in the release run. Their run on

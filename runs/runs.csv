@@ -90,3 +90,6 @@ own-6,2026-12-27,34203f7,6 final and GDS (own checks),,,,,,8473339,eco-14: scan 
 handoff-6,2026-12-27,34203f7,6 final (hand-off views),,,,,,8473339,eco-14: make handoff and make check-handoff pass; 720 arc values within 0.262% of flat timing
 so-rtl-3,2026-12-27,d91beb3,6 final (sign-off rtl alone),,,,,,8473339,eco-14 with --only rtl at patience 4 and a trial [[retimed]] entry for the 16 flag bits of readout's queue; error after 1523 s: nothing behind the listed registers (win_wdata[24] to [26]) changed in the random cycles; the entry was withdrawn and not committed
 routing-4,2026-12-27,d91beb3,6 final (sign-off routing only),,,,,,8473339,eco-14 with --only routing to try the top_layer tool row again; stopped after 27 min in the rules item to leave the machine to the release run; no result
+full-10,2026-12-27,d91beb3,6 final and GDS (whole sign-off),+0.076,0.000,+0.152,,0,8473339,release 1.2 run: make signoff from a clean checkout with --record; start DEF equal to route-7 and ECO DEF equal to eco-14 byte for byte; GDS equal to full-9's but for date stamps; SIGNOFF OPEN: 28 checks pass; rtl open (tool row; the same unpaired flag register lane_data[17] and 3 registers and 62 macro inputs as full-9); routing open (tool row); frozen (963 added; 311 removed; 20 resized; 4 moved; 3097 nets); equiv 13533 of 13533; gatesim 24 of 24; runs/signoff.csv unchanged; 89 min
+own-7,2026-12-27,d91beb3,6 final and GDS (own checks),,,,,,8473339,release 1.2 run: every own check on eco-14 after full-10; figures equal to own-6; strict antennas 0 markers in 31 rules; 49 min
+handoff-7,2026-12-27,d91beb3,6 final (hand-off views),,,,,,8473339,release 1.2 checkout after full-10: make handoff and make check-handoff pass; 720 arc values within 0.262% of flat timing; hand-off GDS identical to the judged GDS

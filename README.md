@@ -39,41 +39,42 @@ which the start of the ECO is rebuilt.
 
 Each figure names the run and the commit it comes from. Runs are listed in
 `runs/runs.csv` and described in `runs/`. Release 1.2's figures come from
-the whole sign-off of the ECO layout eco-14 in the working build (run
-full-9, with the sources of commit 34203f7), the project's own checks on it
-(own-6) and its hand-off views (handoff-6). Release 1.1's figures come from its release run
-(full-6, own-4 and handoff-4 at commit 6b1fb7b, `runs/release.rst`).
+its release run from a clean checkout of commit d91beb3: the whole
+sign-off of the ECO layout eco-14 (run full-10), the project's own checks
+on it (own-7) and its hand-off views (handoff-7), in `runs/release.rst`.
+Release 1.1's figures come from its release run (full-6, own-4 and
+handoff-4 at commit 6b1fb7b).
 `runs/eco.rst` compares the two releases check by check.
 
-| Target | Limit | Release 1.2, eco-14 | Release 1.1, route-7 |
+| Target | Limit | Release 1.2 (d91beb3), eco-14 | Release 1.1 (6b1fb7b), route-7 |
 |---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | FAIL: 28 checks pass, rtl fails inside the whole run (see Status), routing open on a tool row (full-9) | OPEN: 28 checks pass, routing open on a tool finding (full-6) |
-| core_clk setup, slow corner, func and mbist | 105 MHz, WNS >= 0 | +0.076 ns (full-9) | +0.249 ns (full-6) |
-| Setup in capture and shift | WNS >= 0 | +1.572 ns, +5.674 ns (full-9) | +1.574 ns, +5.697 ns (full-6) |
-| Hold, every mode and corner | >= 0 | +0.152 ns (full-9) | +0.162 ns (full-6) |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | pass (full-9) | pass (full-6) |
-| Frozen against release 1.1 | ports, pins, pin order, outline, placement | pass: 963 cells added, 311 removed, 20 resized, 4 moved, 3,097 nets rerouted (full-9) | not applicable |
-| Equivalence with the synthesized netlist | proved | pass, 13,533 of 13,533 next states (full-9) | pass (full-6) |
-| RTL against the final netlist, gate-level simulation | pass | gate-level simulation passes 24 of 24 runs on both netlists (full-9); the rtl check fails inside the whole run on one readout flag register without a partner and the 3 registers and 62 macro inputs behind it (full-9), and passes alone (so-rtl-1, so-rtl-2, on eco-5); the equivalence checker proves the layout equal to the RTL (eco-rtl-2) | pass (full-6) |
-| Clock trees, func, slow corner | macros about 0.7 ns early | core_clk 2.61 to 2.97 ns from its pad, skew 0.367 ns, macros 0.69 to 1.11 ns ahead (own-6) | 2.61 to 2.97 ns, skew 0.363 ns, macros 0.69 to 1.11 ns ahead (own-4) |
-| DRC with the kit's density rules, LVS | clean | pass, 0 markers outside the kit's black boxes; LVS 428,423 instances and 116,311 nets (full-9) | pass (full-6) |
+| Whole sign-off | SIGNOFF PASS | OPEN: 28 checks pass; rtl and routing open on tool rows (see Status) (full-10) | OPEN: 28 checks pass, routing open on a tool finding (full-6) |
+| core_clk setup, slow corner, func and mbist | 105 MHz, WNS >= 0 | +0.076 ns (full-10) | +0.249 ns (full-6) |
+| Setup in capture and shift | WNS >= 0 | +1.572 ns, +5.674 ns (full-10) | +1.574 ns, +5.697 ns (full-6) |
+| Hold, every mode and corner | >= 0 | +0.152 ns (full-10) | +0.162 ns (full-6) |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | pass (full-10) | pass (full-6) |
+| Frozen against release 1.1 | ports, pins, pin order, outline, placement | pass: 963 cells added, 311 removed, 20 resized, 4 moved, 3,097 nets rerouted (full-10) | not applicable |
+| Equivalence with the synthesized netlist | proved | pass, 13,533 of 13,533 next states (full-10) | pass (full-6) |
+| RTL against the final netlist, gate-level simulation | pass | gate-level simulation passes 24 of 24 runs on both netlists (full-10); the rtl check is open on a tool row: inside the whole run it leaves one readout flag register without a partner and fails the 3 registers and 62 macro inputs behind it (full-10, as in full-8 and full-9), and it passes alone (so-rtl-1, so-rtl-2, on eco-5); the equivalence checker proves the layout equal to the RTL (eco-rtl-2, and in CI) | pass (full-6) |
+| Clock trees, func, slow corner | macros about 0.7 ns early | core_clk 2.61 to 2.97 ns from its pad, skew 0.367 ns, macros 0.69 to 1.11 ns ahead (own-7) | 2.61 to 2.97 ns, skew 0.363 ns, macros 0.69 to 1.11 ns ahead (own-4) |
+| DRC with the kit's density rules, LVS | clean | pass, 0 markers outside the kit's black boxes; LVS 428,423 instances and 116,311 nets (full-10) | pass (full-6) |
 | DRC with the kit's extra rules | clean | not run on release 1.2 | pass, 0 markers in 863 rules (drc-4) |
-| Antennas, sign-off check | no violation | pass (full-9) | pass (full-6) |
-| Antennas, strict copy of the kit's deck | no marker | not finished on release 1.2: stopped at the session's end (own-6) | 0 markers in 31 rules (own-4) |
-| Power and static drop | 2% at 1.25 x the heavier power | 0.51% VDD, 0.31% VSS own (shift at 1.25 x 38.2 mW and workload windows, own-6); sign-off 0.23% at the workload's 45.4 mW (full-9) | 0.51% VDD, 0.31% VSS own; sign-off 0.24% at 36.2 mW (own-4, full-6) |
-| Block budget (`bench_block_cycles`) | 40,000 cycles | 38,820 (full-9) | 38,820 (full-6) |
-| MBIST length | about 10,300 cycles | 10,248 (full-9) | 10,248 (full-6, own-4) |
-| RTL coverage | 90% of lines and branches | 99.8%, 99.0% (full-9) | 99.8%, 98.9% (full-6) |
-| Mutants caught, default draw | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (full-9) | 27 of 30, 20 of 20 (full-6) |
+| Antennas, sign-off check | no violation | pass (full-10) | pass (full-6) |
+| Antennas, strict copy of the kit's deck | no marker | 0 markers in 31 rules (own-7) | 0 markers in 31 rules (own-4) |
+| Power and static drop | 2% at 1.25 x the heavier power | 0.51% VDD, 0.31% VSS own (shift at 1.25 x 38.2 mW and workload windows, own-7); sign-off 0.23% at 36.3 mW, the workload's 45.4 mW without the pads' 9.1 mW (full-10) | 0.51% VDD, 0.31% VSS own; sign-off 0.24% at 36.2 mW without the pads (own-4, full-6) |
+| Block budget (`bench_block_cycles`) | 40,000 cycles | 38,820 (full-10) | 38,820 (full-6) |
+| MBIST length | about 10,300 cycles | 10,248 (full-10) | 10,248 (full-6, own-4) |
+| RTL coverage | 90% of lines and branches | 99.8%, 99.0% (full-10) | 99.8%, 98.9% (full-6) |
+| Mutants caught, default draw | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (full-10) | 27 of 30, 20 of 20 (full-6) |
 | Mutants caught, draws of seeds 2 and 3 | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20; 26 of 30, 20 of 20 (mut-14, mut-15) | 30 of 30, 20 of 20; 26 of 30, 20 of 20 (mut-10, mut-11) |
 | March parts on both releases | 1.1 fails, 1.2 passes | march-1: on 1.1 the outer part fails by output and every part with a block in flight by assertion; all seven pass on 1.2 | not applicable |
-| Standard cells | 184,000 | 91,807, the sign-off's synth_cells figure (13,533 flops) (full-9) | 91,850 (13,530 flops) (full-6) |
-| Die area, utilization at the floorplan | 13,340,000 um2, 54% | 13,337,104 um2, 54.0% (own-6) | the same (full-6, own-4) |
-| Scan groups and chains | groups within 5%, chains within 2% | 4,511, 4,512, 4,510 flops; chains of 2,255 to 2,257 (own-6) | 3 x 4,510; 6 x 2,255 (own-4) |
-| Scan shift, MBIST, four-state reset on the final netlist | pass | pass (own-6) | pass (own-4) |
-| Hold buffers | under 8% of cell area | 3.62% (own-6) | 3.63% (own-4) |
-| Routing | no violation, signals on Metal1 to Metal5 | 0 violations; no signal wire above Metal5 (top-layer own check) (full-9, own-6) | 0 violations; no signal wire above Metal5 (full-6, own-4) |
-| Hand-off views read back | Liberty arcs within 1% of flat timing | 720 values within 0.262% (handoff-6) | 720 values within 0.262% (handoff-4) |
+| Standard cells | 184,000 | 91,807, the sign-off's synth_cells figure (13,533 flops) (full-10) | 91,850 (13,530 flops) (full-6) |
+| Die area, utilization at the floorplan | 13,340,000 um2, 54% | 13,337,104 um2, 54.0% (own-7) | the same (full-6, own-4) |
+| Scan groups and chains | groups within 5%, chains within 2% | 4,511, 4,512, 4,510 flops; chains of 2,255 to 2,257 (own-7) | 3 x 4,510; 6 x 2,255 (own-4) |
+| Scan shift, MBIST, four-state reset on the final netlist | pass | pass (own-7) | pass (own-4) |
+| Hold buffers | under 8% of cell area | 3.62% (own-7) | 3.63% (own-4) |
+| Routing | no violation, signals on Metal1 to Metal5 | 0 violations; no signal wire above Metal5 (top-layer own check) (full-10, own-7) | 0 violations; no signal wire above Metal5 (full-6, own-4) |
+| Hand-off views read back | Liberty arcs within 1% of flat timing | 720 values within 0.262% (handoff-7) | 720 values within 0.262% (handoff-4) |
 | DSP output bounce (own margin) | 0.33 V on a quiet line | not run again; the pads and the ring are release 1.1's | 0.91 V at the fast corner (dsp-1) |
 
 ## Releases
@@ -83,9 +84,14 @@ finding F1) as a functional ECO on release 1.1's routed layout. Its layout
 is eco-14 (`runs/eco.rst`), which changes 108 compare points and copies the
 new cones of five Galois-field registers, with 765 copied gates, 167
 isolation buffers and 311 swept gates. A march may now start at any time.
-Its release run from a clean checkout has not been made yet. The figures of
-release 1.2 above come from the sign-off of the working build (run full-9),
-and release 1.1's figures stand beside them.
+Release 1.2 is commit d91beb3. Its release run from a clean checkout
+rebuilt release 1.1's routed database, the ECO (the same DEF as eco-14,
+byte for byte) and the chip GDS, and ended SIGNOFF OPEN with 28 checks
+passing and two items open on 'tool:' rows: routing, as in every release,
+and rtl (full-10). frozen, equiv and gatesim pass, timing is non-negative
+in every mode and corner, every own check passes (own-7) and the hand-off
+views read back (handoff-7). Release 1.2 is not closed: its done condition
+asks for the rtl check to pass, and the check passes only when run alone.
 
 Release 1.1 is commit 6b1fb7b. It builds the same layout and the same chip
 GDS as release 1.0, and adds the testbench's capture runs, which catch the
@@ -95,28 +101,28 @@ Its release run ends SIGNOFF OPEN with only the routing check's tool row
 open, and every own check and the hand-off read-back pass (full-6, own-4,
 handoff-4). The kit's extra DRC rules passed on the same GDS (drc-4).
 
-Release 1.0 is commit 31470c5 (full-5, own-3, handoff-3). Both release runs
-are compared in runs/release.rst.
+Release 1.0 is commit 31470c5 (full-5, own-3, handoff-3). The three release
+runs are described and compared in runs/release.rst.
 
 ## Status
 
-The design is not signed off. Release 1.1's sign-off ends OPEN. Release
-1.2's whole sign-off (full-9) ends FAIL on its rtl check, and its release
-run from a clean checkout has not been made.
+The design is not signed off. The release runs of releases 1.1 and 1.2
+both end OPEN; release 1.2's has the rtl check open as well as routing.
 
 - Inside the whole sign-off the rtl check reads the RTL a second time with
   optimization and leaves one byte-flag register of readout's queue without
-  a partner, a different one in each run (`lane_data[26]` in full-8,
-  `lane_data[17]` in full-9), and fails the registers behind it. The flags
-  come from an out-of-range read that the RTL leaves as X (`readout.sv`
-  line 479). Run alone on the same layout and RTL the check passes 7 of 7
+  a partner (`lane_data[26]` in full-8, `lane_data[17]` in full-9 and in the
+  release run full-10), and fails the registers behind it. The flags come
+  from an out-of-range read that the RTL leaves as X (`readout.sv` line
+  479). Run alone on the same layout and RTL the check passes 7 of 7
   (so-rtl-1, so-rtl-2), and the equivalence checker proves the ECO layout
   equal to the current RTL (`make eco-rtl-equiv`, eco-rtl-1 and eco-rtl-2,
-  and in CI), which stands in for the check. The item is open on a 'tool:'
-  row; the cause inside the check was not found. The RTL freeze keeps the
-  out-of-range read as it is in release 1.2.
-- The equiv check passes on eco-14 (full-9). Its pending row of eco-5 is
-  gone.
+  and in CI), which stands in for the check. Listing the 16 flag bits
+  under `[[retimed]]` was tried and made the check end in error, since its
+  random cycles never move what the flags feed (so-rtl-3); the listing was
+  withdrawn. The item is open on a 'tool:' row; the cause inside the check
+  was not found. The RTL freeze keeps the out-of-range read as it is in
+  release 1.2.
 
 Three items stand in `signoff/pending`: the rtl row above and the two below.
 
@@ -125,7 +131,8 @@ Three items stand in `signoff/pending`: the rtl row above and the two below.
   I/O cell by abutment, and the router draws nothing above Metal5. Its pending
   row starts with 'tool:', and `check-top-layer` (checks/top_layer.py) stands
   in for it and passes. The same item failed again with the current sign-off
-  version on route-5, route-7 and eco-14 (routing-2, routing-3, full-6, full-9).
+  version on route-5, route-7 and eco-14 (routing-2, routing-3, full-6,
+  full-9, full-10).
 - `dsp_bounce`: the 35 DSP outputs switch together on the ring's two IOVDD
   and two IOVSS pads. The 16 mA pads lower the quiet-line noise from 1.22 V
   to an estimated 0.91 V at the fast corner, against a 0.33 V margin. The
@@ -148,16 +155,21 @@ Noted and not closed:
   to its first header, and the covers of the aimed states count only in
   `tests/march_1_1/run.sh` (run march-1). They run the front end at 100 MHz,
   twice the specified rate, to save time.
-- The testbench's runs took 63 s together in full-6 and 79 to 89 s with
-  the march parts (full-8, full-9), against the sign-off's 40 s aim. Gate-level simulation of
+- The testbench's runs took 63 s together in full-6 and 54 to 89 s with
+  the march parts (full-8, full-9, full-10), against the sign-off's 40 s
+  aim. Gate-level simulation of
   the mbist run takes about 16 minutes a start.
 - Not run on release 1.2: the kit's extra DRC rules and the DSP bounce
-  estimate. The ECO keeps release 1.1's pads and ring. The strict antenna
-  deck was started on eco-14 and stopped unfinished at the session's end.
+  estimate. The ECO keeps release 1.1's pads and ring.
 - `readout.sv` line 479 reads the 12-bit `out_rows` with a 4-bit index, so
   the RTL gives X for the byte flags at indices 12 to 15, and the netlist
-  some value. Whether a push can happen at those indices was not checked.
-  Under the RTL freeze the read stays as it is.
+  some value. Read from the source, no push reaches those indices: the
+  request side asks for a sector's words up to row 11, word 20; the data
+  side steps once for each word that returns and pushes only on such a
+  step; a new sector is taken only after the writer has popped all 2,048
+  bytes of the last one, and a clear empties the read pipeline. This is
+  reasoning only, with no assertion or proof behind it. Under the RTL
+  freeze the read stays as it is.
 - The capture runs follow the RTL's scan groups, so they run on the RTL and
   the synthesized netlist but not on the final netlist, whose groups follow
   the layout.
