@@ -281,8 +281,13 @@ runs check by check with release 1.1's release run.
    ===============================  ===========================  ==============================  ==============================
 
 Frozen figures of full-9: 963 cells added, 311 removed, 20 resized, 4
-moved and 3,097 nets rerouted (the stage's own count is 2,786; the two
-counts were not reconciled).
+moved and 3,097 nets rerouted. The stage's own count is 2,786. A short
+script outside the project compared the NETS sections of the start DEF and
+eco-14's DEF net by net: 963 nets are new (the outputs of the new cells),
+311 are gone (the outputs of the swept gates), and 1,823 nets present in
+both differ in pins or wiring. The stage's count is 1,823 + 963; the
+sign-off's equals that plus the 311 nets that are gone. That the sign-off
+counts removed nets is read from this sum, not from the check.
 
 The release run of release 1.2 from a clean checkout of commit d91beb3
 (full-10, own-7 and handoff-7; runs/release.rst) rebuilt eco-14 byte for
