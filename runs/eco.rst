@@ -311,8 +311,7 @@ The equivalence checker proves both ECO layouts equal to the current RTL
 (``make eco-rtl-equiv``, runs eco-rtl-1 and eco-rtl-2), which CI now runs.
 Eight times the tools' time-outs (full-9) did not change the outcome, so
 patience is back at 4. The rtl item is open on a 'tool:' row in
-``signoff/pending``; what inside the check makes the run under load take
-its second reading was not found.
+``signoff/pending``.
 
 The check's note in full-9 offers ``[[retimed]]`` for registers that
 synthesis moved or recoded. Run so-rtl-3 listed the 16 flag bits of the
@@ -322,3 +321,33 @@ patience 4. It ended in error after 1,523 s: nothing behind the listed
 registers (``win_wdata[24]`` to ``[26]``) changed in the check's random
 cycles, which rarely set a byte flag. The listing was withdrawn, and the
 sign-off configuration has no ``[[retimed]]`` entry.
+
+Whether the load of the whole run caused the second reading was then
+tested on eco-14, after the release run, with the check by itself at
+patience 4 and eight jobs:
+
+.. table:: The rtl check by itself on eco-14
+
+   =========  ====================================  ===============  ========
+   Run        Beside it                             Second reading   Result
+   =========  ====================================  ===============  ========
+   so-rtl-4   eight, then five busy loops, and a    after 10 min     fails
+              four-job DRC run from minute 2
+   so-rtl-5   a four-job DRC run, cores to spare    after 9 min      fails
+   so-rtl-6   nothing                               after 9 min      fails
+   =========  ====================================  ===============  ========
+
+All three fail as the whole runs did, within 15 minutes, on the same pair:
+the RTL's ``g_group[2].lane_data[17]`` without a partner, and the layout's
+``g_group[2].lane_data[2][8]``. So on eco-14 the failure does not depend on
+load; on eco-5 the check alone made no second reading and passed. The two
+names are one register: the layout's is element 2, bit 8 of the RTL's
+``logic [8:0] lane_data [4]``, which sits at index 17 = (3-2) x 9 + 8 when
+the array is flattened with element 0 at the top. full-8's pair on eco-5
+(``lane_data[26]`` against ``lane_data[1][8]``) fits the same rule. Why
+the check takes a second reading on eco-14 and not on eco-5 was not
+found. The two netlists differ in the cones of five Galois-field
+registers, which eco-14 copies from the new synthesized netlist, and in
+eco-14's isolation buffers and sized cells. A packed array or one register per lane might let both
+namings agree, but that is an RTL change outside release 1.2's reasons, and
+it was not tried.

@@ -86,13 +86,13 @@ and full-9. Its summary lines are quoted below.
 The rtl failure is the one of full-9: the same unpaired register, the same
 three registers and 62 macro inputs. The check's folder again shows a first
 reading of the RTL (from 16:15 to 17:36) and a second, optimized one from
-which the failure came. The proof calls seen during the first reading
-worked on small parts (AIGs of 9.6 and 46 KB at a conflict limit of 100),
-where the check run alone made one call on a 473 KB AIG at a limit of
-3,000 (so-rtl-1). Run alone on the same
-layout and RTL the check passes (so-rtl-1 and so-rtl-2 on eco-5), and the
-equivalence checker proves the layout equal to the RTL (eco-rtl-2, and in
-CI). runs/eco.rst, section 6, has what was tried.
+which the failure came. After the release run the check was run on eco-14
+by itself three times (runs/eco.rst, section 6): beside extra load, beside
+a four-thread DRC run, and alone on the machine (so-rtl-6). Each made the
+second reading after about ten minutes and failed the same way within 15
+minutes, so the failure belongs to this layout and not to the load of the
+whole run. The equivalence checker proves the layout equal to the RTL
+(eco-rtl-2, and in CI).
 
 frozen, equiv (13,533 of 13,533 next states, 3,176 of 3,176 macro inputs)
 and gatesim (24 of 24) pass, and timing is non-negative in every mode and

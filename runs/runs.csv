@@ -93,3 +93,7 @@ routing-4,2026-12-27,d91beb3,6 final (sign-off routing only),,,,,,8473339,eco-14
 full-10,2026-12-27,d91beb3,6 final and GDS (whole sign-off),+0.076,0.000,+0.152,,0,8473339,release 1.2 run: make signoff from a clean checkout with --record; start DEF equal to route-7 and ECO DEF equal to eco-14 byte for byte; GDS equal to full-9's but for date stamps; SIGNOFF OPEN: 28 checks pass; rtl open (tool row; the same unpaired flag register lane_data[17] and 3 registers and 62 macro inputs as full-9); routing open (tool row); frozen (963 added; 311 removed; 20 resized; 4 moved; 3097 nets); equiv 13533 of 13533; gatesim 24 of 24; runs/signoff.csv unchanged; 89 min
 own-7,2026-12-27,d91beb3,6 final and GDS (own checks),,,,,,8473339,release 1.2 run: every own check on eco-14 after full-10; figures equal to own-6; strict antennas 0 markers in 31 rules; 49 min
 handoff-7,2026-12-27,d91beb3,6 final (hand-off views),,,,,,8473339,release 1.2 checkout after full-10: make handoff and make check-handoff pass; 720 arc values within 0.262% of flat timing; hand-off GDS identical to the judged GDS
+so-rtl-4,2026-12-27,d91beb3,6 final (sign-off rtl alone),,,,,,8473339,eco-14 with --only rtl at patience 4 beside eight then five busy loops and a four-job DRC run; second optimized reading after 10 min; fails as in full-10 (RTL lane_data[17] and layout lane_data[2][8] unpaired); 15 min
+so-rtl-5,2026-12-27,d91beb3,6 final (sign-off rtl alone),,,,,,8473339,eco-14 with --only rtl at patience 4 beside a four-job DRC run with cores to spare; second reading after 9 min; the same failure; 878 s
+so-rtl-6,2026-12-27,d91beb3,6 final (sign-off rtl alone),,,,,,8473339,eco-14 with --only rtl at patience 4 with nothing beside it; second reading after 9 min; the same failure; 907 s; the failure belongs to eco-14 and not to load
+drc-5,2026-12-27,d91beb3,6 final and GDS (sign-off drc with the extra rules),,,,,,8473339,eco-14 GDS with -D decks=extra and four jobs; stopped after 31 min to leave the machine to so-rtl-6; no result

@@ -55,7 +55,7 @@ handoff-4 at commit 6b1fb7b).
 | Electrical (slew, capacitance, fanout) | Liberty and SDC limits | pass (full-10) | pass (full-6) |
 | Frozen against release 1.1 | ports, pins, pin order, outline, placement | pass: 963 cells added, 311 removed, 20 resized, 4 moved, 3,097 nets rerouted (full-10) | not applicable |
 | Equivalence with the synthesized netlist | proved | pass, 13,533 of 13,533 next states (full-10) | pass (full-6) |
-| RTL against the final netlist, gate-level simulation | pass | gate-level simulation passes 24 of 24 runs on both netlists (full-10); the rtl check is open on a tool row: inside the whole run it leaves one readout flag register without a partner and fails the 3 registers and 62 macro inputs behind it (full-10, as in full-8 and full-9), and it passes alone (so-rtl-1, so-rtl-2, on eco-5); the equivalence checker proves the layout equal to the RTL (eco-rtl-2, and in CI) | pass (full-6) |
+| RTL against the final netlist, gate-level simulation | pass | gate-level simulation passes 24 of 24 runs on both netlists (full-10); the rtl check is open on a tool row: it leaves one readout flag register without a partner under its two names and fails the 3 registers and 62 macro inputs behind it, in the whole run (full-10) and alone (so-rtl-6); the equivalence checker proves the layout equal to the RTL (eco-rtl-2, and in CI) | pass (full-6) |
 | Clock trees, func, slow corner | macros about 0.7 ns early | core_clk 2.61 to 2.97 ns from its pad, skew 0.367 ns, macros 0.69 to 1.11 ns ahead (own-7) | 2.61 to 2.97 ns, skew 0.363 ns, macros 0.69 to 1.11 ns ahead (own-4) |
 | DRC with the kit's density rules, LVS | clean | pass, 0 markers outside the kit's black boxes; LVS 428,423 instances and 116,311 nets (full-10) | pass (full-6) |
 | DRC with the kit's extra rules | clean | not run on release 1.2 | pass, 0 markers in 863 rules (drc-4) |
@@ -91,7 +91,8 @@ passing and two items open on 'tool:' rows: routing, as in every release,
 and rtl (full-10). frozen, equiv and gatesim pass, timing is non-negative
 in every mode and corner, every own check passes (own-7) and the hand-off
 views read back (handoff-7). Release 1.2 is not closed: its done condition
-asks for the rtl check to pass, and the check passes only when run alone.
+asks for the rtl check to pass, and on this layout the check fails, alone
+as well as in the whole run (see Status).
 
 Release 1.1 is commit 6b1fb7b. It builds the same layout and the same chip
 GDS as release 1.0, and adds the testbench's capture runs, which catch the
@@ -109,20 +110,27 @@ runs are described and compared in runs/release.rst.
 The design is not signed off. The release runs of releases 1.1 and 1.2
 both end OPEN; release 1.2's has the rtl check open as well as routing.
 
-- Inside the whole sign-off the rtl check reads the RTL a second time with
-  optimization and leaves one byte-flag register of readout's queue without
-  a partner (`lane_data[26]` in full-8, `lane_data[17]` in full-9 and in the
-  release run full-10), and fails the registers behind it. The flags come
-  from an out-of-range read that the RTL leaves as X (`readout.sv` line
-  479). Run alone on the same layout and RTL the check passes 7 of 7
-  (so-rtl-1, so-rtl-2), and the equivalence checker proves the ECO layout
-  equal to the current RTL (`make eco-rtl-equiv`, eco-rtl-1 and eco-rtl-2,
-  and in CI), which stands in for the check. Listing the 16 flag bits
-  under `[[retimed]]` was tried and made the check end in error, since its
-  random cycles never move what the flags feed (so-rtl-3); the listing was
-  withdrawn. The item is open on a 'tool:' row; the cause inside the check
-  was not found. The RTL freeze keeps the out-of-range read as it is in
-  release 1.2.
+- On the release 1.2 layout the rtl check reads the RTL a second time with
+  optimization and leaves one register of readout's queue without a
+  partner under its two names: the RTL's `g_group[2].lane_data[17]` and
+  the layout's `g_group[2].lane_data[2][8]`. It then fails the 3 registers
+  and 62 macro inputs that the register's flag bit reaches. This happens
+  in the whole sign-off (full-9, full-10) and with the check run alone
+  (so-rtl-6, 15 minutes). The layout's name is element 2, bit 8 of
+  `logic [8:0] lane_data [4]`, which sits at index 17 = (3-2)x9+8 when the
+  array is flattened with element 0 at the top. eco-5's failure in full-8
+  (`lane_data[26]` against `lane_data[1][8]`) follows the same rule. The
+  flag bits are fed by an out-of-range read that the RTL leaves as X
+  (`readout.sv` line 479). The equivalence checker proves the ECO layout
+  equal to the current RTL (`make eco-rtl-equiv`, eco-rtl-2, and in CI),
+  which stands in for the check. Listing the 16 flag bits under
+  `[[retimed]]` made the check end in error, since its random cycles never
+  move what the flags feed (so-rtl-3); the listing was withdrawn. On eco-5
+  the check run alone made no second reading and passed (so-rtl-1,
+  so-rtl-2). The item is open on a 'tool:' row. Declaring the array so that
+  both namings agree (a packed array, or one register for each lane) might
+  let the check pair it; that is an RTL change outside release 1.2's
+  reasons (findings F1, E1 and E5), and it was not tried.
 
 Three items stand in `signoff/pending`: the rtl row above and the two below.
 
