@@ -134,9 +134,10 @@ hand-off arcs, came out the same.
 1.4 Not checked
 ---------------
 
-The kit's extra DRC rules were not run on release 1.2: the sign-off leaves
-them out above 10,000 cells (``decks.extra_rules``), and no separate run was
-made. The DSP output bounce estimate was not repeated; the ECO keeps
+The kit's extra DRC rules have no verdict on release 1.2: the sign-off
+leaves them out above 10,000 cells (``decks.extra_rules``), and the two
+separate runs on the same GDS after the release run were stopped unfinished
+(drc-5 after 31 minutes, drc-6 after 94 minutes with one deck left). The DSP output bounce estimate was not repeated; the ECO keeps
 release 1.1's pads and ring.
 
 2. Release 1.1

@@ -97,3 +97,4 @@ so-rtl-4,2026-12-27,d91beb3,6 final (sign-off rtl alone),,,,,,8473339,eco-14 wit
 so-rtl-5,2026-12-27,d91beb3,6 final (sign-off rtl alone),,,,,,8473339,eco-14 with --only rtl at patience 4 beside a four-job DRC run with cores to spare; second reading after 9 min; the same failure; 878 s
 so-rtl-6,2026-12-27,d91beb3,6 final (sign-off rtl alone),,,,,,8473339,eco-14 with --only rtl at patience 4 with nothing beside it; second reading after 9 min; the same failure; 907 s; the failure belongs to eco-14 and not to load
 drc-5,2026-12-27,d91beb3,6 final and GDS (sign-off drc with the extra rules),,,,,,8473339,eco-14 GDS with -D decks=extra and four jobs; stopped after 31 min to leave the machine to so-rtl-6; no result
+drc-6,2026-12-27,d91beb3,6 final and GDS (sign-off drc with the extra rules),,,,,,8473339,eco-14 GDS with -D decks=extra and eight jobs beside a CI run; stopped after 94 min at the session's end with one of the kit's extra decks (extra0) unfinished; no verdict

@@ -58,7 +58,7 @@ handoff-4 at commit 6b1fb7b).
 | RTL against the final netlist, gate-level simulation | pass | gate-level simulation passes 24 of 24 runs on both netlists (full-10); the rtl check is open on a tool row: it leaves one readout flag register without a partner under its two names and fails the 3 registers and 62 macro inputs behind it, in the whole run (full-10) and alone (so-rtl-6); the equivalence checker proves the layout equal to the RTL (eco-rtl-2, and in CI) | pass (full-6) |
 | Clock trees, func, slow corner | macros about 0.7 ns early | core_clk 2.61 to 2.97 ns from its pad, skew 0.367 ns, macros 0.69 to 1.11 ns ahead (own-7) | 2.61 to 2.97 ns, skew 0.363 ns, macros 0.69 to 1.11 ns ahead (own-4) |
 | DRC with the kit's density rules, LVS | clean | pass, 0 markers outside the kit's black boxes; LVS 428,423 instances and 116,311 nets (full-10) | pass (full-6) |
-| DRC with the kit's extra rules | clean | not run on release 1.2 | pass, 0 markers in 863 rules (drc-4) |
+| DRC with the kit's extra rules | clean | no verdict on release 1.2: two runs stopped unfinished (drc-5, drc-6) | pass, 0 markers in 863 rules (drc-4) |
 | Antennas, sign-off check | no violation | pass (full-10) | pass (full-6) |
 | Antennas, strict copy of the kit's deck | no marker | 0 markers in 31 rules (own-7) | 0 markers in 31 rules (own-4) |
 | Power and static drop | 2% at 1.25 x the heavier power | 0.51% VDD, 0.31% VSS own (shift at 1.25 x 38.2 mW and workload windows, own-7); sign-off 0.23% at 36.3 mW, the workload's 45.4 mW without the pads' 9.1 mW (full-10) | 0.51% VDD, 0.31% VSS own; sign-off 0.24% at 36.2 mW without the pads (own-4, full-6) |
@@ -167,8 +167,10 @@ Noted and not closed:
   the march parts (full-8, full-9, full-10), against the sign-off's 40 s
   aim. Gate-level simulation of
   the mbist run takes about 16 minutes a start.
-- Not run on release 1.2: the kit's extra DRC rules and the DSP bounce
-  estimate. The ECO keeps release 1.1's pads and ring.
+- Not run to the end on release 1.2: the kit's extra DRC rules (drc-5 was
+  stopped to leave the machine to so-rtl-6, and drc-6 at the session's end
+  with one deck unfinished; neither gave a verdict). The DSP bounce
+  estimate was not run again. The ECO keeps release 1.1's pads and ring.
 - `readout.sv` line 479 reads the 12-bit `out_rows` with a 4-bit index, so
   the RTL gives X for the byte flags at indices 12 to 15, and the netlist
   some value. Read from the source, no push reaches those indices: the
