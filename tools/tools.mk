@@ -18,9 +18,9 @@ SLOW_LIBS    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # Synthesis
 # ----------------------------------------------------------------------------
 
-$(NETLIST): $(START_RTL_FILES) $(CONSTRAINTS) tools/synth.tcl design.json
+$(NETLIST): $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl design.json
 	@mkdir -p $(SYNTH_DIR)
-	$(call timed,synthesis) $(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) $(SDC_FUNC) $(START_RTL_FILES) \
+	$(call timed,synthesis) $(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) $(SDC_FUNC) $(RTL_FILES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
@@ -101,7 +101,7 @@ $(EQUIV_DIR)/equiv.log: $(PLACED_DEF) tools/equiv.tcl tools/equiv.yaml tools/equ
 	mkdir -p $(EQUIV_DIR)/in
 	cp tools/equiv_pads.v $(EQUIV_DIR)/in/pads.v
 	$(call timed,reference) $(SYNTH_TOOL) ref --top mantis_chip $(addprefix --lib ,$(EQUIV_LIBS)) \
-	  --blackbox sg13g2_Corner --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(START_RTL_FILES) $(EQUIV_DIR)/in/pads.v \
+	  --blackbox sg13g2_Corner --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) $(EQUIV_DIR)/in/pads.v \
 	  tools/equiv_supply.v \
 	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	FLOW_SCRIPTS=flow EQUIV_DB=$(RESULTS)/3_place.odb EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v \
