@@ -9,13 +9,6 @@ THREADS ?= 8
 
 # Sources in the order that design.json gives
 RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-
-# Release 1.1's sources, the start of the release 1.2 ECO: the files that
-# release 1.2 changed come from release_1_1/rtl, and the march assertions
-# are left out
-START_CHANGED   = $(notdir $(wildcard release_1_1/rtl/*.sv))
-START_RTL_FILES = $(foreach file,$(filter-out rtl/march_check.sv,$(RTL_FILES)), \
-                    $(if $(filter $(notdir $(file)),$(START_CHANGED)),release_1_1/rtl/$(notdir $(file)),$(file)))
 SDC_FUNC     = constraints/func.sdc
 SDC_FLOW     = constraints/flow.sdc
 CONSTRAINTS  = $(wildcard constraints/*.sdc constraints/*.tcl)
@@ -36,20 +29,12 @@ TIMING_DIR = $(BUILD)/reports/timing
 $(shell mkdir -p $(BUILD))
 timed = /usr/bin/time -a -o $(abspath $(BUILD))/stage_times.txt -f "$(1) %e s"
 
-# Release 1.2 is the ECO of release 1.1's layout: the sign-off, the own
-# checks, the hand-off and the documents' tables judge the ECO build, while
-# the stages through the final database rebuild its start
-include flow/eco.mk
-CHECK_RESULTS   = $(ECO_RESULTS)
-HANDOFF_RESULTS = $(ECO_RESULTS)
-
 include tools/tools.mk
 include tools/sim.mk
-include tools/eco.mk
 
 .DEFAULT_GOAL := synth
 
-SIGNOFF_CONFIG = signoff/mantis_chip_eco.toml
+SIGNOFF_CONFIG = signoff/mantis_chip.toml
 
 .PHONY: bench synth floorplan place timing-place check-floorplan chain-table pinout picture early equiv ci \
         cts route eco final gds handoff signoff signoff-timing
@@ -101,21 +86,21 @@ check-floorplan: $(PLACED_DEF)
 	FLOW_CONFIG=flow/config.mk FLOORPLAN_SIZE=$(FLOW_DIR)/floorplan.mk \
 	  $(ROUTER) -exit flow/check_floorplan.tcl
 
-# Chain table for the documentation, from the release's chains after the
-# ECO; RUN names the layout run in the page
+# Chain table for the documentation, from the stitching stage of this
+# build; RUN names the layout run in the page
 RUN ?= local
-chain-table: $(ECO_FINAL_DEF)
-	python3 flow/chain_summary.py $(ECO_RESULTS)/chains.csv $(RUN) > doc/scan_chains.rst.new
+chain-table: $(PLACED_DEF)
+	python3 flow/chain_summary.py $(RESULTS)/chains.csv $(RUN) > doc/scan_chains.rst.new
 	mv doc/scan_chains.rst.new doc/scan_chains.rst
 
-# Pad table for the integration notes, from the release's final DEF
-pinout: $(ECO_FINAL_DEF)
-	python3 flow/pinout_table.py $(ECO_FINAL_DEF) $(RUN) > doc/pinout.rst.new
+# Pad table for the integration notes, from the final DEF of this build
+pinout: $(FINAL_DEF)
+	python3 flow/pinout_table.py $(FINAL_DEF) $(RUN) > doc/pinout.rst.new
 	mv doc/pinout.rst.new doc/pinout.rst
 
-# Layout picture of the release's final DEF for the README
-picture: $(ECO_FINAL_DEF)
-	PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_PNG=doc/layout.png PICTURE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
+# Layout picture of the final DEF for the README
+picture: $(FINAL_DEF)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=doc/layout.png PICTURE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
 	  $(or $(PYTHON_EXE),python3) flow/picture.py > $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; exit 1; }
 
 early: $(PLACED_DEF)
@@ -123,14 +108,12 @@ early: $(PLACED_DEF)
 
 equiv: $(EQUIV_DIR)/equiv.log
 
-# The sequence that CI runs after the bench: the start's placement and its
-# checks, then the start's routed database, the ECO and its equivalence with
-# the new netlist and with the RTL
-ci: bench place timing-place check-floorplan early equiv eco-final eco-equiv eco-rtl-equiv eco-except-check
+# The sequence that CI runs after the bench
+ci: bench place timing-place check-floorplan early equiv
 	@cat $(BUILD)/stage_times.txt
 
 # Slack and electrical checks between layouts
-signoff-timing: $(ECO_FINAL_DEF)
+signoff-timing: $(FINAL_DEF)
 	$(call timed,signoff_timing) signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only slack,electrical \
 	  -j $(THREADS) --out $(BUILD)/signoff/se
 
@@ -145,7 +128,7 @@ SIGNOFF_STATUS = $(BUILD)/signoff/full.status
 SIGNOFF_FLAGS  ?=
 OWN_CHECK_JOBS ?= 1
 
-signoff: $(ECO_CHIP_GDS)
+signoff: $(CHIP_GDS)
 	@mkdir -p $(BUILD)/signoff
 	$(call timed,signoff) signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) \
 	  --out $(BUILD)/signoff/full; echo $$? > $(SIGNOFF_STATUS)

@@ -1,11 +1,7 @@
 # ----------------------------------------------------------------------------
-# mantis_chip.toml   Sign-off configuration of the release 1.1 layout
+# mantis_chip.toml   Sign-off configuration of the chip layout
 # ----------------------------------------------------------------------------
 
-# The layout that the release 1.2 ECO starts from, rebuilt from release 1.1's
-# sources. Its layout, timing and deck checks run from this checkout; the rtl
-# check and the bench compare it with the current RTL, which release 1.1 does
-# not hold, so those need a checkout of release 1.1 (commit 6b1fb7b).
 include = ["signoff/mantis_chip.limits.toml", "signoff/mantis_chip_design.toml", "signoff/decks_$decks.toml"]
 
 # Build folder of the layout, so that a run can judge another copy of it,
