@@ -25,14 +25,25 @@ source constraints/ports_func.tcl
 source constraints/crossings.tcl
 
 # Tester timing in capture and shift, beside the functional budgets. With
-# test_mode high scan_out carries the chain ends alone, so status and BIST
-# registers reach it only on the functional clocks.
-set_false_path -from [get_clocks {scan_clk_a scan_clk_b scan_clk_c}] -to [get_ports {scan_out[*]}]
+# test_mode high scan_out carries the chain ends alone, so the status
+# registers, which also hold the BIST result, reach it only on the
+# functional clocks. The exception names their loads other than a chain
+# tap, so that the chain ends stay timed on the scan clocks.
+set status_loads {}
+foreach pin [get_pins -of_objects [get_nets {u_core.status_out[*]}] -filter "direction == input"] {
+  if {![string match *scan_tap* [get_full_name $pin]]} {
+    lappend status_loads $pin
+  }
+}
+set_false_path -from [get_clocks {scan_clk_a scan_clk_b scan_clk_c}] -through $status_loads \
+  -to [get_ports {scan_out[*]}]
+
 # With test_mode free the chain ends also reach scan_out on the functional
 # clocks, which never happens: they are shown only with test_mode high,
 # when the scan clocks run. The sign-off modes hold test_mode by case
 # analysis and need no such exception.
-set_false_path -through [get_pins {u_core.u_scan_tap_*.u_buffer/X}] -to [get_ports {scan_out[*]}]
+set_false_path -from [get_clocks {core_clk fe_clk dsp_clk}] -through [get_pins {u_core.u_scan_tap_*.u_buffer/X}] \
+  -to [get_ports {scan_out[*]}]
 
 foreach {group chains} {a {0 1} b {2 3} c {4 5}} {
   foreach chain $chains {
