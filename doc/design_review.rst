@@ -46,7 +46,7 @@ plusargs runs of the top-level testbench (``+test=NAME``).
    * - R2
      - high
      - No output pad's Liberty limit admits 10 pF (30 mA: 2.63 pF and 2.5 ns at slow), so every DSP output fails capacitance and slew
-     - output pads with tables to 30 pF (16 mA since finding L2), each loaded pad pin listed as a board load and held to the pad tables' range
+     - output pads with tables to 15 pF (16 mA since finding L2), each loaded pad pin listed as a board load and held to the pad tables' range
      - sign-off electrical and slack in func and mbist at every corner, passing on layout route-4 in runs se-7 and full-2
    * - R3
      - medium

@@ -114,7 +114,7 @@ port budgets of the functional mode.
 
 The 10 pF of the DSP outputs lies beyond the output pads' Liberty limit
 (2.1 pF for the 16 mA pad at the slow corner) but within the range of their
-delay tables, which reach 30 pF. The 0.5 pF on ``scan_out`` keeps inside the
+delay tables, which reach 15 pF. The 0.5 pF on ``scan_out`` keeps inside the
 0.66 pF limit of the 4 mA pad.
 
 4. Status word

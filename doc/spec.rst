@@ -460,5 +460,5 @@ clock to output, 0.3 ns wire and 5.0 ns for a 16 mA pad into 10 pF, about
 7.6 ns with derate, against the 14 ns that the board leaves. The 16 mA pad is
 the weakest that keeps the setup margin, and it draws about half the
 switching current of the 30 mA pad (Mantis-ECC Design Review, finding L2). No output pad's Liberty limit admits 10 pF (2.1 pF for the 16 mA
-pad at the slow corner), although its tables reach 30 pF, so each loaded pad
+pad at the slow corner), although its tables reach 15 pF, so each loaded pad
 pin is a listed board load held to the tables' range.

@@ -131,7 +131,7 @@ load_ff   = 10000
 
 [[timing.macro_pin]]
 name   = ["u_pad_dsp_data_*.u_pad/pad", "u_pad_dsp_valid.u_pad/pad", "u_pad_dsp_tag_*.u_pad/pad"]
-reason = "The 16 mA output pads drive the DSP board's 10 pF traces, which lie above the pad's 2.1 pF Liberty limit but inside its delay tables (to 30 pF)."
+reason = "The 16 mA output pads drive the DSP board's 10 pF traces, which lie above the pad's 2.1 pF Liberty limit but inside its delay tables (to 15 pF)."
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
