@@ -50,6 +50,8 @@ sg13g2_IOPadOut4mA.
    scan_out     out   6      south     status, BIST result or scan chain outputs
    ===========  ====  =====  ========  ===============================================
 
+Each functional clock runs within 0.2% of its nominal frequency.
+
 The DSP port pads sit on the east edge and at the east ends of the north and
 south edges. The ring also holds six VDD, six VSS, two IOVDD and two IOVSS
 pads: one VDD and VSS pair at mid-edge on every side, a second pair on the west
@@ -100,10 +102,11 @@ type byte is ignored. The configuration bytes are listed below.
    C4     7:0    reserved          must be 0x00                               0
    =====  =====  ================  =========================================  ========
 
-A valid configuration packet takes effect at the first byte of the next block
-packet and clears the configuration-error status. The configuration is copied
-into the block's descriptor there, so a block is always processed under the
-configuration it arrived under, however many configuration packets follow it.
+A valid configuration packet clears the configuration-error status when its
+last byte is taken, and takes effect at the first byte of the next block
+packet. The configuration is copied into the block's descriptor there, so a
+block is always processed under the configuration it arrived under, however
+many configuration packets follow it.
 
 4. Block processing
 ===================
@@ -219,7 +222,8 @@ order, the first in ``dsp_data[31:24]``. The tags are listed below.
    =====  ========================================================================
    00     payload, no flagged byte
    01     payload, at least one flagged byte passed unchanged (DSD, compressed)
-   10     payload, at least one byte of an interpolated or muted sample or fragment
+   10     payload of an LPCM block, at least one flagged byte (a byte of an
+          interpolated or muted sample, or a flagged fragment byte)
    11     header
    =====  ========================================================================
 
@@ -237,8 +241,9 @@ listed below.
    7      the sector failed its EDC check
    6      the row and column rule flags bytes of this sector
    5      first sector of a block
-   4      discontinuity: first sector of a block read out after lost blocks,
-          including blocks dropped by a memory BIST march (section 6.2)
+   4      discontinuity: first sector of the first block, in arrival order, that
+          follows one or more lost blocks, including blocks dropped by a memory
+          BIST march (section 6.2)
    3:2    payload kind of the block
    1:0    0
    =====  ===========================================================================
@@ -266,18 +271,23 @@ when unflagged and as 0x00 when flagged.
 ---------------
 
 Concealment applies to LPCM blocks only. A run is a sequence of consecutive
-flagged samples of one channel within one block. For a run of n samples, with
-P the last unflagged sample of that channel before it and N the first after
-it, both in the same block, sample k of the run (1 to n) becomes
+flagged samples of one channel within one block. A phase discontinuity inside
+a block does not end a run. Samples of a channel on both sides of it are
+consecutive, and fragments belong to no run and are never P or N. For a run
+of n samples, with P the last unflagged sample of that channel before it and
+N the first after it, both in the same block, sample k of the run (1 to n)
+becomes
 
    P + ((N - P) x k x R[n + 1]) >> 16
 
-when n is at most the interpolation limit L and both P and N exist. The
-arithmetic is signed on 24 bits (16- and 20-bit samples left-justified), the
-shift is arithmetic and the result is cut to the sample width. R[m] is
-65536 / m rounded to the nearest integer, for m = 2 to 16. Every other run is
-muted (all its samples 0). Unflagged samples pass unchanged. DSD and
-compressed payloads pass unchanged with their flags.
+when n is at most the interpolation limit L and both P and N exist. P, N and
+the result are signed 24-bit values (16- and 20-bit samples left-justified).
+N - P and the product are formed without overflow, so the result lies between
+P and N. The shift is arithmetic and the result is cut to the sample width.
+An interpolated or muted 20-bit sample is sent with the low four bits of its
+third byte at 0. R[m] is 65536 / m rounded to the nearest integer, for
+m = 2 to 16. Every other run is muted (all its samples 0). Unflagged samples
+pass unchanged. DSD and compressed payloads pass unchanged with their flags.
 
 6. Status and test pins
 =======================
@@ -293,7 +303,9 @@ listed below. They are core_clk registers.
    ======  ==================  =======================================================
    Bit     Name                Behaviour
    ======  ==================  =======================================================
-   0       block done          toggles at every block release
+   0       block done          toggles when a block's last entry is written to the
+                               concealment window. A block abandoned at
+                               ``dsp_rst_n`` or dropped by a march does not toggle it.
    1       uncorrectable       the last released block had a marked column or a
                                failed sector
    2       block lost          set by a dropped byte, a discarded block, a readout
@@ -305,6 +317,10 @@ listed below. They are core_clk registers.
    4       busy                a buffer is not free
    5       link up             both sides of the DSP port are out of reset
    ======  ==================  =======================================================
+
+Words of a block can still follow its block-done toggle at the DSP port,
+517 to 605 of them for 16-bit LPCM and 776 to 838 for 24-bit LPCM and DSD.
+A ``dsp_rst_n`` or a march after the toggle drops them.
 
 6.2 Memory BIST
 ---------------
@@ -333,8 +349,9 @@ sent.
 
 When ``bist_en`` falls both buffers are free, and busy (``scan_out[4]``)
 reads 0 until a new block is accepted. The first block that arrives after
-that is decoded as after a reset, under the configuration in force before
-the march.
+that is decoded as after a reset, under the configuration of the last valid
+configuration packet before the march, or the reset configuration if none came
+since ``rst_n``.
 
 6.3 Scan
 --------
@@ -363,8 +380,11 @@ The resets and their effects are listed below.
    ==========  =============  ==================================================================
 
 While the core is in reset the front end drops every byte and ``dsp_valid``
-is low. After ``dsp_rst_n`` alone, the next block that is read out starts at
-its first header, with the discontinuity bit set.
+is low. After ``rst_n`` rises, the front end takes every byte from the fifth
+rising fe_clk edge on. A packet that starts earlier may be lost, and block
+lost (bit 2) may then be set. After ``dsp_rst_n`` alone, the next block that
+is read out starts at its first header, with the discontinuity bit set when
+the reset dropped words of a block.
 
 8. Requests that meet
 =====================
@@ -380,7 +400,10 @@ The outcome where requests meet on one resource is listed below.
    processing                                     applies from the next block packet
    block cut short by fe_start                    the partial block is discarded, block lost is set, the new
                                                   packet is parsed normally
-   block packet while both buffers are busy       every byte of the block is dropped, block lost is set
+   configuration packet cut short by fe_start     it has no effect, config error is set, and the new packet is
+                                                  parsed normally
+   block packet while both buffers are busy       every byte of the block is dropped, and block lost is set as
+                                                  its first bytes arrive
    byte dropped at the front end                  its block is discarded, block lost is set
    bytes outside any packet                       discarded without status
    DSP holds dsp_ready low                        words wait in the window and out_fifo; the buffers fill, and
