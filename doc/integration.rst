@@ -42,16 +42,16 @@ while ``test_mode`` is high.
 
 .. table:: Clocks
 
-   ============  =========  ========  ===============================================
-   Clock         Frequency  Period    Registers
-   ============  =========  ========  ===============================================
-   core_clk      105 MHz    9.523 ns  the core and all eleven SRAM macros
-   fe_clk        50 MHz     20 ns     the input registers, forwarded with fe_data
-   dsp_clk       25 MHz     40 ns     the DSP port, the DSP's board clock
-   scan_clk_a    20 MHz     50 ns     scan group a in capture and shift
-   scan_clk_b    20 MHz     50 ns     scan group b, rising 16.667 ns after group a
-   scan_clk_c    20 MHz     50 ns     scan group c, rising 33.333 ns after group a
-   ============  =========  ========  ===============================================
+   ============  =========  ========  =========  ===============================================
+   Clock         Frequency  Period    Tolerance  Registers
+   ============  =========  ========  =========  ===============================================
+   core_clk      105 MHz    9.523 ns  0.2%       the core and all eleven SRAM macros
+   fe_clk        50 MHz     20 ns     0.2%       the input registers, forwarded with fe_data
+   dsp_clk       25 MHz     40 ns     0.2%       the DSP port, the DSP's board clock
+   scan_clk_a    20 MHz     50 ns                scan group a in capture and shift
+   scan_clk_b    20 MHz     50 ns                scan group b, rising 16.667 ns after group a
+   scan_clk_c    20 MHz     50 ns                scan group c, rising 33.333 ns after group a
+   ============  =========  ========  =========  ===============================================
 
 2.2 Resets
 ----------
@@ -83,7 +83,7 @@ word is offered on the DSP port before it.
 
 ``dsp_rst_n`` can be asserted alone at any time. The block being read out is
 then lost, and the next block starts at its first header with the
-discontinuity bit set.
+discontinuity bit set when the reset dropped words of a block.
 
 In capture and shift the resets reach the flops straight from the pads,
 without the synchronizers. The tester must change them only while the scan
@@ -122,8 +122,8 @@ delay tables, which reach 15 pF. The 0.5 pF on ``scan_out`` keeps inside the
 
 With ``test_mode`` and ``bist_en`` low, ``scan_out`` shows the status bits
 listed below. They are core_clk registers placed beside the ``scan_out``
-pads. A bit changes at most once a block, and the host samples the pins on
-its own copy of core_clk, keeping 2 ns of the period for its trace and
+pads. Bits 0 and 1 change only at a block release. The host samples the pins
+on its own copy of core_clk, keeping 2 ns of the period for its trace and
 setup.
 
 .. table:: Status on scan_out
@@ -131,7 +131,9 @@ setup.
    ======  ==================  =======================================================
    Bit     Name                Behaviour
    ======  ==================  =======================================================
-   0       block done          toggles at every block release
+   0       block done          toggles when a block's last entry is written to the
+                               concealment window. A block abandoned at
+                               ``dsp_rst_n`` or dropped by a march does not toggle it.
    1       uncorrectable       the last released block had a marked column or a
                                failed sector
    2       block lost          set by a dropped byte, a discarded block, a readout
@@ -396,8 +398,9 @@ march starts are dropped without this report, so the end of the last block
 can be cut unreported (Mantis-ECC Interface Specification, section 6.2). A
 word shown on the DSP port when the march starts stays there until the DSP
 takes it, and the stream then stops. The first block that arrives after
-``bist_en`` falls is decoded under the configuration in force before the
-march, which need not be sent again.
+``bist_en`` falls is decoded under the configuration of the last valid
+configuration packet before the march, or the reset configuration if none
+came since ``rst_n``. The configuration need not be sent again.
 
 10. Hand-off views
 ==================
