@@ -225,16 +225,16 @@ each other and each enters on its own pad.
 
 .. table:: Clocks
 
-   ============  ========  ====================================================
-   Clock         Period    Registers
-   ============  ========  ====================================================
-   core_clk      9.523 ns  core, all SRAM macros
-   fe_clk        20 ns     fe_capture, write side of in_fifo
-   dsp_clk       40 ns     dsp_port, read side of out_fifo
-   scan_clk_a    50 ns     group a in capture and shift
-   scan_clk_b    50 ns     group b in capture and shift, rising at 16.667 ns
-   scan_clk_c    50 ns     group c in capture and shift, rising at 33.333 ns
-   ============  ========  ====================================================
+   ============  ========  =========  ====================================================
+   Clock         Period    Tolerance  Registers
+   ============  ========  =========  ====================================================
+   core_clk      9.523 ns  0.2%       core, all SRAM macros
+   fe_clk        20 ns     0.2%       fe_capture, write side of in_fifo
+   dsp_clk       40 ns     0.2%       dsp_port, read side of out_fifo
+   scan_clk_a    50 ns                group a in capture and shift
+   scan_clk_b    50 ns                group b in capture and shift, rising at 16.667 ns
+   scan_clk_c    50 ns                group c in capture and shift, rising at 33.333 ns
+   ============  ========  =========  ====================================================
 
 Each scan group has its own clock mux per functional clock it contains: the
 core clock for groups a, b and c, fe_clk in group a and dsp_clk in group c.
