@@ -364,7 +364,9 @@ The resets and their effects are listed below.
 
 While the core is in reset the front end drops every byte and ``dsp_valid``
 is low. After ``dsp_rst_n`` alone, the next block that is read out starts at
-its first header, with the discontinuity bit set.
+its first header, with the discontinuity bit set. A block waiting in the
+other buffer, or decoded while ``dsp_rst_n`` is low, is sent whole once both
+sides are up.
 
 8. Requests that meet
 =====================

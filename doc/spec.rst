@@ -267,10 +267,17 @@ resets and released through a two-stage synchronizer in each.
 The core never sees ``dsp_rst_n`` asynchronously, because an asynchronous
 clear of the window writer's state would change buffer requests and
 addresses that running logic samples. Instead the DSP domain exports a
-registered ``dsp_side_up`` flag, which the core synchronizes. While it is low,
-the core clears the write side of ``out_fifo``, the readout and the
-concealment engine synchronously and releases the buffer being read out in
-the same cycle. The block is counted as lost.
+registered ``dsp_side_up`` flag, which the core synchronizes and registers
+as ``core_side_up``. While ``core_side_up`` is low, the core clears the write
+side of ``out_fifo``, the readout and the concealment engine synchronously.
+The clear lasts 20 to 30 core cycles for a 120 ns reset. In its first cycle
+``buf_ctrl`` releases the buffer being read out and counts the block as lost.
+
+``buf_ctrl`` hands no buffer to the readout while ``core_side_up`` is low, so
+a block waiting in the other buffer, or decoded during the clear, is read out
+whole once the link is up. A hand-over that meets the first cycle of the
+clear is ignored by the readout and taken back by ``buf_ctrl``, and the
+buffer stays ready.
 
 The DSP side likewise waits for a synchronized ``core_side_up`` flag before it
 reads ``out_fifo``, so ``dsp_valid`` is low while the core is in reset, and the

@@ -100,6 +100,7 @@ module buf_ctrl
   input  logic          rd_release,
   input  logic          rd_abort,
   input  logic          window_held,
+  input  logic          link_up,
 
   // status
   output logic          stat_busy,
@@ -391,7 +392,7 @@ module buf_ctrl
   assign decode_launch = ~decoding & |decode_ready & ~bist_active;
 
   assign read_pick = &read_ready ? ~newest : read_ready[1];
-  assign read_launch = ~reading & |read_ready & ~bist_active;
+  assign read_launch = ~reading & |read_ready & link_up & ~bist_active;
 
   assign abort_now = reading & rd_abort;
 
@@ -448,6 +449,10 @@ module buf_ctrl
       end else if (read_end) begin
         reading <= 1'b0;
         state[rd_buf] <= BUF_FREE;
+      end else if (rd_start && !link_up) begin
+        // Readout ignores a start in the clear's first cycle, so the buffer
+        // stays ready and is launched again once the link is up.
+        reading <= 1'b0;
       end
     end
   end

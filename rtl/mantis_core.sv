@@ -578,6 +578,7 @@ module mantis_core
     .rd_release            (rd_release),
     .rd_abort              (rd_abort),
     .window_held           (window_held),
+    .link_up               (core_side_up),
     .stat_busy             (stat_busy),
     .release_pulse         (release_pulse),
     .release_uncorrectable (release_uncorrectable),

@@ -65,8 +65,7 @@ module readout
 
   assign begin_block = !busy && rd_start && !clear;
 
-  // a block handed over during the clear is lost as well
-  assign rd_abort = clear && (busy || rd_start);
+  assign rd_abort = clear && busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
