@@ -364,9 +364,17 @@ The resets and their effects are listed below.
 
 While the core is in reset the front end drops every byte and ``dsp_valid``
 is low. After ``dsp_rst_n`` alone, the next block that is read out starts at
-its first header, with the discontinuity bit set. A block waiting in the
-other buffer, or decoded while ``dsp_rst_n`` is low, is sent whole once both
-sides are up.
+its first header. A block waiting in the other buffer, or decoded while
+``dsp_rst_n`` is low, is sent whole once both sides are up.
+
+A ``dsp_rst_n`` drops the block being read out and the words of a released
+block that the concealment window still holds. Either loss sets block lost
+(status bit 2) and the discontinuity bit (bit 4) in the first header of the
+next block read out. Words of a block that have already left the window (in
+``out_fifo`` or the DSP port's skid stage) are dropped without a report of
+their own, as for a march (section 6.2). A ``dsp_rst_n`` that comes after
+the window has emptied can therefore cut the last words of a block without
+setting these bits, and one that drops nothing sets neither.
 
 8. Requests that meet
 =====================

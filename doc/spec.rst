@@ -279,6 +279,15 @@ whole once the link is up. A hand-over that meets the first cycle of the
 clear is ignored by the readout and taken back by ``buf_ctrl``, and the
 buffer stays ready.
 
+The clear also drops the words that the window still holds, which can
+belong to a block already released. ``buf_ctrl`` then reports a loss as well,
+so block lost is set and the next block handed to the readout carries the
+discontinuity bit. Words that have left the window (in ``out_fifo`` or the
+DSP port's skid stage) are dropped without a report. The core cannot tell
+whether the DSP took them, because ``dsp_rst_n`` clears the read side of
+``out_fifo`` and the skid stage before the core sees the flag fall. A clear
+that finds no block being read out and an empty window reports nothing.
+
 The DSP side likewise waits for a synchronized ``core_side_up`` flag before it
 reads ``out_fifo``, so ``dsp_valid`` is low while the core is in reset, and the
 front end drops every byte until it sees the core accepting.

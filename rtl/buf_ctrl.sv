@@ -107,6 +107,7 @@ module buf_ctrl
   output logic          release_pulse,
   output logic          release_uncorrectable,
   output logic          march_lost,
+  output logic          link_lost,
 
   // BIST
   input  logic          bist_active,
@@ -362,6 +363,7 @@ module buf_ctrl
   logic          decoding;
   logic          reading;
   logic          lost_pending;
+  logic          drop_pending;
 
   logic [1:0]    free_buf;
   logic [1:0]    decode_ready;
@@ -374,6 +376,7 @@ module buf_ctrl
   logic          read_end;
   logic          abort_now;
   logic          march_drop;
+  logic          link_drop;
 
   // buffer selection, oldest first
   always_comb begin
@@ -399,6 +402,9 @@ module buf_ctrl
   // A march drops the block in flight, in a buffer or still in the window
   assign march_drop = bist_active & (~&free_buf | window_held);
   assign read_end = reading & (rd_release | rd_abort);
+
+  // words left in the window at a DSP-side clear
+  assign link_drop = ~link_up & window_held & ~bist_active;
 
   // ownership and hand-over
   always_ff @(posedge clk or negedge rst_n) begin
@@ -459,13 +465,15 @@ module buf_ctrl
 
   // configuration and discontinuity
   // A block lost at readout marks the next block to be read: the other buffer
-  // if it holds one, else the next block acquired.
+  // if it holds one, else the next block acquired. Words dropped from the
+  // window mark the next block launched.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       block_config[0] <= CONFIG_RESET;
       block_config[1] <= CONFIG_RESET;
       discontinuity <= '0;
       lost_pending <= 1'b0;
+      drop_pending <= 1'b0;
     end else begin
       if (acquire) begin
         block_config[acq_buf] <= acq_config;
@@ -479,6 +487,14 @@ module buf_ctrl
         lost_pending <= 1'b0;
       else if (march_drop || (abort_now && free_buf[~rd_buf]))
         lost_pending <= 1'b1;
+
+      if (read_launch && drop_pending)
+        discontinuity[read_pick] <= 1'b1;
+
+      if (link_drop)
+        drop_pending <= 1'b1;
+      else if (read_launch)
+        drop_pending <= 1'b0;
     end
   end
 
@@ -528,8 +544,10 @@ module buf_ctrl
       release_pulse <= 1'b0;
       release_uncorrectable <= 1'b0;
       march_lost <= 1'b0;
+      link_lost <= 1'b0;
     end else begin
       march_lost <= march_drop;
+      link_lost <= link_drop;
       release_pulse <= reading & rd_release & ~bist_active;
       if (reading && rd_release)
         release_uncorrectable <= |col_fail[rd_buf] | |sector_fail[rd_buf];

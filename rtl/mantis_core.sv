@@ -280,6 +280,7 @@ module mantis_core
   logic        last_uncorrectable;
   logic        block_lost;
   logic        march_lost;
+  logic        link_lost;
   logic        window_held;
   logic        inner_idle;
   logic        outer_idle;
@@ -583,6 +584,7 @@ module mantis_core
     .release_pulse         (release_pulse),
     .release_uncorrectable (release_uncorrectable),
     .march_lost            (march_lost),
+    .link_lost             (link_lost),
     .bist_active           (bist_active),
     .bist_men              (bist_men),
     .bist_wen              (bist_wen),
@@ -737,7 +739,7 @@ module mantis_core
         last_uncorrectable <= release_uncorrectable;
       end
 
-      if (rd_abort || march_lost)
+      if (rd_abort || march_lost || link_lost)
         block_lost <= 1'b1;
       else if (block_complete_pulse)
         block_lost <= 1'b0;
