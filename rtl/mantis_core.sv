@@ -280,6 +280,7 @@ module mantis_core
   logic        last_uncorrectable;
   logic        block_lost;
   logic        march_lost;
+  logic        link_lost;
   logic        window_held;
   logic        inner_idle;
   logic        outer_idle;
@@ -578,10 +579,12 @@ module mantis_core
     .rd_release            (rd_release),
     .rd_abort              (rd_abort),
     .window_held           (window_held),
+    .link_up               (core_side_up),
     .stat_busy             (stat_busy),
     .release_pulse         (release_pulse),
     .release_uncorrectable (release_uncorrectable),
     .march_lost            (march_lost),
+    .link_lost             (link_lost),
     .bist_active           (bist_active),
     .bist_men              (bist_men),
     .bist_wen              (bist_wen),
@@ -736,7 +739,7 @@ module mantis_core
         last_uncorrectable <= release_uncorrectable;
       end
 
-      if (rd_abort || march_lost)
+      if (rd_abort || march_lost || link_lost)
         block_lost <= 1'b1;
       else if (block_complete_pulse)
         block_lost <= 1'b0;
