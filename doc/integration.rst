@@ -83,7 +83,10 @@ word is offered on the DSP port before it.
 
 ``dsp_rst_n`` can be asserted alone at any time. The block being read out is
 then lost, and the next block starts at its first header with the
-discontinuity bit set when the reset dropped words of a block.
+discontinuity bit set when the reset dropped words of a block. A block
+waiting in the other buffer is sent whole once both sides are up. Words that
+have already left the concealment window are dropped without a report, as
+the interface specification states in section 7.
 
 In capture and shift the resets reach the flops straight from the pads,
 without the synchronizers. The tester must change them only while the scan
@@ -137,8 +140,9 @@ setup.
    1       uncorrectable       the last released block had a marked column or a
                                failed sector
    2       block lost          set by a dropped byte, a discarded block, a readout
-                               abandoned at ``dsp_rst_n`` or a block dropped by a
-                               march (section 9), cleared when a block packet
+                               abandoned at ``dsp_rst_n``, window words dropped at
+                               ``dsp_rst_n`` or a block dropped by a march
+                               (section 9), cleared when a block packet
                                completes whole into a buffer
    3       config error        set by an invalid configuration packet or an unknown
                                type, cleared by a valid configuration packet

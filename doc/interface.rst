@@ -309,7 +309,8 @@ listed below. They are core_clk registers.
    1       uncorrectable       the last released block had a marked column or a
                                failed sector
    2       block lost          set by a dropped byte, a discarded block, a readout
-                               abandoned at ``dsp_rst_n`` or a block dropped by a
+                               abandoned at ``dsp_rst_n``, window words dropped at
+                               ``dsp_rst_n`` (section 7) or a block dropped by a
                                march (section 6.2), cleared when a block packet
                                completes whole into a buffer
    3       config error        set by an invalid configuration packet or an unknown
@@ -421,7 +422,8 @@ The outcome where requests meet on one resource is listed below.
    rst_n in mid-traffic                           all blocks in flight are lost; no word is sent until both sides
                                                   are up
    dsp_rst_n in mid-traffic                       the block being read out is lost; blocks in other buffers
-                                                  continue; the next block sent has the discontinuity bit
+                                                  continue; the next block sent has the discontinuity bit when
+                                                  the reset dropped words of a block (section 7)
    bist_en raised in mid-traffic                  every block in flight is lost, block lost is set, the next
                                                   block sent has the discontinuity bit and a shown word stays
                                                   until the DSP takes it (section 6.2)
