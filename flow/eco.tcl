@@ -49,12 +49,20 @@ repair_design
 # the fast corner by up to 0.1 ns, where the inputs may change right at the
 # clock's pin edge, although the layout's own extraction shows them met. A
 # delay cell behind each pad covers that; the 9 ns input budget of 20 ns and
-# the chains' 2 ns of 9.5 leave room for it.
+# the chains' 2 ns of 9.5 leave room for it. A pad whose path already holds
+# 0.5 ns of hold slack gets none: a chain into the DSP port's flops carries
+# the hold buffers of the scan clock's tree, and one more cell there broke
+# the chain input's one-cycle bound in func.
 set block [ord::get_db_block]
 foreach port [get_ports {fe_data[*] fe_valid fe_erase fe_start scan_in[*]}] {
   foreach iterm [[[$block findBTerm [get_name $port]] getNet] getITerms] {
     set pad [$iterm getInst]
     if {![string match sg13g2_IOPad* [[$pad getMaster] getName]]} continue
+    set hold_slack [get_property [get_pins [$pad getName]/p2c] slack_min]
+    if {$hold_slack > 0.5} {
+      puts "eco: no hold delay behind [$pad getName], hold slack [format %.3f $hold_slack] ns"
+      continue
+    }
     set core_net [string map {[ \\[ ] \\]} [[[$pad findITerm p2c] getNet] getName]]
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets $core_net] \
       -buffer_name fe_hold_delay -net_name fe_hold_net
