@@ -24,7 +24,8 @@ module conceal
 );
 
   localparam int CHANNELS = 6;
-  localparam int RETURN_DEPTH = 4;
+  localparam int PREFETCH_DEPTH = 48;
+  localparam int SEARCHES = 8;
 
   localparam logic [1:0] MODE_INTERP = 2'd1;
   localparam logic [1:0] MODE_MUTE   = 2'd2;
@@ -38,95 +39,172 @@ module conceal
   // ==========================================================================
 
   logic [10:0] read_ptr;
+  logic [10:0] return_ptr;
   logic [1:0]  main_inflight;
+  logic        main_want;
   logic        main_read;
-  logic        scan_read;
-  logic [9:0]  scan_addr;
+  logic        search_read;
+  logic [2:0]  search_index;
+  logic [9:0]  search_addr;
   logic        tag1_valid;
-  logic        tag1_scan;
+  logic        tag1_search;
+  logic [2:0]  tag1_index;
   logic        tag2_valid;
-  logic        tag2_scan;
+  logic        tag2_search;
+  logic [2:0]  tag2_index;
   logic        main_return;
-  logic        scan_return;
+  logic        search_return;
 
-  logic [31:0] return_entry [RETURN_DEPTH];
-  logic [1:0]  return_head;
-  logic [1:0]  return_tail;
-  logic [2:0]  return_count;
-  logic        return_clk;
-  logic        head_valid;
-  logic [31:0] head;
-  logic        consume;
+  logic [SEARCHES-1:0] search_req;
+  logic [9:0]          search_req_addr [SEARCHES];
+  logic [2:0]          search_head;
+  logic [2:0]          search_tail;
+  logic [3:0]          search_count;
 
-  // the search has the port while it runs
-  assign main_inflight = 2'(tag1_valid && !tag1_scan) + 2'(tag2_valid && !tag2_scan);
-  assign main_read = !scan_read && !clear && read_ptr != win_write_ptr
-                  && 3'(return_count) + 3'(main_inflight) < 3'(RETURN_DEPTH);
+  logic [5:0]  prefetch_head;
+  logic [5:0]  prefetch_tail;
+  logic [5:0]  prefetch_count;
 
-  assign win_re = main_read || (scan_read && !clear);
-  assign win_raddr = scan_read ? scan_addr : read_ptr[9:0];
+  // Every fetched entry may start a run, so a fetch also needs a free search.
+  assign main_inflight = 2'(tag1_valid && !tag1_search) + 2'(tag2_valid && !tag2_search);
+  assign main_want = !clear && read_ptr != win_write_ptr
+                  && 7'(prefetch_count) + 7'(main_inflight) < 7'(PREFETCH_DEPTH)
+                  && 5'(search_count) + 5'(main_inflight) < 5'(SEARCHES);
+
+  // oldest search first, then the in-order stream
+  always_comb begin
+    search_read = 1'b0;
+    search_index = search_head;
+    for (int i = SEARCHES - 1; i >= 0; i--) begin
+      if (search_req[3'(search_head + 3'(i))]) begin
+        search_read = 1'b1;
+        search_index = 3'(search_head + 3'(i));
+      end
+    end
+  end
+
+  assign search_addr = search_req_addr[search_index];
+  assign main_read = main_want && !search_read;
+
+  assign win_re = main_read || (search_read && !clear);
+  assign win_raddr = search_read ? search_addr : read_ptr[9:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_ptr <= '0;
+      return_ptr <= '0;
       tag1_valid <= 1'b0;
-      tag1_scan <= 1'b0;
+      tag1_search <= 1'b0;
+      tag1_index <= '0;
       tag2_valid <= 1'b0;
-      tag2_scan <= 1'b0;
+      tag2_search <= 1'b0;
+      tag2_index <= '0;
     end else if (clear) begin
       read_ptr <= '0;
+      return_ptr <= '0;
       tag1_valid <= 1'b0;
       tag2_valid <= 1'b0;
     end else begin
       read_ptr <= read_ptr + 11'(main_read);
+      return_ptr <= return_ptr + 11'(main_return);
       tag1_valid <= win_re;
-      tag1_scan <= scan_read;
+      tag1_search <= search_read;
+      tag1_index <= search_index;
       tag2_valid <= tag1_valid;
-      tag2_scan <= tag1_scan;
+      tag2_search <= tag1_search;
+      tag2_index <= tag1_index;
     end
   end
 
-  assign main_return = tag2_valid && !tag2_scan;
-  assign scan_return = tag2_valid && tag2_scan;
+  assign main_return = tag2_valid && !tag2_search;
+  assign search_return = tag2_valid && tag2_search;
 
-  // return buffer
-  mantis_clock_gate u_return_gate (
-    .clk_in      (clk),
-    .enable      (main_return),
-    .test_enable (scan_en),
-    .clk_out     (return_clk)
-  );
+  // ==========================================================================
+  // Prefetch buffer
+  // ==========================================================================
 
-  always_ff @(posedge return_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < RETURN_DEPTH; i++)
-        return_entry[i] <= '0;
-    end else begin
-      return_entry[return_tail] <= win_rdata;
+  // PREFETCH_DEPTH covers the longest burst of searches. A sector flagged
+  // whole starts a run in each of six channels within one frame, and with
+  // L = 15 the six searches read 90 entries, which takes the port about 95
+  // cycles. The head takes a 16-bit entry every 2.1 cycles at the DSP rate, so
+  // the 48 entries ahead of the first run start last about 100 cycles.
+
+  logic [31:0] prefetch_entry [PREFETCH_DEPTH];
+  logic        head_valid;
+  logic        head_load;
+  logic        head_clk;
+  logic [31:0] head_next_entry;
+  logic [31:0] head;
+  logic        consume;
+
+  for (genvar i = 0; i < PREFETCH_DEPTH; i++) begin : g_prefetch
+    logic        entry_clk;
+    logic [31:0] entry;
+
+    mantis_clock_gate u_entry_gate (
+      .clk_in      (clk),
+      .enable      (main_return && prefetch_tail == 6'(i)),
+      .test_enable (scan_en),
+      .clk_out     (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n)
+        entry <= '0;
+      else
+        entry <= win_rdata;
     end
+
+    assign prefetch_entry[i] = entry;
   end
+
+  assign head_load = prefetch_count != 6'd0 && (!head_valid || consume);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      return_head <= '0;
-      return_tail <= '0;
-      return_count <= '0;
+      prefetch_head <= '0;
+      prefetch_tail <= '0;
+      prefetch_count <= '0;
+      head_valid <= 1'b0;
       win_retire_ptr <= '0;
     end else if (clear) begin
-      return_head <= '0;
-      return_tail <= '0;
-      return_count <= '0;
+      prefetch_head <= '0;
+      prefetch_tail <= '0;
+      prefetch_count <= '0;
+      head_valid <= 1'b0;
       win_retire_ptr <= '0;
     end else begin
-      return_tail <= return_tail + 2'(main_return);
-      return_head <= return_head + 2'(consume);
-      return_count <= return_count + 3'(main_return) - 3'(consume);
+      if (main_return)
+        prefetch_tail <= prefetch_tail == 6'(PREFETCH_DEPTH - 1) ? 6'd0 : prefetch_tail + 6'd1;
+      if (head_load)
+        prefetch_head <= prefetch_head == 6'(PREFETCH_DEPTH - 1) ? 6'd0 : prefetch_head + 6'd1;
+      prefetch_count <= prefetch_count + 6'(main_return) - 6'(head_load);
+      head_valid <= head_load || (head_valid && !consume);
       win_retire_ptr <= win_retire_ptr + 11'(consume);
     end
   end
 
-  assign head_valid = return_count != 3'd0;
-  assign head = return_entry[return_head];
+  // head entry
+  mantis_clock_gate u_head_gate (
+    .clk_in      (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .clk_out     (head_clk)
+  );
+
+  always_comb begin
+    head_next_entry = '0;
+    for (int i = 0; i < PREFETCH_DEPTH; i++)
+      if (prefetch_head == 6'(i))
+        head_next_entry = prefetch_entry[i];
+  end
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n)
+      head <= '0;
+    else
+      head <= head_next_entry;
+  end
 
   // ==========================================================================
   // Entry decode
@@ -134,7 +212,6 @@ module conceal
 
   logic        advance;
   logic [1:0]  block_kind;
-  logic [2:0]  last_channel;
   logic [1:0]  block_width;
   logic [3:0]  block_limit;
   logic [15:0] header_high;
@@ -151,8 +228,6 @@ module conceal
   logic        sample_interp;
   logic        sample_mute_new;
   logic        run_wait;
-  logic        scan_start;
-  logic        scan_busy;
   logic        scan_done;
   logic        scan_found;
   logic [2:0]  scan_channel;
@@ -217,9 +292,8 @@ module conceal
   end
 
   assign sample_pass = head_valid && head_kind == ENTRY_SAMPLE && !head_flag;
-  assign scan_start = run_wait && !scan_busy;
 
-  // a run start waits here for the search
+  // a run start waits here for its search, which began at the fetch
   assign consume = advance && head_valid && !run_wait;
 
   assign block_mark = consume && (head_kind == ENTRY_START || head_kind == ENTRY_END);
@@ -227,19 +301,16 @@ module conceal
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       block_kind <= CONFIG_RESET.kind;
-      last_channel <= CONFIG_RESET.channels_m1;
       block_width <= CONFIG_RESET.width;
       block_limit <= CONFIG_RESET.limit;
       header_high <= '0;
     end else if (clear) begin
       block_kind <= CONFIG_RESET.kind;
-      last_channel <= CONFIG_RESET.channels_m1;
       block_width <= CONFIG_RESET.width;
       block_limit <= CONFIG_RESET.limit;
     end else if (consume) begin
       if (head_kind == ENTRY_START) begin
         block_kind <= head[1:0];
-        last_channel <= head[4:2];
         block_width <= head[6:5];
         block_limit <= head[11:8];
       end
@@ -252,28 +323,125 @@ module conceal
   // Channels and run search
   // ==========================================================================
 
-  conceal_lookahead u_lookahead (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .clear         (clear),
-    .start         (scan_start),
-    .start_channel (head_channel),
-    .start_addr    (win_retire_ptr),
-    .start_parity  (head[28]),
-    .last_channel  (last_channel),
-    .limit         (block_limit),
-    .write_ptr     (win_write_ptr),
-    .read_req      (scan_read),
-    .read_addr     (scan_addr),
-    .data_valid    (scan_return),
-    .data          (win_rdata),
-    .busy          (scan_busy),
-    .done          (scan_done),
-    .found         (scan_found),
-    .channel       (scan_channel),
-    .value         (scan_value),
-    .length        (scan_length)
-  );
+  // Run starts are found as entries return in order, with the same rule as
+  // the head applies (a flagged sample after an unflagged one of its channel
+  // in the block, L not 0), so the searches finish in the order of the head.
+  logic [2:0]  fetch_last_channel;
+  logic [3:0]  fetch_limit;
+  logic        fetch_clean   [CHANNELS];
+  logic        fetch_flagged [CHANNELS];
+  logic [2:0]  return_kind;
+  logic [2:0]  return_channel;
+  logic        return_clean;
+  logic        return_flagged;
+  logic        run_start;
+
+  assign return_kind = win_rdata[31:29];
+  assign return_channel = win_rdata[27:25];
+
+  always_comb begin
+    return_clean = fetch_clean[0];
+    return_flagged = fetch_flagged[0];
+    for (int c = 1; c < CHANNELS; c++) begin
+      if (return_channel == 3'(c)) begin
+        return_clean = fetch_clean[c];
+        return_flagged = fetch_flagged[c];
+      end
+    end
+  end
+
+  assign run_start = main_return && return_kind == ENTRY_SAMPLE && win_rdata[24]
+                  && return_clean && !return_flagged && fetch_limit != 4'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_last_channel <= CONFIG_RESET.channels_m1;
+      fetch_limit <= CONFIG_RESET.limit;
+      for (int c = 0; c < CHANNELS; c++) begin
+        fetch_clean[c] <= 1'b0;
+        fetch_flagged[c] <= 1'b0;
+      end
+    end else if (clear) begin
+      fetch_last_channel <= CONFIG_RESET.channels_m1;
+      fetch_limit <= CONFIG_RESET.limit;
+      for (int c = 0; c < CHANNELS; c++) begin
+        fetch_clean[c] <= 1'b0;
+        fetch_flagged[c] <= 1'b0;
+      end
+    end else if (main_return) begin
+      if (return_kind == ENTRY_START) begin
+        fetch_last_channel <= win_rdata[4:2];
+        fetch_limit <= win_rdata[11:8];
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (return_kind == ENTRY_START || return_kind == ENTRY_END) begin
+          fetch_clean[c] <= 1'b0;
+          fetch_flagged[c] <= 1'b0;
+        end else if (return_kind == ENTRY_SAMPLE && return_channel == 3'(c)) begin
+          fetch_flagged[c] <= win_rdata[24];
+          if (!win_rdata[24])
+            fetch_clean[c] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // SEARCHES holds one run per channel of such a frame, plus the two fetches
+  // in flight that may each start one more.
+  logic [SEARCHES-1:0] search_done;
+  logic                search_found [SEARCHES];
+  logic [2:0]          search_channel [SEARCHES];
+  logic [23:0]         search_value [SEARCHES];
+  logic [3:0]          search_length [SEARCHES];
+
+  for (genvar e = 0; e < SEARCHES; e++) begin : g_search
+    conceal_lookahead u_lookahead (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .clear         (clear),
+      .start         (run_start && search_tail == 3'(e)),
+      .taken         (scan_done && search_head == 3'(e)),
+      .start_channel (return_channel),
+      .start_addr    (return_ptr),
+      .start_parity  (win_rdata[28]),
+      .last_channel  (fetch_last_channel),
+      .limit         (fetch_limit),
+      .write_ptr     (win_write_ptr),
+      .read_req      (search_req[e]),
+      .grant         (search_read && search_index == 3'(e)),
+      .read_addr     (search_req_addr[e]),
+      .data_valid    (search_return && tag2_index == 3'(e)),
+      .data          (win_rdata),
+      .done          (search_done[e]),
+      .found         (search_found[e]),
+      .channel       (search_channel[e]),
+      .value         (search_value[e]),
+      .length        (search_length[e])
+    );
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_head <= '0;
+      search_tail <= '0;
+      search_count <= '0;
+    end else if (clear) begin
+      search_head <= '0;
+      search_tail <= '0;
+      search_count <= '0;
+    end else begin
+      search_tail <= search_tail + 3'(run_start);
+      search_head <= search_head + 3'(scan_done);
+      search_count <= search_count + 4'(run_start) - 4'(scan_done);
+    end
+  end
+
+  // the oldest result goes to the run at the head
+  assign scan_done = run_wait && search_done[search_head];
+  assign scan_found = search_found[search_head];
+  assign scan_channel = search_channel[search_head];
+  assign scan_value = search_value[search_head];
+  assign scan_length = search_length[search_head];
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     logic selected;

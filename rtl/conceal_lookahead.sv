@@ -10,6 +10,7 @@ module conceal_lookahead
 
   input  logic        clear,
   input  logic        start,
+  input  logic        taken,
   input  logic [2:0]  start_channel,
   input  logic [10:0] start_addr,
   input  logic        start_parity,
@@ -17,13 +18,13 @@ module conceal_lookahead
   input  logic [3:0]  limit,
   input  logic [10:0] write_ptr,
 
-  // read port, always granted
+  // read port, shared with the other searches and the in-order reads
   output logic        read_req,
+  input  logic        grant,
   output logic [9:0]  read_addr,
   input  logic        data_valid,
   input  logic [31:0] data,
 
-  output logic        busy,
   output logic        done,
   output logic        found,
   output logic [2:0]  channel,
@@ -46,6 +47,8 @@ module conceal_lookahead
   logic [10:0] verified;
   logic [3:0]  count;
   logic        parity;
+  logic [2:0]  run_last_channel;
+  logic [3:0]  run_limit;
 
   logic        written;
   logic        is_sample;
@@ -68,10 +71,9 @@ module conceal_lookahead
   assign entry_channel = data[27:25];
   assign same_channel = is_sample && entry_channel == channel;
   assign flagged = data[24];
-  assign channels = last_channel + 3'd1;
+  assign channels = run_last_channel + 3'd1;
   assign distance = channel >= entry_channel ? channel - entry_channel : channel + channels - entry_channel;
 
-  assign busy = state != IDLE;
   assign done = state == FINISH;
 
   // A sample of the channel with the same sector parity at the stride address
@@ -89,6 +91,8 @@ module conceal_lookahead
       found <= 1'b0;
       value <= '0;
       length <= '0;
+      run_last_channel <= '0;
+      run_limit <= '0;
     end else if (clear) begin
       state <= IDLE;
     end else begin
@@ -101,22 +105,24 @@ module conceal_lookahead
             count <= '0;
             parity <= start_parity;
             channel <= start_channel;
+            run_last_channel <= last_channel;
+            run_limit <= limit;
             found <= 1'b0;
             state <= STRIDE;
           end
         end
 
         STRIDE: begin
-          if (written) begin
-            state <= STRIDE_WAIT;
-          end else begin
+          if (!written) begin
             addr <= verified + 11'd1;
             state <= STEP;
+          end else if (grant) begin
+            state <= STRIDE_WAIT;
           end
         end
 
         STEP: begin
-          if (written)
+          if (written && grant)
             state <= STEP_WAIT;
         end
 
@@ -131,12 +137,12 @@ module conceal_lookahead
                 value <= data[23:0];
                 length <= count + 4'd1;
                 state <= FINISH;
-              end else if (count + 4'd1 >= limit) begin
+              end else if (count + 4'd1 >= run_limit) begin
                 state <= FINISH;
               end else begin
                 count <= count + 4'd1;
                 verified <= addr;
-                addr <= addr + 11'(last_channel) + 11'd1;
+                addr <= addr + 11'(run_last_channel) + 11'd1;
                 state <= STRIDE;
               end
             end else if (state == STEP_WAIT && is_sample) begin
@@ -154,8 +160,10 @@ module conceal_lookahead
           end
         end
 
+        // result held until the run reaches the head
         FINISH: begin
-          state <= IDLE;
+          if (taken)
+            state <= IDLE;
         end
 
         default: begin
