@@ -119,9 +119,11 @@ hints, and a block with more than 16 failed rows, is decoded for errors only.
 -------------------
 
 Two latencies are fixed by the architecture. The erasure-locator update takes
-one erased row per cycle in a single-cycle loop. Interpolation, from the
-window read address to the word entering ``out_fifo``, takes at most 10 core
-cycles.
+one erased row per cycle in a single-cycle loop. Interpolation, from the entry
+at the head of the prefetch buffer (section 3.5) to the word entering
+``out_fifo``, takes 6 core cycles. A window read reaches the head 4 cycles
+after its address at the earliest, so an entry read into an empty prefetch
+buffer enters ``out_fifo`` at most 10 core cycles after its read.
 
 3. Memories
 ===========
@@ -178,9 +180,31 @@ input hold of about 1.0 ns at the slow corner, which would otherwise need about
 ----------
 
 The two-port window macro is written by ``readout`` through port A and read by
-``conceal`` through port B. Each entry is written once and read at most twice
-(once in the look-ahead for a run's next sample, once in order). The window is
-also the elastic store between readout and the DSP port.
+``conceal`` through port B. The window is also the elastic store between
+readout and the DSP port. Each entry is written once and read once in order
+into a prefetch buffer of 48 entries in flops, whose head is decided and
+packed. As an entry returns, ``conceal`` applies the head's rule for the start
+of a run (a flagged sample after an unflagged one of its channel in the block,
+with L not 0) and hands the run to one of eight searches for its next sample
+N. The search runs while the entry waits in the buffer, and the head takes the
+results in order. An entry's place in the window is freed only when the head
+takes the entry. A search reads the samples of the run's channel one stride
+apart and steps entry by entry across a sector header or a fragment, so an
+entry there can be read again by the search of every channel whose run spans
+it. Search reads come before in-order reads, the oldest search first, and each
+search reads one entry every 3 cycles.
+
+The load on port B is highest with 16-bit samples, since a sector then holds
+1,026 entries that leave as 513 words in 2,155 core cycles. A run of n samples
+costs n search reads, so runs of 15 parted by single unflagged samples in
+every channel take 1,026 + 960 reads a sector, 92% of the port. The buffer's
+depth covers the longest burst of searches. A sector flagged whole after
+unflagged data starts a run in each of six channels within one frame, and
+with L = 15 the six searches read 90 entries, which takes about 95 cycles of
+the port. The head takes a 16-bit entry every 2.1 cycles at the DSP rate, so
+the 48 entries buffered ahead of the first run last about 100 cycles. The
+eight searches hold the six runs of that frame and one more for each of the
+two in-order reads in flight.
 
 4. Throughput budget
 ====================
