@@ -86,6 +86,7 @@ module buf_ctrl
   output logic [207:0]  dec_row_fail,
   input  logic          col_set,
   input  logic [7:0]    col_idx,
+  input  logic          outer_end,
   input  logic          dec_done,
 
   // readout
@@ -375,9 +376,12 @@ module buf_ctrl
   logic          march_drop;
 
   // buffer selection, oldest first
+  // A buffer whose readout ended while pass 2 still works in it is taken
+  // again only after dec_done, so that no pass-2 write or row mark lands in
+  // the next block.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      free_buf[b] = state[b] == BUF_FREE;
+      free_buf[b] = state[b] == BUF_FREE && !(decoding && dec_buf == 1'(b));
       decode_ready[b] = state[b] == BUF_DECODE;
       read_ready[b] = state[b] == BUF_READ;
     end
@@ -434,13 +438,17 @@ module buf_ctrl
       else if (fill_abort && state[fill_buf] == BUF_FILL)
         state[fill_buf] <= BUF_FREE;
 
+      // readout takes the buffer at the end of the outer pass, and the next
+      // decode waits for the end of pass 2
       if (decode_launch) begin
         decoding <= 1'b1;
         dec_buf <= decode_pick;
       end else if (decoding && dec_done) begin
         decoding <= 1'b0;
-        state[dec_buf] <= BUF_READ;
       end
+
+      if (decoding && outer_end)
+        state[dec_buf] <= BUF_READ;
 
       if (read_launch) begin
         reading <= 1'b1;

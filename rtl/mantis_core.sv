@@ -200,6 +200,7 @@ module mantis_core
   logic [207:0] dec_row_fail;
   logic         col_set;
   logic [7:0]   col_idx;
+  logic         outer_end;
   logic         dec_done;
   logic         rd_start;
   logic         rd_buf;
@@ -228,6 +229,7 @@ module mantis_core
   logic        p2_gnt;
   logic        p2_done;
   logic        p2_ok;
+  logic [4:0]  p2_sectors;
 
   // window
   logic        win_we;
@@ -469,6 +471,7 @@ module mantis_core
     .row_fail     (dec_row_fail),
     .col_set      (col_set),
     .col_idx      (col_idx),
+    .outer_end    (outer_end),
     .dec_done     (dec_done),
     .oua_req      (oua_req),
     .oua_we       (oua_we),
@@ -496,6 +499,7 @@ module mantis_core
     .p2_gnt       (p2_gnt),
     .p2_done      (p2_done),
     .p2_ok        (p2_ok),
+    .p2_sectors   (p2_sectors),
     .busy         ()
   );
   // verilator lint_on PINCONNECTEMPTY
@@ -566,6 +570,7 @@ module mantis_core
     .dec_row_fail          (dec_row_fail),
     .col_set               (col_set),
     .col_idx               (col_idx),
+    .outer_end             (outer_end),
     .dec_done              (dec_done),
     .rd_start              (rd_start),
     .rd_buf                (rd_buf),
@@ -653,6 +658,8 @@ module mantis_core
     .sec_idx          (sec_idx),
     .rd_release       (rd_release),
     .rd_abort         (rd_abort),
+    .pass2_buf        (p2_buf),
+    .pass2_sectors    (p2_sectors),
     .rdo_req          (rdo_req),
     .rdo_we           (rdo_we),
     .rdo_buf          (rdo_buf),

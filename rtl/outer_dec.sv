@@ -19,6 +19,7 @@ module outer_dec
   input  logic [207:0] row_fail,
   output logic         col_set,
   output logic [7:0]   col_idx,
+  output logic         outer_end,
   output logic         dec_done,
 
   // buffer client 2
@@ -52,6 +53,7 @@ module outer_dec
   input  logic         p2_gnt,
   input  logic         p2_done,
   input  logic         p2_ok,
+  output logic [4:0]   p2_sectors,
 
   output logic         busy,
   output logic         idle
@@ -108,8 +110,11 @@ module outer_dec
   logic       clear;
   logic       block_buf;
   logic       outer_done;
+  logic       outer_finished;
   logic       engines_idle;
   logic [7:0] job_row;
+  logic [3:0] job_offset;
+  logic       row_finished;
 
   // march clear
   // A copy of the MBIST march flag, loaded from the same synchronized
@@ -124,13 +129,17 @@ module outer_dec
       clear <= bist_en_sync;
   end
 
+  assign outer_finished = phase == OUTER && outer_done && engines_idle && !col_set;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
       block_buf <= 1'b0;
       job_row <= 8'd0;
+      outer_end <= 1'b0;
       dec_done <= 1'b0;
     end else begin
+      outer_end <= 1'b0;
       dec_done <= 1'b0;
       case (phase)
         IDLE: begin
@@ -140,9 +149,10 @@ module outer_dec
           end
         end
         OUTER: begin
-          if (outer_done && engines_idle && !col_set) begin
+          if (outer_finished) begin
             phase <= JOB_SCAN;
             job_row <= 8'd0;
+            outer_end <= 1'b1;
           end
         end
         JOB_SCAN: begin
@@ -177,8 +187,35 @@ module outer_dec
 
       if (clear) begin
         phase <= IDLE;
+        outer_end <= 1'b0;
         dec_done <= 1'b0;
       end
+    end
+  end
+
+  // pass-2 progress for readout
+  // p2_sectors counts the leading sectors whose 13 rows pass 2 is done with,
+  // and reads 16 while no pass 2 is pending.
+  assign row_finished = (phase == JOB_SCAN && !row_fail[job_row])
+                     || (phase == JOB_REQUEST && p2_gnt && p2_done)
+                     || (phase == JOB_WAIT && p2_done);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_offset <= 4'd0;
+      p2_sectors <= 5'd16;
+    end else begin
+      if (outer_finished) begin
+        job_offset <= 4'd0;
+        p2_sectors <= 5'd0;
+      end else if (row_finished) begin
+        job_offset <= (job_offset == 4'd12) ? 4'd0 : job_offset + 4'd1;
+        if (job_offset == 4'd12)
+          p2_sectors <= p2_sectors + 5'd1;
+      end
+
+      if (clear)
+        p2_sectors <= 5'd16;
     end
   end
 

@@ -24,6 +24,10 @@ module readout
   output logic         rd_release,
   output logic         rd_abort,
 
+  // pass-2 progress
+  input  logic         pass2_buf,
+  input  logic [4:0]   pass2_sectors,
+
   // buffer client 4
   output logic         rdo_req,
   output logic         rdo_we,
@@ -171,6 +175,7 @@ module readout
   logic        edc_active;
   logic        edc_begin;
   logic        edc_finish;
+  logic        sector_decoded;
   logic [3:0]  edc_req_index;
   logic        edc_req_done;
   logic [3:0]  edc_data_index;
@@ -200,8 +205,12 @@ module readout
   logic        take;
   logic [3:0]  out_sector;
 
+  // A sector is read, and its row bits taken, only once pass 2 is done with
+  // its rows, because pass 2 runs beside the readout.
+  assign sector_decoded = pass2_buf != block_buf || edc_sector < pass2_sectors;
+
   assign edc_want = edc_active && !edc_req_done;
-  assign edc_begin = busy && !edc_active && !edc_sector[4] && !slot_full && !clear;
+  assign edc_begin = busy && !edc_active && !edc_sector[4] && !slot_full && !clear && sector_decoded;
   assign edc_finish = edc_active && edc_data_done && !phase_busy;
 
   // row bits of the sector to check
