@@ -93,15 +93,24 @@ rows per cycle (rows r and r+1 lie in different macros), then
 Berlekamp-Massey, Chien search over the 208 positions and Forney run per lane
 while the next group's syndromes accumulate. Corrections are written by
 read-modify-write with a byte mask. A column that cannot be corrected is marked
-in the descriptor. Inner pass 2 then decodes every row that failed pass 1, one
-64-bit word per cycle, and clears its mark on success.
+in the descriptor.
 
-``readout`` then takes the buffer. For every sector it first runs an EDC pass
-(read, descramble, CRC) and then an output pass that writes the header and the
-2,048 main-data bytes into the window, so that the sector's EDC result is known
-before its first byte enters the window. The buffer is released when the
-block's last window entry is written. ``conceal`` reads the window, replaces
-flagged samples and packs four bytes per DSP word into ``out_fifo``.
+When the outer pass ends, ``readout`` takes the buffer, and inner pass 2 runs
+beside it. Pass 2 decodes every row that failed pass 1 in row order, one 64-bit
+word per cycle, and clears the row's mark on success. ``outer_dec`` counts the
+sectors whose 13 rows pass 2 has finished, and readout starts a sector only
+when pass 2 is past it, so the sector's bytes and row marks are final when they
+are read. The next block's outer pass waits for the end of pass 2. A buffer
+whose readout is cleared by a DSP-side reset while pass 2 still works in it is
+not acquired again until pass 2 has finished.
+
+For every sector ``readout`` first runs an EDC pass (read, descramble, CRC) and
+then an output pass that writes the header and the 2,048 main-data bytes into
+the window, so that the sector's EDC result is known before its first byte
+enters the window. The buffer is released when the block's last window entry
+is written. Sector 15 holds the block's last row, so the release always follows
+the end of pass 2. ``conceal`` reads the window, replaces flagged samples and
+packs four bytes per DSP word into ``out_fifo``.
 
 2.3 Decoders
 ------------
@@ -197,11 +206,11 @@ below.
    ==========================================  =============
    Pass 1 of the last row                      100
    Outer pass, 23 groups, two rows per cycle   4,650
-   Pass 2 of the failed rows                   300
+   Pass 2 of sector 0, 13 rows                 1,000
    EDC pass of sector 0                        270
    Output of 8,208 words at the DSP rate       34,474
    Less the window's depth (512 words)         -2,150
-   Release after the last byte                 37,650
+   Release after the last byte                 38,350
    ==========================================  =============
 
 The budget is 40,000 cycles, half the block's arrival time at 50 MB/s
@@ -210,9 +219,18 @@ The budget is 40,000 cycles, half the block's arrival time at 50 MB/s
 lanes run behind them at about 190 cycles per group, which sets the outer pass
 at about 4,650 cycles. A back end at the syndromes' pace (about 105 cycles per
 group) took 2,700 to 3,600 cycles but needed about 10,000 more cells, so the
-slower back end was chosen and the margin is about 5% by this estimate.
-OUTER_LANES = 4 misses the budget. The bench measures the figure as
-``block_cycles``, which includes the input path and the DSP clock's phase.
+slower back end was chosen.
+
+Pass 2 takes about 77 cycles for a failed row and one cycle for a row that
+passed. Only the rows of sector 0 are ahead of the readout, which gives the
+table's 1,000 cycles when all 13 of them failed. Every later sector takes pass
+2 at most about 1,000 cycles as well. While the next block arrives at the full
+input rate, pass 1 keeps its priority on the inner decoder and holds it for up
+to 100 of every 382 cycles, which stretches a sector to at most about 1,400
+cycles. The DSP drains a sector in about 2,155 cycles, so pass 2 stays ahead
+of the readout. The margin is about 4% by this estimate. OUTER_LANES = 4
+misses the budget. The bench measures the figure as ``block_cycles``, which
+includes the input path and the DSP clock's phase.
 
 5. Clocks, resets and modes
 ===========================
