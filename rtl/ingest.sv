@@ -81,7 +81,6 @@ module ingest
 
   // configuration
   config_t      config_reg;
-  config_t      config_saved;
   logic [1:0]   staged_kind;
   logic [2:0]   staged_channels_m1;
   logic [1:0]   staged_width;
@@ -305,14 +304,13 @@ module ingest
     end
   end
 
-  // A valid packet takes effect at its fourth byte and is withdrawn if an
-  // extra byte follows, which matches committing it at the next start byte.
+  // A valid packet takes effect at its fourth byte. Bytes after it lie
+  // outside any packet and are skipped by the parser without status.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       config_count <= '0;
       config_ok <= 1'b0;
       config_reg <= CONFIG_RESET;
-      config_saved <= CONFIG_RESET;
       config_error_reg <= 1'b0;
     end else begin
       if (enable && is_start && consume) begin
@@ -323,19 +321,14 @@ module ingest
         config_ok <= config_ok & field_ok;
       end
 
-      // commit, withdraw, errors
+      // commit and errors
       if (config_byte && config_count == 3'd3) begin
         if (config_ok && field_ok) begin
-          config_saved <= config_reg;
           config_reg <= config_new;
           config_error_reg <= 1'b0;
         end else begin
           config_error_reg <= 1'b1;
         end
-      end else if (config_extra) begin
-        config_error_reg <= 1'b1;
-        if (config_ok)
-          config_reg <= config_saved;
       end else if (config_cut) begin
         config_error_reg <= 1'b1;
       end else if (enable && is_start && consume && byte_data != PKT_BLOCK && byte_data != PKT_CONFIG) begin
