@@ -62,6 +62,7 @@ module ingest
   localparam logic [7:0] LAST_COL  = 8'(COLS - 1);
   localparam logic [7:0] LAST_ROW  = 8'(ROWS - 1);
   localparam logic [4:0] LAST_WORD = 5'(WORDS_PER_ROW - 1);
+  localparam int         STORE_WORDS = 4;
 
   // input register
   logic         byte_valid;
@@ -94,10 +95,21 @@ module ingest
   // block writer
   logic         word_clk;
   logic [63:0]  word_data;
-  logic         word_ready;
-  logic         write_buf;
-  logic [7:0]   write_row;
-  logic [4:0]   write_word;
+  logic [63:0]  word_next;
+
+  // word store
+  logic         store_clk;
+  logic [63:0]  store_data [STORE_WORDS];
+  logic [7:0]   store_row  [STORE_WORDS];
+  logic [4:0]   store_word [STORE_WORDS];
+  logic [3:0]   store_owned;
+  logic [3:0]   owned_next;
+  logic [2:0]   store_count;
+  logic [2:0]   push_slot;
+  logic         store_full;
+  logic         store_flush;
+  logic         push;
+  logic         pop;
 
   // fill hand-over
   logic         done_pending;
@@ -133,11 +145,12 @@ module ingest
 
   assign is_start = byte_valid & byte_start;
   assign is_data = byte_valid & ~byte_start;
-  assign sink_ready = (~word_ready | ing_gnt) & (~p1_valid | p1_ready);
+  assign sink_ready = (~word_end | ~store_full) & (~p1_valid | p1_ready);
   assign fill_busy = done_pending | fill_done | fill_abort;
 
-  // Bytes of a new block wait until the previous block is handed over,
-  // because fill_done and fill_abort apply to the most recent acquisition.
+  // While the previous block is being handed over, a new block's bytes go on
+  // to pass 1 and its words wait in the store. Only the acquisition waits,
+  // because fill_done and fill_abort apply to the most recent one.
   always_comb begin
     consume = 1'b0;
     acq_req = 1'b0;
@@ -148,19 +161,19 @@ module ingest
     end else if (is_data) begin
       if (state != PARSE_BLOCK) begin
         consume = 1'b1;
-      end else if (acquired) begin
-        consume = sink_ready;
-      end else if (!fill_busy && sink_ready) begin
+      end else if (sink_ready) begin
         consume = 1'b1;
-        acq_req = 1'b1;
+        acq_req = ~acquired & ~fill_busy;
       end
     end
   end
 
   assign in_ready = ~byte_valid | consume;
   assign no_buffer = acq_req & ~acq_gnt;
-  assign load_byte = enable & is_data & state == PARSE_BLOCK & consume & (acquired | acq_gnt);
-  assign load_buf = acquired ? block_buf : acq_buf;
+  assign load_byte = enable & is_data & state == PARSE_BLOCK & consume & (acquired | fill_busy | acq_gnt);
+  // Bytes taken before the acquisition carry the buffer still being filled,
+  // so that a pass-1 job reloaded from them in scan capture stays there.
+  assign load_buf = (acquired | fill_busy) ? block_buf : acq_buf;
   assign last_byte = row == LAST_ROW && col == LAST_COL;
   assign word_end = lane == 3'd7 || col == LAST_COL;
   assign p1_transfer = p1_valid & p1_ready;
@@ -225,7 +238,7 @@ module ingest
     end else if (config_extra) begin
       state <= PARSE_SKIP;
     end else if (load_byte) begin
-      if (!acquired) begin
+      if (acq_gnt) begin
         acquired <= 1'b1;
         block_buf <= acq_buf;
       end
@@ -351,6 +364,16 @@ module ingest
   );
 
   // byte k of a word sits in bits [63-8k -: 8]
+  // Decode the lane onto fixed slices. A slice at a variable offset
+  // becomes a shift that the flattened netlist simulates as all zeros.
+  always_comb begin
+    word_next = word_data;
+    for (int k = 0; k < 8; k++) begin
+      if (lane == 3'(k))
+        word_next[63 - 8 * k -: 8] = byte_data;
+    end
+  end
+
   always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_data <= '0;
@@ -361,12 +384,7 @@ module ingest
       p1_buf <= 1'b0;
       p1_row_end <= 1'b0;
     end else begin
-      // Decode the lane onto fixed slices. A slice at a variable offset
-      // becomes a shift that the flattened netlist simulates as all zeros.
-      for (int k = 0; k < 8; k++) begin
-        if (lane == 3'(k))
-          word_data[63 - 8 * k -: 8] <= byte_data;
-      end
+      word_data <= word_next;
       p1_byte <= byte_data;
       p1_erase <= byte_erase;
       p1_col <= col;
@@ -385,43 +403,94 @@ module ingest
       p1_valid <= 1'b0;
   end
 
-  // word write request
-  always_ff @(posedge clk or negedge rst_n) begin
+  // ==========================================================================
+  // Word store
+  // ==========================================================================
+
+  // Words leave from entry 0 once their block owns a buffer. A block's words
+  // are all out before the next block can acquire, so the buffer written is
+  // always block_buf. A block waiting for its acquisition cannot reach the
+  // end of a row, because the store holds fewer words than a row, so pass 1
+  // never finishes a row that has no buffer.
+  assign store_full = store_count == 3'(STORE_WORDS);
+  assign push = load_byte & word_end;
+  assign pop = ing_req & ing_gnt;
+  assign push_slot = store_count - 3'(pop);
+  assign store_flush = !enable || no_buffer || (block_cut && !acquired);
+
+  mantis_clock_gate u_store_gate (
+    .clk_in      (clk),
+    .enable      (push | pop),
+    .test_enable (scan_en),
+    .clk_out     (store_clk)
+  );
+
+  always_ff @(posedge store_clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_ready <= 1'b0;
-      write_buf <= 1'b0;
-      write_row <= '0;
-      write_word <= '0;
-    end else if (!enable) begin
-      word_ready <= 1'b0;
-    end else if (load_byte && word_end) begin
-      word_ready <= 1'b1;
-      write_buf <= load_buf;
-      write_row <= row;
-      write_word <= word;
-    end else if (ing_gnt) begin
-      word_ready <= 1'b0;
+      for (int i = 0; i < STORE_WORDS; i++) begin
+        store_data[i] <= '0;
+        store_row[i] <= '0;
+        store_word[i] <= '0;
+      end
+    end else begin
+      if (pop) begin
+        for (int i = 0; i < STORE_WORDS - 1; i++) begin
+          store_data[i] <= store_data[i + 1];
+          store_row[i] <= store_row[i + 1];
+          store_word[i] <= store_word[i + 1];
+        end
+      end
+      for (int i = 0; i < STORE_WORDS; i++) begin
+        if (push && push_slot == 3'(i)) begin
+          store_data[i] <= word_next;
+          store_row[i] <= row;
+          store_word[i] <= word;
+        end
+      end
     end
   end
 
-  assign ing_req = word_ready;
+  // owned entries
+  always_comb begin
+    owned_next = pop ? store_owned >> 1 : store_owned;
+    if (push)
+      owned_next[push_slot[1:0]] = acquired;
+    if (acq_gnt)
+      owned_next = '1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_count <= '0;
+      store_owned <= '0;
+    end else if (store_flush) begin
+      store_count <= '0;
+      store_owned <= '0;
+    end else begin
+      store_count <= store_count + 3'(push) - 3'(pop);
+      store_owned <= owned_next;
+    end
+  end
+
+  assign ing_req = store_count != 3'd0 && store_owned[0];
   assign ing_we = 1'b1;
-  assign ing_buf = write_buf;
-  assign ing_row = write_row;
-  assign ing_word = write_word;
+  assign ing_buf = block_buf;
+  assign ing_row = store_row[0];
+  assign ing_word = store_word[0];
   assign ing_wmask = 8'hFF;
-  assign ing_wdata = write_word == LAST_WORD ? {word_data[63:16], 16'h0000} : word_data;
+  assign ing_wdata = store_word[0] == LAST_WORD ? {store_data[0][63:16], 16'h0000} : store_data[0];
 
   // ==========================================================================
   // Fill hand-over
   // ==========================================================================
 
-  // p1_idle is trusted only two cycles after the last pass-1 byte, so that
-  // the decoder has registered the final row as busy.
+  // p1_idle is trusted only two cycles after a row's last byte, so that the
+  // decoder has registered the row as busy. The next block's bytes may pass
+  // meanwhile.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       settle <= '0;
-    else if (p1_transfer)
+    else if (p1_transfer && p1_row_end)
       settle <= '0;
     else if (settle != 2'd2)
       settle <= settle + 1'b1;
@@ -442,7 +511,7 @@ module ingest
         done_pending <= 1'b0;
       end else if (load_byte && last_byte) begin
         done_pending <= 1'b1;
-      end else if (done_pending && !word_ready && !p1_valid && settle == 2'd2 && p1_idle) begin
+      end else if (done_pending && !ing_req && !(p1_valid && p1_row_end) && settle == 2'd2 && p1_idle) begin
         done_pending <= 1'b0;
         fill_done <= 1'b1;
       end
