@@ -82,7 +82,12 @@ configuration into that buffer's descriptor. ``ingest`` packs bytes into
 byte with its erasure hint to inner pass 1. Pass 1 accumulates the row's ten
 syndromes as the bytes land and decodes the row while the next one arrives.
 A row that pass 1 cannot correct is marked in the descriptor and becomes an
-erasure for the outer code.
+erasure for the outer code. A block that follows at once acquires its buffer
+only after the previous block has passed to ``outer_dec`` (below). Until then
+its bytes go on to pass 1 and its first words wait in a four-word store in
+``ingest``. With the word being packed, the input register and ``in_fifo``
+this covers about 110 core cycles at 50 MB/s, longer than pass 1 of the last
+row (section 4).
 
 When the last row's pass 1 has finished the buffer passes to ``outer_dec``.
 The outer pass decodes the 182 columns in 23 groups of eight. The erasure
