@@ -543,7 +543,7 @@ def parse_stream(stream):
             pending_discontinuity = True
             result.discarded_blocks += 1
         elif kind == "config":
-            parsed = None if packet["extra"] else Config.from_payload(packet["payload"])
+            parsed = Config.from_payload(packet["payload"])
             if parsed is None:
                 result.config_errors += 1
                 result.config_error = True
@@ -574,7 +574,7 @@ def parse_stream(stream):
                 packet = {"kind": "block", "first": index + 1, "config": config,
                           "data": [], "hints": []}
             elif byte == PACKET_CONFIG:
-                packet = {"kind": "config", "payload": [], "extra": False}
+                packet = {"kind": "config", "payload": []}
             else:
                 packet = {"kind": "other"}
             continue
@@ -593,11 +593,9 @@ def parse_stream(stream):
                     np.array(packet["hints"], dtype=bool).reshape(ROWS, COLUMNS)))
                 pending_discontinuity = False
                 packet = None
-        elif packet["kind"] == "config":
-            if len(packet["payload"]) < 4:
-                packet["payload"].append(byte)
-            else:
-                packet["extra"] = True
+        # a configuration packet ends at C4, and later bytes lie outside any packet
+        elif packet["kind"] == "config" and len(packet["payload"]) < 4:
+            packet["payload"].append(byte)
 
     close()
     return result

@@ -260,6 +260,15 @@ class StreamTest(unittest.TestCase):
         self.assertEqual(parse.blocks[0].first_index, len(stream) - 1 - model.BLOCK_BYTES)
         self.assertEqual((parse.config_errors, parse.discarded_blocks), (1, 1))
 
+    def test_byte_after_configuration(self):
+        block = np.zeros((208, 182), dtype=np.uint8)
+        hints = np.zeros(block.shape, dtype=bool)
+        dsd = Config(1, 1, 16, 7, False)
+        stream = model.config_packet(dsd) + [(0, 0, 0x5A)] + model.block_packet(block, hints)
+        parse = model.parse_stream(stream)
+        self.assertEqual(parse.blocks[0].config, dsd)
+        self.assertEqual((parse.config_errors, parse.config_error), (0, False))
+
     def test_march(self):
         rng = np.random.default_rng(5)
         blocks = [rng.integers(0, 256, (208, 182), dtype=np.uint8) for _ in range(3)]
