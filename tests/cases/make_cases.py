@@ -561,10 +561,12 @@ def case_config_errors(rng):
         [0x01, 4, 3, 0],            # C3 bit 1
         [0x01, 4, 1, 0x01],         # C4 not zero
         dsd[:3],                    # cut short
-        dsd + [0x00],               # one byte too long
     ]
     for payload in invalid:
         stream += packet(payload)
+
+    # a byte after C4 lies outside the packet, so the configuration holds
+    stream += packet(valid.payload() + [0x00])
     stream += packet([0x01, 0x04, 0x01, 0x00, 0x00, 0x00], 0x5A)
     stream += packet([], 0xB4)
 
@@ -719,6 +721,153 @@ def case_conceal(rng):
     return stream, check
 
 
+def fail_crossing(draft, rows, columns):
+    """Errors where rows and columns cross, drawn again until every row fails
+    both inner passes and every column fails the outer pass, all of them with
+    a locator whose degree equals the register length. The outer pass must run
+    errors only, so more than 16 rows are needed."""
+    rng = draft.rng
+    clean = draft.received.copy()
+
+    def draw_row(row):
+        while True:
+            draft.received[row] = clean[row]
+            draft.corrupt(row, columns)
+            outcome = model.INNER_CODE.decode(draft.received[row])
+            if outcome.status == "failed" and not outcome.marginal:
+                return
+
+    def column_fails(column):
+        outcome = model.OUTER_CODE.decode(draft.received[model.OUTER_ORDER, column])
+        return outcome.status == "failed" and not outcome.marginal
+
+    for row in rows:
+        draw_row(row)
+    for _ in range(ATTEMPTS):
+        stale = [column for column in columns if not column_fails(column)]
+        if not stale:
+            return
+        for _ in stale:
+            draw_row(rows[int(rng.integers(len(rows)))])
+
+
+def case_full_rate(rng):
+    # Block A's last row holds one error that pass 1 corrects, and block B
+    # follows it on the next fe_clk edge
+    base = 0x030B00
+    first = BlockDraft(rng, base)
+    first.received[207, 3] ^= 0x5A
+    second = BlockDraft(rng, base + 16)
+    stream = first.packet() + second.packet()
+
+    def check(result):
+        problems = []
+        expect(problems, len(result.outputs) == 2, "block count")
+        decoded = result.decoded[0]
+        expect_sets(problems, "block A", decoded, [], [], [])
+        expect(problems, decoded.pass1[207].status == "corrected" and decoded.pass1[207].corrections == {3: 0x5A},
+               f"block A row 207: {decoded.pass1[207]}")
+        expect_sets(problems, "block B", result.decoded[1], [], [], [])
+        expect(problems, all(not output.uncorrectable for output in result.outputs), "uncorrectable")
+        return problems
+
+    return stream, check
+
+
+def case_config_stray(rng):
+    # DSD without descrambling, then one packet-less byte, then a block
+    # stored unscrambled
+    config = Config(KIND_DSD, 1, 16, 7, False)
+    assert config.payload() == [0x01, 0x07, 0x00, 0x00]
+    draft = BlockDraft(rng, 0x030C00, scramble=False)
+    stream = model.config_packet(config) + [(0, 0, int(rng.integers(0, 256)))] + draft.packet()
+
+    def check(result):
+        problems = []
+        expect(problems, len(result.outputs) == 1, "block count")
+        expect(problems, result.parse.blocks[0].config == config, "config of the block")
+        expect(problems, result.parse.config_errors == 0 and not result.parse.config_error, "config error")
+        output = result.outputs[0]
+        expect(problems, all(sector.edc_ok for sector in output.sectors), "EDC failures")
+
+        # under the reset configuration every sector fails its EDC
+        reset = model.read_block(result.decoded[0], Config())
+        expect(problems, not any(sector.edc_ok for sector in reset.sectors), "EDC passes under the reset configuration")
+        return problems
+
+    return stream, check
+
+
+def case_pass2_budget(rng):
+    # Every row fails both inner passes on columns 30 to 35, so pass 2 runs
+    # on all 208 rows
+    config = Config(KIND_DSD, 1, 16, 4, True)
+    draft = BlockDraft(rng, 0x030D00)
+    columns = list(range(30, 36))
+    fail_crossing(draft, ALL_ROWS, columns)
+    stream = model.config_packet(config) + draft.packet()
+
+    def check(result):
+        problems = []
+        expect(problems, len(result.outputs) == 1, "block count")
+        expect(problems, result.parse.blocks[0].config == config, "config of the block")
+        expect_sets(problems, "block", result.decoded[0], ALL_ROWS, columns, ALL_ROWS)
+        expect(problems, len(result.decoded[0].pass2) == model.ROWS, "pass-2 rows")
+        return problems
+
+    return stream, check
+
+
+def case_conceal_rate(rng):
+    # Rows 13k + 2 and row 3 cross columns c to c + 2 for c = 20, 32, ..., 152,
+    # which gives one flagged sample in each channel at each crossing
+    draft = BlockDraft(rng, 0x030E00)
+    rows = sorted([data_row(k, 2) for k in range(model.SECTORS)] + [3])
+    columns = [c + i for c in range(20, 153, 12) for i in range(3)]
+    fail_crossing(draft, rows, columns)
+    stream = draft.packet()
+
+    def check(result):
+        problems = []
+        expect(problems, len(result.outputs) == 1, "block count")
+        expect_sets(problems, "block", result.decoded[0], rows, columns, rows)
+        output = result.outputs[0]
+        expect(problems, output.interpolated_runs == 408 and output.muted_runs == 0,
+               f"runs {output.interpolated_runs} interpolated, {output.muted_runs} muted")
+        interpolated, _, _ = run_lengths(output, Config())
+        expect(problems, interpolated == {1}, f"interpolated lengths {sorted(interpolated)}")
+        return problems
+
+    return stream, check
+
+
+def case_conceal_budget(rng):
+    # Mono 16-bit blocks in which every row fails on the even data columns
+    # whose column mod 32 is below 30, so that 15 of every 16 samples are
+    # interpolated
+    config = Config(KIND_LPCM, 1, 16, 15, True)
+    columns = [c for c in range(12, 171, 2) if c % 32 < 30]
+    stream = model.config_packet(config)
+    for b in range(3):
+        draft = BlockDraft(rng, 0x030F00 + 16 * b)
+        fail_crossing(draft, ALL_ROWS, columns)
+        stream += draft.packet()
+
+    def check(result):
+        problems = []
+        expect(problems, len(result.outputs) == 3, "block count")
+        for b, output in enumerate(result.outputs):
+            expect(problems, result.parse.blocks[b].config == config, f"block {b}: config")
+            expect_sets(problems, f"block {b}", result.decoded[b], ALL_ROWS, columns, ALL_ROWS)
+            concealed = sum(1 for tag, _ in output.words if tag == 2)
+            expect(problems, output.interpolated_runs > 16 * output.muted_runs,
+                   f"block {b}: runs {output.interpolated_runs} interpolated, {output.muted_runs} muted")
+            expect(problems, concealed > 14 * 512, f"block {b}: {concealed} concealed words")
+        return problems
+
+    return stream, check
+
+
 def solve_gf(matrix, target):
     """Solves matrix x = target over GF(2^8) by Gauss-Jordan elimination."""
     size = len(target)
@@ -857,6 +1006,11 @@ CASES = [
     ("conceal", 9, case_conceal),
     ("scan_enable", 10, case_scan_enable),
     ("march", 11, case_march),
+    ("full_rate", 12, case_full_rate),
+    ("config_stray", 13, case_config_stray),
+    ("pass2_budget", 14, case_pass2_budget),
+    ("conceal_rate", 15, case_conceal_rate),
+    ("conceal_budget", 16, case_conceal_budget),
 ]
 
 
