@@ -93,15 +93,15 @@
       "+test=workload",
       "+test=ready_toggle",
       "+test=formats",
-      "+test=edc",
+      "+test=edc,capacity",
       "+test=passthrough",
-      "+test=capacity",
       "+test=config_errors",
       "+test=cut_short",
       "+test=backpressure",
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=full_rate,config_stray,dsp_reset_waiting,dsp_reset_window,pass2_budget,conceal_rate,conceal_budget"
     ]
   },
   "spec": "doc/spec.rst",

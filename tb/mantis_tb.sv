@@ -52,6 +52,9 @@ module mantis_tb;
   localparam real RESET_NS     = 120.0;
   localparam real ASSERT_NS    = 5.0;
 
+  // Last byte to release, from the requirements
+  localparam int BLOCK_BUDGET  = 40000;
+
   // ==========================================================================
   // Pins and design
   // ==========================================================================
@@ -107,6 +110,7 @@ module mantis_tb;
   // ==========================================================================
 
   string   test_name   = "workload";
+  string   run_name    = "workload";
   string   case_name   = "";
   int      seed        = 1;
   real     core_period = 9.523;
@@ -117,14 +121,15 @@ module mantis_tb;
   real     fe_phase    = 3.217;
   real     dsp_phase   = 11.731;
   int      errors      = 0;
+  int      part_errors = 0;
   bit      finished    = 1'b0;
   realtime deadline    = 20.0e6;
 
   task automatic fail(input string text);
     errors++;
-    if (errors <= ERROR_PRINTS)
+    if (errors - part_errors <= ERROR_PRINTS)
       $display("ERROR %0.3f ns  %s", $realtime, text);
-    else if (errors == ERROR_PRINTS + 1)
+    else if (errors - part_errors == ERROR_PRINTS + 1)
       $display("ERROR %0.3f ns  further errors not printed", $realtime);
   endtask
 
@@ -132,7 +137,9 @@ module mantis_tb;
     if (finished)
       return;
     finished = 1'b1;
-    print_summary();
+    if (part_names.size() < 2)
+      print_summary();
+    close_part();
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -353,7 +360,7 @@ module mantis_tb;
       schedule_status(2, 1'b1, STATUS_DELAY);
     end
     else if (packet_type == 8'hC3) begin
-      expect_config = !(packet_length == 5
+      expect_config = !(packet_length >= 5
                         && config_valid(config_bytes[0], config_bytes[1],
                                         config_bytes[2], config_bytes[3]));
       schedule_status(3, expect_config, STATUS_DELAY);
@@ -606,6 +613,15 @@ module mantis_tb;
   int         releases         = 0;
   longint     max_block_cycles = 0;
 
+  // Checks armed by some runs alone
+  bit         watch_lost       = 1'b0;
+  bit         watch_config     = 1'b0;
+  bit         check_stream     = 1'b0;
+  bit         check_budget     = 1'b0;
+  bit         lost_noted       = 1'b0;
+  bit         config_noted     = 1'b0;
+  int         stream_gaps      = 0;
+
   function automatic logic [33:0] expected_word(input int sent_index, input int word);
     return out_words[sent_out[sent_index] * BLOCK_WORDS + word][33:0];
   endfunction
@@ -794,6 +810,14 @@ module mantis_tb;
         fail($sformatf("word %s withdrawn or changed without dsp_ready", word_text(last_word)));
     end
 
+    // one word in every cycle inside a block while dsp_ready is high
+    if (check_stream && !in_reset && in_block && dsp_ready && !dsp_valid) begin
+      stream_gaps++;
+      if (stream_gaps == 1)
+        fail($sformatf("block %0d word %0d: dsp_valid low inside the block with dsp_ready high",
+                       current_sent, word_index));
+    end
+
     if (!in_reset && dsp_valid && dsp_ready)
       take_word(dsp_tag, dsp_data);
 
@@ -832,6 +856,9 @@ module mantis_tb;
     sent_released[j]      = 1'b1;
     if (sent_last_cycle[j] >= 0 && core_cycle - sent_last_cycle[j] > max_block_cycles)
       max_block_cycles = core_cycle - sent_last_cycle[j];
+    if (check_budget && sent_last_cycle[j] >= 0 && core_cycle - sent_last_cycle[j] > BLOCK_BUDGET)
+      fail($sformatf("block %0d released %0d core cycles after its last byte, budget %0d", j,
+                     core_cycle - sent_last_cycle[j], BLOCK_BUDGET));
     if (sent_packet[j] >= 0) begin
       check_uncorrectable = 1'b1;
       uncorrectable_value = block_uncorrectable[sent_packet[j]];
@@ -846,6 +873,14 @@ module mantis_tb;
     if (status_shown()) begin
       if (scan_out[2])
         last_drop_cycle = core_cycle;
+      if (watch_lost && scan_out[2] && !lost_noted) begin
+        fail("scan_out[2] block lost set");
+        lost_noted = 1'b1;
+      end
+      if (watch_config && scan_out[3] && !config_noted) begin
+        fail("scan_out[3] config error set");
+        config_noted = 1'b1;
+      end
       if (scan_out[0] != last_done)
         note_release();
 
@@ -2010,62 +2045,258 @@ module mantis_tb;
   endtask
 
   // ==========================================================================
-  // Main
+  // Full rate, configuration tail, DSP resets and DSP rate
   // ==========================================================================
 
-  initial begin
-    real value;
+  // A part waits this long for its last block after the last byte
+  localparam real PART_WAIT_NS    = 1.0e6;
 
-    // settings
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    if ($value$plusargs("period_ns=%f", value))
-      core_period = value;
-    if ($value$plusargs("fe_ns=%f", value))
-      fe_period = value;
-    case (test_name)
-      "edc", "capacity", "config_errors", "cut_short": dsp_period = 25.0;
-      default: ;
-    endcase
-    if ($value$plusargs("dsp_ns=%f", value))
-      dsp_period = value;
-    fe_nominal  = fe_period;
-    dsp_nominal = dsp_period;
-    void'($urandom(seed));
-    fe_phase  = 1.0 + real'($urandom_range(17000)) / 1000.0;
-    dsp_phase = 1.0 + real'($urandom_range(37000)) / 1000.0;
+  // dsp_rst_n runs: core cycles with dsp_ready low after the second block's
+  // last byte, words of block 0 taken before the reset, the reset's delay
+  // after block 0's release, and the words that must then still be on their
+  // way for the window to hold some
+  localparam int  WAITING_CYCLES  = 12000;
+  localparam int  WAITING_WORDS   = 1000;
+  localparam real RELEASED_NS     = 3000.0;
+  localparam int  RELEASED_LEFT   = 64;
+  localparam real DSP_RESET_PHASE = 5.0;
 
-    case (test_name)
-      "backpressure", "mbist": case_name = "workload";
-      "march":                 case_name = "march";
-      "ready_toggle":          case_name = "conceal";
-      "resets":                case_name = "resets_stream";
-      "capture_stall":         case_name = "scan_enable";
-      default:                 case_name = test_name;
-    endcase
-    void'($value$plusargs("case=%s", case_name));
-    void'($value$plusargs("march=%s", march_parts));
-    $display("run %s, case %s, seed %0d, periods %0.3f / %0.3f / %0.3f ns",
-             test_name, case_name, seed, core_period, fe_period, dsp_period);
+  // Idle fe_clk cycles between blocks that hide a slow hand-over
+  localparam int  HAND_OVER_GAP   = 20;
 
-    for (int b = 0; b < 6; b++) begin
-      check_armed[b] = 1'b0;
-      check_value[b] = 1'b0;
-      check_cycle[b] = 0;
-    end
-    load_case(case_name);
-    deadline = 1.5e6 * real'(block_count + 4) + 4.0e6;
+  // Blocks of the part passed over at the DSP port
+  task automatic check_passed_over();
+    for (int j = 0; j < sent_count; j++)
+      if (sent_required[j] && sent_skipped[j])
+        fail($sformatf("block %0d (packet %0d) not delivered", j, sent_packet[j]));
+  endtask
 
+  task automatic finish_part();
+    wait_delivered(PART_WAIT_NS);
+    check_passed_over();
+    check_idle();
+    for (int j = 0; j < sent_count; j++)
+      if (sent_delivered[j] && !sent_released[j])
+        fail($sformatf("block %0d delivered without a release toggle", j));
+    if (stream_gaps > 0)
+      fail($sformatf("%0d dsp_clk cycles without a word inside blocks with dsp_ready high", stream_gaps));
+  endtask
+
+  // Block lost must rise once the core has cleared the DSP side
+  task automatic wait_lost(input string what);
+    longint start;
+    start = core_cycle;
+    while (!(status_shown() && scan_out[2]) && core_cycle - start < CLEAR_DELAY)
+      @(posedge core_clk);
+    if (!(status_shown() && scan_out[2]))
+      fail({what, ": scan_out[2] block lost not set"});
+    expect_dropped = 1'b1;
+  endtask
+
+  // Block B's type byte follows the last byte of block A, whose row 207
+  // pass 1 corrects
+  task automatic test_full_rate();
+    watch_lost = 1'b1;
+    send_range(0, in_count);
+    end_stream();
+    finish_part();
+  endtask
+
+  // A packet-less byte 100 idle cycles after a configuration packet, then the
+  // block 100 idle cycles later
+  task automatic test_config_stray();
+    int stray;
+    stray = block_first[0] - 1;
+    if (block_count != 1 || stray != 5 || in_bytes[stray][9] || in_bytes[0][9:0] != 10'h2C3)
+      fail("config_stray: case layout");
+    watch_lost   = 1'b1;
+    watch_config = 1'b1;
+    send_range(0, stray);
+    drive_idle(100);
+    send_range(stray, stray + 1);
+    drive_idle(100);
+    send_range(stray + 1, in_count);
+    end_stream();
+    finish_part();
+  endtask
+
+  // Both blocks decoded with dsp_ready low, then dsp_rst_n while block 0 is
+  // read out. Block 1 must follow whole with the discontinuity bit.
+  task automatic test_dsp_reset_waiting();
+    int first;
+    first = 0;
+    ready_mode      = READY_STALL;
+    stream_segments = 2;
+    run_stream();
+    while (core_cycle < sent_last_cycle[first + 1] + WAITING_CYCLES)
+      @(posedge core_clk);
+    if (!(status_shown() && scan_out[4]))
+      fail("dsp_reset_waiting: busy not set with both blocks in");
+
+    ready_mode = READY_ALWAYS;
+    wait (in_block && current_sent == first && word_index >= WAITING_WORDS);
+    @(posedge dsp_clk);
+    #(DSP_RESET_PHASE);
+    $display("dsp_rst_n at %0.3f ns, block %0d word %0d", $realtime, current_sent, word_index);
+    sent_required[first]    = 1'b0;
+    sent_checked[first + 1] = 1'b1;
+    pulse_reset(1'b0, 1'b1, RESET_NS);
+    expect_gap_bit = 1'b1;
+    wait_link(5000.0);
+    wait_lost("dsp_reset_waiting");
+    finish_part();
+  endtask
+
+  // dsp_rst_n shortly after block 0's release, with its last words still
+  // on their way, while block 1 arrives
+  task automatic test_dsp_reset_window();
+    int      first;
+    realtime limit;
+    first           = 0;
+    stream_segments = 2;
     fork
-      run_core_clock();
-      run_fe_clock();
-      run_dsp_clock();
-      run_ready();
-      run_watchdog();
+      run_stream();
     join_none
 
-    chip_reset((test_name == "resets") ? RESET_NS : 200.0);
-    case (test_name)
+    wait (sent_count > first && sent_released[first]);
+    #(RELEASED_NS);
+    @(posedge dsp_clk);
+    #(DSP_RESET_PHASE);
+    $display("dsp_rst_n at %0.3f ns, block %0d word %0d", $realtime, current_sent, word_index);
+    if (!(in_block && current_sent == first && word_index <= BLOCK_WORDS - RELEASED_LEFT))
+      fail($sformatf("dsp_reset_window: block %0d at word %0d as dsp_rst_n falls, %0d words left expected",
+                     first, word_index, RELEASED_LEFT));
+    sent_required[first]    = 1'b0;
+    sent_checked[first + 1] = 1'b1;
+    pulse_reset(1'b0, 1'b1, RESET_NS);
+    expect_gap_bit = 1'b1;
+    wait_link(5000.0);
+    wait_lost("dsp_reset_window");
+
+    limit = $realtime + 2.0e6;
+    while (stream_busy && $realtime < limit)
+      @(posedge core_clk);
+    finish_part();
+  endtask
+
+  // Pass 2 runs on every row of a DSD block
+  task automatic test_pass2_budget();
+    watch_lost   = 1'b1;
+    check_budget = 1'b1;
+    send_range(0, in_count);
+    end_stream();
+    finish_part();
+  endtask
+
+  // 408 short runs interpolated in one LPCM block
+  task automatic test_conceal_rate();
+    watch_lost   = 1'b1;
+    check_stream = 1'b1;
+    send_range(0, in_count);
+    end_stream();
+    finish_part();
+  endtask
+
+  // Three mono blocks at the full input rate, with 15 of every 16 samples
+  // interpolated. Every last row fails pass 1, so a few idle cycles go
+  // before each type byte to keep the full_rate hand-over out of this run.
+  task automatic test_conceal_budget();
+    watch_lost       = 1'b1;
+    check_stream     = 1'b1;
+    check_budget     = 1'b1;
+    gap_before_start = HAND_OVER_GAP;
+    send_range(0, in_count);
+    end_stream();
+    finish_part();
+  endtask
+
+  // ==========================================================================
+  // Parts
+  // ==========================================================================
+
+  // A run lists its parts with commas. Each part after the first starts from
+  // both resets, with the bench's settings back at their start values.
+  string part_names [$];
+  bit    part_closed = 1'b0;
+
+  task automatic split_names(input string text);
+    int first;
+    first = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        part_names.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+  endtask
+
+  function automatic bit fresh_part(input string name);
+    return name inside {"full_rate", "config_stray", "dsp_reset_waiting", "dsp_reset_window",
+                        "pass2_budget", "conceal_rate", "conceal_budget"};
+  endfunction
+
+  task automatic clear_state();
+    sent_count       = 0;
+    next_sent        = 0;
+    words_taken      = 0;
+    in_block         = 1'b0;
+    after_reset      = 1'b0;
+    expect_gap_bit   = 1'b0;
+    outside_noted    = 1'b0;
+    last_drop_cycle  = -1;
+    release_queue.delete();
+    release_ignore   = 1'b0;
+    status_model     = 1'b1;
+    default_required = 1'b1;
+    expect_dropped   = 1'b0;
+    expect_config    = 1'b0;
+    for (int b = 0; b < 6; b++)
+      check_armed[b] = 1'b0;
+    check_uncorrectable = 1'b0;
+    packet_type      = -1;
+    open_sent        = -1;
+    gap_before_start = 0;
+    gap_after_start  = 0;
+    stream_abort     = -1;
+    mark_required    = 1'b0;
+    marked_sent      = -1;
+    stream_next      = 0;
+    stream_segments  = 0;
+    ready_mode       = READY_ALWAYS;
+    ready_percent    = 50;
+    watch_lost       = 1'b0;
+    watch_config     = 1'b0;
+    check_stream     = 1'b0;
+    check_budget     = 1'b0;
+    lost_noted       = 1'b0;
+    config_noted     = 1'b0;
+    stream_gaps      = 0;
+    blocks_started   = 0;
+    blocks_delivered = 0;
+    blocks_skipped   = 0;
+    blocks_abandoned = 0;
+    word_errors      = 0;
+    releases         = 0;
+    status_checks    = 0;
+    uncorrectable_checks = 0;
+    max_block_cycles = 0;
+  endtask
+
+  task automatic close_part();
+    if (part_closed)
+      return;
+    part_closed = 1'b1;
+    if (part_names.size() < 2)
+      return;
+    print_summary();
+    if (errors == part_errors)
+      $display("part %s: PASS", test_name);
+    else
+      $display("part %s: FAIL, %0d errors", test_name, errors - part_errors);
+    part_errors = errors;
+  endtask
+
+  task automatic run_part(input string name);
+    case (name)
       "workload":      test_workload();
       "ready_toggle":  test_ready_toggle();
       "backpressure":  test_backpressure();
@@ -2074,7 +2305,7 @@ module mantis_tb;
       "march":         test_marches();
       "capture_stall", "scan_enable": begin
         probe_chains();
-        test_scan_clocks(test_name == "capture_stall", test_name == "scan_enable");
+        test_scan_clocks(name == "capture_stall", name == "scan_enable");
       end
       // A packet's status shows between the next type byte and the fields after it
       "config_errors": begin
@@ -2087,9 +2318,94 @@ module mantis_tb;
       "formats":       test_formats();
       "edc", "passthrough", "capacity":
         test_stream();
+      "full_rate":         test_full_rate();
+      "config_stray":      test_config_stray();
+      "dsp_reset_waiting": test_dsp_reset_waiting();
+      "dsp_reset_window":  test_dsp_reset_window();
+      "pass2_budget":      test_pass2_budget();
+      "conceal_rate":      test_conceal_rate();
+      "conceal_budget":    test_conceal_budget();
       default:
-        fail({"unknown run ", test_name});
+        fail({"unknown run ", name});
     endcase
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    real value;
+    real fe_setting;
+    real dsp_setting;
+    bit  dsp_given;
+
+    // settings
+    void'($value$plusargs("test=%s", run_name));
+    split_names(run_name);
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("period_ns=%f", value))
+      core_period = value;
+    if ($value$plusargs("fe_ns=%f", value))
+      fe_period = value;
+    fe_setting = fe_period;
+    dsp_given  = $value$plusargs("dsp_ns=%f", dsp_setting);
+    void'($urandom(seed));
+    fe_phase  = 1.0 + real'($urandom_range(17000)) / 1000.0;
+    dsp_phase = 1.0 + real'($urandom_range(37000)) / 1000.0;
+    for (int b = 0; b < 6; b++) begin
+      check_armed[b] = 1'b0;
+      check_value[b] = 1'b0;
+      check_cycle[b] = 0;
+    end
+
+    foreach (part_names[p]) begin
+      test_name = part_names[p];
+      fe_period = fe_setting;
+      case (test_name)
+        "edc", "capacity", "config_errors", "cut_short": dsp_period = 25.0;
+        default:                                         dsp_period = 40.0;
+      endcase
+      if (dsp_given)
+        dsp_period = dsp_setting;
+      fe_nominal  = fe_period;
+      dsp_nominal = dsp_period;
+
+      case (test_name)
+        "backpressure", "mbist":                 case_name = "workload";
+        "march":                                 case_name = "march";
+        "ready_toggle":                          case_name = "conceal";
+        "resets", "dsp_reset_waiting",
+        "dsp_reset_window":                      case_name = "resets_stream";
+        "capture_stall":                         case_name = "scan_enable";
+        default:                                 case_name = test_name;
+      endcase
+      if (part_names.size() == 1)
+        void'($value$plusargs("case=%s", case_name));
+      void'($value$plusargs("march=%s", march_parts));
+      $display("run %s, case %s, seed %0d, periods %0.3f / %0.3f / %0.3f ns",
+               test_name, case_name, seed, core_period, fe_period, dsp_period);
+
+      load_case(case_name);
+      deadline = $realtime + 1.5e6 * real'(block_count + 4) + 4.0e6;
+      part_closed = 1'b0;
+      if (p == 0) begin
+        fork
+          run_core_clock();
+          run_fe_clock();
+          run_dsp_clock();
+          run_ready();
+          run_watchdog();
+        join_none
+        chip_reset((test_name == "resets" || fresh_part(test_name)) ? RESET_NS : 200.0);
+      end
+      else begin
+        reset_chip();
+        clear_state();
+      end
+      run_part(test_name);
+      close_part();
+    end
     finish_run();
   end
 
