@@ -122,6 +122,7 @@ module mantis_tb;
   real     dsp_phase   = 11.731;
   int      errors      = 0;
   int      part_errors = 0;
+  realtime part_start  = 0.0;
   bit      finished    = 1'b0;
   realtime deadline    = 20.0e6;
 
@@ -1050,7 +1051,7 @@ module mantis_tb;
     $display("summary %s: %0d words checked, %0d word errors, %0d releases, %0d status checks",
              test_name, words_taken, word_errors, releases, status_checks + uncorrectable_checks);
     $display("summary %s: largest block cycles %0d, %0.1f us simulated",
-             test_name, max_block_cycles, $realtime / 1000.0);
+             test_name, max_block_cycles, ($realtime - part_start) / 1000.0);
   endtask
 
   // ==========================================================================
@@ -2389,6 +2390,7 @@ module mantis_tb;
       load_case(case_name);
       deadline = $realtime + 1.5e6 * real'(block_count + 4) + 4.0e6;
       part_closed = 1'b0;
+      part_start  = $realtime;
       if (p == 0) begin
         fork
           run_core_clock();
