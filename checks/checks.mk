@@ -197,9 +197,16 @@ workload-activity-%: check-netlist
 # report's; an empty SIGNOFF_REPORT leaves the router's alone
 SIGNOFF_REPORT ?= $(BUILD)/signoff/full/report.json
 
+# The drop is solved at the slow corner, where every target stands, with the
+# sign-off's parasitics of that corner
+IR_CORNER ?= slow
+IR_SUPPLY ?= 1.08
+IR_SPEF   ?= $(PORT_SPEF_DIR)/slow_1p08V_125C.spef
+
 # $(1) activity, $(2) its files, $(3) the design's scope, $(4) the mode
 define ir_drop
-	@CHECK_CORNER=typ FLOW_SCRIPTS=flow CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_DIR=$(CHECK_DIR) \
+	@CHECK_CORNER=$(IR_CORNER) IR_SUPPLY=$(IR_SUPPLY) FLOW_SCRIPTS=flow CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(IR_SPEF) \
+	CHECK_DIR=$(CHECK_DIR) \
 	IR_NAME=$(1) IR_ACTIVITY="$(2)" IR_STARTS="$(WORKLOAD_STARTS)" IR_SCOPE=$(3) IR_SDC=$(4) \
 	  $(ROUTER) -exit checks/ir_drop.tcl > $(CHECK_DIR)/ir_$(1).log 2>&1; status=$$?; \
 	  grep -E '^(sources|activity|power|ir_drop)' $(CHECK_DIR)/ir_$(1).log; \
@@ -209,10 +216,11 @@ endef
 
 check-ir: shift-activity workload-activity
 	$(call need_file,$(CHECK_DEF))
+	$(call need_file,$(IR_SPEF))
 	@rm -f $(CHECK_DIR)/ir_power_*.json $(CHECK_DIR)/ir_voltage_*.csv $(CHECK_DIR)/ir_result.json
 	$(call ir_drop,shift,$(CHECK_DIR)/shift.vcd,scan_shift_tb/dut,constraints/shift.sdc)
 	$(call ir_drop,workload,$(WORKLOAD_SAIFS),mantis_tb/dut,constraints/func.sdc)
-	python3 checks/ir_verdict.py $(CHECK_DIR) shift workload $(addprefix workload_,$(WORKLOAD_STARTS)) \
+	python3 checks/ir_verdict.py $(CHECK_DIR) shift workload $(addprefix workload_,$(WORKLOAD_STARTS)) --supply $(IR_SUPPLY) \
 	  $(if $(SIGNOFF_REPORT),--signoff-report workload=$(SIGNOFF_REPORT)) 2>&1 | tee $(CHECK_DIR)/ir.txt; \
 	  test $${PIPESTATUS[0]} -eq 0 || { echo "check-ir: FAIL (logs in $(CHECK_DIR))"; exit 1; }
 

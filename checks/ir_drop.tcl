@@ -2,7 +2,7 @@
 # ir_drop.tcl   Static drop on both rails for each activity
 # ----------------------------------------------------------------------------
 
-set supply       1.2
+set supply       $::env(IR_SUPPLY)
 set min_coverage 0.95
 set name         $::env(IR_NAME)
 set files        $::env(IR_ACTIVITY)

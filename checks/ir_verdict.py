@@ -10,7 +10,6 @@ import sys
 
 LIMIT_PCT = 2.0
 MARGIN    = 1.25
-SUPPLY    = 1.2
 RAILS     = ("VDD", "VSS")
 REGIONS   = (("south-west", "south", "south-east"),
              ("west", "centre", "east"),
@@ -40,7 +39,7 @@ def signoff_core_mw(path):
         raise CheckError(f"no core power in the sign-off report {path} ({error})")
 
 
-def worst_pin(path, rail):
+def worst_pin(path, rail, supply):
     worst = None
     pins = 0
     try:
@@ -56,7 +55,7 @@ def worst_pin(path, rail):
                     x, y, volts = float(fields[3]), float(fields[4]), float(fields[5])
                 except ValueError:
                     raise CheckError(f"cannot read '{line.strip()}' in {path}")
-                drop = SUPPLY - volts if rail == "VDD" else volts
+                drop = supply - volts if rail == "VDD" else volts
                 if worst is None or drop > worst[0]:
                     worst = (drop, fields[0], x, y)
                 pins += 1
@@ -105,7 +104,11 @@ def main():
     parser.add_argument("check_dir")
     parser.add_argument("activities", nargs="+")
     parser.add_argument("--signoff-report", metavar="ACTIVITY=REPORT", default="")
+    parser.add_argument("--supply", type=float, required=True, help="VDD of the solved corner in volts")
     arguments = parser.parse_args()
+    supply = arguments.supply
+    if not supply > 0.0:
+        raise CheckError(f"supply of {supply} V")
     check_dir, names = arguments.check_dir, arguments.activities
 
     own = {name: core_power_mw(f"{check_dir}/ir_power_{name}.json") for name in names}
@@ -134,14 +137,14 @@ def main():
     for name in names:
         scale = target_mw / own[name]
         for rail in RAILS:
-            (drop, instance, x, y), pins = worst_pin(f"{check_dir}/ir_voltage_{name}_{rail}.csv", rail)
+            (drop, instance, x, y), pins = worst_pin(f"{check_dir}/ir_voltage_{name}_{rail}.csv", rail, supply)
             macro, distance = nearest_macro(macros, x, y)
             rows.append({
                 "activity": name, "rail": rail, "core_mw": round(own[name], 3),
                 "scale": round(scale, 4), "pins": pins,
                 "drop_mv": round(1000.0 * drop, 3),
                 "scaled_mv": round(1000.0 * drop * scale, 3),
-                "scaled_pct": round(100.0 * drop * scale / SUPPLY, 3),
+                "scaled_pct": round(100.0 * drop * scale / supply, 3),
                 "instance": instance.replace("\\", ""), "x": x, "y": y,
                 "region": region(die, x, y), "macro": macro, "macro_um": round(distance, 1),
             })
