@@ -26,6 +26,7 @@ module conceal
   localparam int CHANNELS = 6;
   localparam int PREFETCH_DEPTH = 48;
   localparam int SEARCHES = 8;
+  localparam int START_FILL = 44;
 
   localparam logic [1:0] MODE_INTERP = 2'd1;
   localparam logic [1:0] MODE_MUTE   = 2'd2;
@@ -223,11 +224,15 @@ module conceal
   logic        wide;
   logic [23:0] keep_mask;
 
+  logic        head_block_mark;
   logic        block_mark;
   logic        sample_pass;
   logic        sample_interp;
   logic        sample_mute_new;
   logic        run_wait;
+  logic        first_entry;
+  logic        start_hold;
+  logic [5:0]  marks_ahead;
   logic        scan_done;
   logic        scan_found;
   logic [2:0]  scan_channel;
@@ -294,9 +299,10 @@ module conceal
   assign sample_pass = head_valid && head_kind == ENTRY_SAMPLE && !head_flag;
 
   // a run start waits here for its search, which began at the fetch
-  assign consume = advance && head_valid && !run_wait;
+  assign consume = advance && head_valid && !run_wait && !start_hold;
 
-  assign block_mark = consume && (head_kind == ENTRY_START || head_kind == ENTRY_END);
+  assign head_block_mark = head_kind == ENTRY_START || head_kind == ENTRY_END;
+  assign block_mark = consume && head_block_mark;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -383,6 +389,30 @@ module conceal
             fetch_clean[c] <= 1'b1;
         end
       end
+    end
+  end
+
+  // Block start hold. The entry after a block's START waits until START_FILL
+  // entries are buffered behind it, so that the searches of the block's first
+  // runs end before the head reaches them. A block end in the buffer, or eight
+  // searches that stop the fetch, let it go at once.
+  assign start_hold = first_entry && head_valid && !head_block_mark
+                   && prefetch_count < 6'(START_FILL)
+                   && marks_ahead == 6'd0 && search_count != 4'(SEARCHES);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_entry <= 1'b0;
+      marks_ahead <= '0;
+    end else if (clear) begin
+      first_entry <= 1'b0;
+      marks_ahead <= '0;
+    end else begin
+      if (consume)
+        first_entry <= head_kind == ENTRY_START;
+      marks_ahead <= marks_ahead
+                   + 6'(main_return && (return_kind == ENTRY_START || return_kind == ENTRY_END))
+                   - 6'(block_mark);
     end
   end
 
