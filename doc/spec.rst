@@ -137,7 +137,9 @@ one erased row per cycle in a single-cycle loop. Interpolation, from the entry
 at the head of the prefetch buffer (section 3.5) to the word entering
 ``out_fifo``, takes 6 core cycles. A window read reaches the head 4 cycles
 after its address at the earliest, so an entry read into an empty prefetch
-buffer enters ``out_fifo`` at most 10 core cycles after its read.
+buffer enters ``out_fifo`` at most 10 core cycles after its read. The first
+entry after a block's START is the exception, since it waits at the head for
+the prefetch buffer to fill (section 3.5).
 
 3. Memories
 ===========
@@ -219,6 +221,26 @@ the port. The head takes a 16-bit entry every 2.1 cycles at the DSP rate, so
 the 48 entries buffered ahead of the first run last about 100 cycles. The
 eight searches hold the six runs of that frame and one more for each of the
 two in-order reads in flight.
+
+At a block's start the prefetch buffer is empty and ``readout`` writes the
+block's entries at most one a cycle, so a run that starts among the first
+entries would reach the head long before its search ends. The head therefore
+holds the first entry after START until T = 44 entries are buffered behind
+it. The entry goes earlier when a block end has been fetched, because no more
+entries of the block follow, or when all eight searches are taken, because
+the fetch stops then. The hold delays a block's first header by at least 44
+core cycles, and by more while searches share the port with the fetch.
+
+T follows from the earliest run start of a 16-bit block, the fourth entry
+after START, which follows the two header entries and an unflagged sample.
+Its search ends at most 3L + 1 = 46 cycles after its fetch (L = 15), and the
+run's first word enters ``out_fifo`` 6 cycles later. The T − 3 entries
+fetched after it take at least as many cycles, so that word enters
+``out_fifo`` at most 54 − T cycles after the hold ends. The first header
+enters ``out_fifo`` 6 cycles after the hold ends and leaves the DSP port one
+dsp_clk period (4.2 core cycles) ahead of that word, which gives
+T ≥ 43.8. With three or more channels, the next sample of a long run can lie
+beyond the buffered entries, and its search then also waits for ``readout``.
 
 4. Throughput budget
 ====================
