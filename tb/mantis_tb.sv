@@ -1503,12 +1503,15 @@ module mantis_tb;
   // The idle part marches with every block delivered, so there block lost
   // must stay clear and the next block carries the model's discontinuity bit.
   // The early part uses the case's second block and sends it again as soon
-  // as the input path takes bytes after the march.
+  // as the input path takes bytes after the march. The readout and pass-2
+  // parts meet a block being read out, so the DSP holds a word as the march
+  // starts, and only that word may leave during the march.
 
   // The front end runs at 100 MHz to keep the run short. The core takes a
   // byte per cycle, and a pass-1 correction (50 cycles) fits in a row (191
-  // cycles), so in_fifo does not fill. BLOCK_GAP covers the hand-over that
-  // waits for the correction of row 207.
+  // cycles), so in_fifo does not fill. BLOCK_GAP lets the previous block pass
+  // to the outer decoder after the correction of row 207, so that the next
+  // block acquires its buffer at its first byte.
   localparam real MARCH_FE_NS   = 10.0;
   localparam int  BLOCK_GAP     = 100;
   localparam int  FOLLOW_CYCLES = 200;
@@ -1517,26 +1520,29 @@ module mantis_tb;
   localparam real FOLLOW_NS     = 2.0e6;
 
   // Aims in core cycles from the one in which the bench drives the last byte
-  // of a row or of the block, measured on the RTL at MARCH_FE_NS. bist_active
-  // rises 3 cycles after bist_en. The pass-1 corrections of rows 3, 40 and 207
-  // run from 11 to 53 cycles after their row's last byte, the outer pass from
-  // 57 to 4,655 cycles after the block's last byte and pass 2 from there to
-  // 6,226.
+  // of a row or of the block, measured on the release 1.3 RTL in the mbist
+  // run at MARCH_FE_NS. bist_active rises 3 cycles after bist_en. The pass-1
+  // corrections of rows 3, 40 and 207 run from 10 to 52 cycles after their
+  // row's last byte, and the outer pass from 56 to 4,654 cycles after the
+  // block's last byte. Pass 2 then runs to 6,225 beside the readout, whose
+  // first header reaches the DSP port at 4,956.
   localparam int  INGEST_ROW    = 3;
   localparam int  READOUT_ROW   = 40;
   localparam int  JOB_AIM       = 28;
   localparam int  OUTER_AIM     = 2000;
-  localparam int  PASS2_AIM     = 5400;
 
-  // The block's first header reaches the DSP port this long after its last
-  // byte. A change in the decoders' timing moves the aims and this sum alike,
-  // so every part checks it on the block sent after its march.
-  localparam int  FIRST_WORD_CYCLES = 6515;
-  localparam int  FIRST_WORD_SLACK  = 12;
+  // The pass-2 aim follows the first header of block 0, which the run
+  // measures on the first block that no march meets. A change in the
+  // decoders' timing moves the header and pass 2 alike, and every later block
+  // sent after a march must match the measured header.
+  localparam int  PASS2_AFTER_HEADER = 450;
+  localparam int  FIRST_WORD_SLACK   = 12;
 
-  // Readout part: words taken before the DSP holds one, and cycles it holds
-  // that word into the march
+  // Readout and pass-2 parts: words taken before the DSP holds one, cycles
+  // ahead of the pass-2 aim at which the DSP stops taking words, and cycles
+  // it holds its word into the march
   localparam int  HOLD_WORD     = 200;
+  localparam int  HOLD_LEAD     = 10;
   localparam int  HOLD_CYCLES   = 2000;
 
   // Arrival part: block bytes sent from this cycle of the march on
@@ -1544,15 +1550,17 @@ module mantis_tb;
   localparam int  ARRIVAL_BYTES = 4000;
 
   // Early part: the case's second block, the march aim after the block's
-  // row 0, cycles from the bist_en fall to the next copy's type byte, and
-  // that copy's first header after its last byte
-  localparam int  EARLY_PACKET      = 1;
-  localparam int  EARLY_AIM         = 10;
-  localparam int  EARLY_DELAY       = 10;
-  localparam int  EARLY_WORD_CYCLES = 5623;
+  // row 0, and cycles from the bist_en fall to the next copy's type byte.
+  // That block's first header comes EARLY_WORD_LEAD cycles after that of
+  // block 0 (release 1.3 RTL, mbist run).
+  localparam int  EARLY_PACKET    = 1;
+  localparam int  EARLY_AIM       = 10;
+  localparam int  EARLY_DELAY     = 10;
+  localparam int  EARLY_WORD_LEAD = 76;
 
-  string  march_parts = "all";
-  int     follow_sent = -1;
+  string  march_parts      = "all";
+  int     follow_sent      = -1;
+  longint header_reference = -1;
 
   function automatic bit march_selected(input string name);
     return march_parts == "all" || march_parts == name;
@@ -1579,8 +1587,8 @@ module mantis_tb;
     expect_dropped = 1'b1;
   endtask
 
-  // The block sent after the last march must be out, with its first header
-  // at the measured time
+  // The block sent after the last march must be out. The first such block of
+  // packet 0 sets the header reference, and every later one must match it.
   task automatic check_follow(input string what);
     longint cycles;
     longint measured;
@@ -1590,8 +1598,19 @@ module mantis_tb;
       fail($sformatf("%s: block %0d sent after the previous march not delivered", what, follow_sent));
       return;
     end
-    cycles   = sent_header_cycle[follow_sent] - sent_last_cycle[follow_sent];
-    measured = (sent_packet[follow_sent] == EARLY_PACKET) ? EARLY_WORD_CYCLES : FIRST_WORD_CYCLES;
+    cycles = sent_header_cycle[follow_sent] - sent_last_cycle[follow_sent];
+    if (header_reference < 0 && sent_packet[follow_sent] != EARLY_PACKET) begin
+      header_reference = cycles;
+      $display("FIGURE march_header_cycles %0d", cycles);
+      return;
+    end
+    if (header_reference < 0) begin
+      fail($sformatf("%s: no header reference before block %0d", what, follow_sent));
+      return;
+    end
+    measured = header_reference;
+    if (sent_packet[follow_sent] == EARLY_PACKET)
+      measured += EARLY_WORD_LEAD;
     if (cycles < measured - FIRST_WORD_SLACK || cycles > measured + FIRST_WORD_SLACK)
       fail($sformatf("%s: first header %0d cycles after the last byte, %0d measured; the march aims need measuring again",
                      what, cycles, measured));
@@ -1725,6 +1744,51 @@ module mantis_tb;
     send_follow();
   endtask
 
+  // The DSP takes its held word, and the stream must then stop: exactly that
+  // word leaves during the march
+  task automatic release_held(input string what);
+    realtime limit;
+    int      taken;
+    repeat (HOLD_CYCLES)
+      @(posedge core_clk);
+    if (!dsp_valid)
+      fail({what, ": held word withdrawn during the march"});
+    taken      = words_taken;
+    ready_mode = READY_ALWAYS;
+    limit      = $realtime + 10.0 * dsp_period;
+    while (dsp_valid && $realtime < limit)
+      @(dsp_sample);
+    if (dsp_valid)
+      fail({what, ": the stream goes on during the march"});
+    else if (words_taken != taken + 1)
+      fail($sformatf("%s: %0d words taken after the held one was released, expected 1", what,
+                     words_taken - taken));
+    @(dsp_sample);
+    bist_quiet = 1'b1;
+  endtask
+
+  // Pass 2 runs beside the readout of the same block, so the DSP holds a word
+  // of it as the march starts
+  task automatic march_pass2();
+    int     copy;
+    longint aim;
+    copy = sent_count;
+    send_range(segment_first(0), segment_last(0));
+    end_stream();
+    check_follow("pass2");
+    aim = sent_last_cycle[copy] + header_reference + PASS2_AFTER_HEADER;
+    while (core_cycle < aim - HOLD_LEAD)
+      @(posedge core_clk);
+    ready_mode = READY_STALL;
+    raise_bist("pass2", aim, 1'b0);
+    if (!(dsp_valid && in_block && current_sent == copy))
+      fail("pass2: no word of the block held at the DSP port as the march starts");
+    drop_in_flight(copy);
+    release_held("pass2");
+    finish_march("pass2", 1'b1);
+    send_follow();
+  endtask
+
   // The DSP holds a word of the block being read out while the next copy
   // arrives. The march starts in that copy's correction of row 40, and the
   // held word must stay until the DSP takes it.
@@ -1737,23 +1801,10 @@ module mantis_tb;
     end
 
   task automatic march_readout();
-    realtime limit;
     hold_sent = sent_count;
     send_block();
     send_into_row("readout", READOUT_ROW, 1'b1);
-
-    repeat (HOLD_CYCLES)
-      @(posedge core_clk);
-    if (!dsp_valid)
-      fail("readout: held word withdrawn during the march");
-    ready_mode = READY_ALWAYS;
-    limit      = $realtime + 10.0 * dsp_period;
-    while (dsp_valid && $realtime < limit)
-      @(dsp_sample);
-    if (dsp_valid)
-      fail("readout: the stream goes on during the march");
-    @(dsp_sample);
-    bist_quiet = 1'b1;
+    release_held("readout");
     finish_march("readout", 1'b1);
     send_follow();
   endtask
@@ -1820,13 +1871,8 @@ module mantis_tb;
     drive_idle(BLOCK_GAP);
   endtask
 
-  // The parts on a fresh chip, with the march case
-  task automatic test_marches();
-    if (!(march_parts inside {"all", "outer", "ingest", "arrival", "pass1", "pass2", "readout", "idle",
-                              "early"})) begin
-      fail({"unknown march part ", march_parts});
-      return;
-    end
+  // Fresh chip with the march case
+  task automatic march_setup();
     load_case("march");
     reset_chip();
     status_model     = 1'b1;
@@ -1838,6 +1884,32 @@ module mantis_tb;
     fe_period        = MARCH_FE_NS;
     dsp_period       = FAST_DSP_NS;
     follow_sent      = -1;
+    header_reference = -1;
+  endtask
+
+  task automatic march_teardown();
+    wait_follow("last march");
+    wait_delivered(3.0e6);
+    check_idle();
+    fe_period  = fe_nominal;
+    dsp_period = dsp_nominal;
+  endtask
+
+  // Header reference from a block of its own
+  task automatic march_reference();
+    send_follow();
+    wait_follow("reference");
+  endtask
+
+  task automatic test_marches();
+    if (!(march_parts inside {"all", "outer", "ingest", "arrival", "pass1", "pass2", "readout", "idle",
+                              "early"})) begin
+      fail({"unknown march part ", march_parts});
+      return;
+    end
+    march_setup();
+    if (!march_selected("outer"))
+      march_reference();
 
     if (march_selected("outer"))
       march_after_block("outer", OUTER_AIM);
@@ -1848,19 +1920,14 @@ module mantis_tb;
     if (march_selected("pass1"))
       march_after_block("pass1", JOB_AIM);
     if (march_selected("pass2"))
-      march_after_block("pass2", PASS2_AIM);
+      march_pass2();
     if (march_selected("readout"))
       march_readout();
     if (march_selected("idle"))
       march_idle();
     if (march_selected("early"))
       march_early();
-
-    wait_follow("last march");
-    wait_delivered(3.0e6);
-    check_idle();
-    fe_period  = fe_nominal;
-    dsp_period = dsp_nominal;
+    march_teardown();
   endtask
 
   // ==========================================================================
@@ -1874,12 +1941,13 @@ module mantis_tb;
   // The outer pass takes about 4,650 cycles. Pulses of all three clocks cover
   // its first 4,200, and rounds of one such pulse and a row read on scan_clk_a
   // alone cover the rest and the first pass-2 request. The quiet time after
-  // capture exceeds the block's whole decode (about 6,400 cycles), so a block
-  // that missed the stall still comes out within it and fails the run.
+  // capture runs with the DSP at FAST_DSP_NS and exceeds the release of a
+  // block that missed the stall, at most about 17,500 cycles after capture
+  // (release 1.3 RTL, capture_stall run without the rounds).
   localparam int SETTLE_PULSES  = 4200;
   localparam int CAPTURE_ROUNDS = 900;
   localparam int ROW_PULSES     = 26;
-  localparam real STALL_NS      = 100000.0;
+  localparam int STALL_CYCLES   = 22000;
 
   // Short pulses, because the functional clocks keep running unselected and
   // their edges cost simulation time
@@ -1890,14 +1958,16 @@ module mantis_tb;
   // ends 8 pulses after the take, and a byte takes 6 pulses from the pins to
   // pass 1. A change in the decoders' timing moves these, and the scan_en pulse
   // would then miss the search without a visible effect. Block 1's first header
-  // reaches the DSP port HEADER_CYCLES after its last byte, counted in pulses
-  // and then core cycles, and moves with them, so the run checks it instead.
+  // after its last byte, counted in pulses and then core cycles, moves with
+  // them, so the run checks it instead. The header comes HEADER_LEAD cycles
+  // after the march case's header reference (release 1.3 RTL, mbist run), so
+  // that a change in the readout or concealment latency moves both alike.
   localparam int PASS2_TAKE     = 4672;
   localparam int ROW_END_AFTER  = 8;
   localparam int BYTE_PULSES    = 6;
   localparam int SEARCH_MIDDLE  = 25;
   localparam int STARTED_BYTES  = 7;
-  localparam int HEADER_CYCLES  = 6266;
+  localparam int HEADER_LEAD    = 0;
   localparam int HEADER_SLACK   = 4;
 
   int scan_count = 0;
@@ -1937,11 +2007,13 @@ module mantis_tb;
 
   // After each pulse of all three clocks, scan_clk_a alone runs a row read.
   // The first pass-2 row is then read at edges that the buffers never see, no
-  // read data returns, and pass 2 waits until the chip is reset.
+  // read data returns, and pass 2 waits until the chip is reset. The readout
+  // runs beside pass 2, so the sectors that pass 2 has passed can leave and
+  // are checked word for word, but the block must not be released.
   task automatic test_capture_stall();
-    realtime quiet_end;
-    bit      done;
-    int      stalled;
+    longint quiet_end;
+    bit     done;
+    int     stalled;
 
     status_model     = 1'b0;
     default_required = 1'b0;
@@ -1958,19 +2030,18 @@ module mantis_tb;
     end
     set_test_mode(1'b0);
     ready_mode = READY_ALWAYS;
+    dsp_period = FAST_DSP_NS;
 
-    // busy, no release and no word
-    quiet_end = $realtime + STALL_NS;
+    // busy and no release
+    quiet_end = core_cycle + STALL_CYCLES;
     done      = scan_out[0];
-    while ($realtime < quiet_end) begin
+    while (core_cycle < quiet_end && scan_out[0] == done && !sent_delivered[stalled])
       @(posedge core_clk);
-      if (dsp_valid) begin
-        fail("capture stall: a word left after pass-2 reads that the buffers missed");
-        break;
-      end
-    end
     if (scan_out[4] != 1'b1 || scan_out[0] != done)
       fail($sformatf("capture stall: scan_out = %06b, expected busy and no release", scan_out));
+    else if (sent_delivered[stalled])
+      fail("capture stall: the block left whole after pass-2 reads that the buffers missed");
+    dsp_period = dsp_nominal;
 
     // the reset loses the block, which a later copy must not be taken for
     reset_chip();
@@ -1992,6 +2063,7 @@ module mantis_tb;
     int     pulses;
     longint resumed;
     longint cycles;
+    longint measured;
 
     second     = block_first[0] + PACKET_BYTES;
     first_sent = sent_count;
@@ -2022,17 +2094,25 @@ module mantis_tb;
     dsp_period = dsp_nominal;
 
     // block 1's first header, counted in capture pulses and then core cycles
-    cycles = pulses + sent_header_cycle[first_sent] - resumed;
-    if (cycles < HEADER_CYCLES - HEADER_SLACK || cycles > HEADER_CYCLES + HEADER_SLACK)
+    cycles   = pulses + sent_header_cycle[first_sent] - resumed;
+    measured = header_reference + HEADER_LEAD;
+    if (cycles < measured - HEADER_SLACK || cycles > measured + HEADER_SLACK)
       fail($sformatf("scan enable: first header %0d cycles after the last byte, %0d measured; PASS2_TAKE and the counts after it need measuring again",
-                     cycles, HEADER_CYCLES));
+                     cycles, measured));
   endtask
 
-  // Both parts on a fresh chip, with the scan_enable case
+  // Both parts on a fresh chip, with the scan_enable case. Run without the
+  // marches, the scan_enable part first takes the march case's header
+  // reference.
   task automatic test_scan_clocks(input bit stall, input bit enable);
     if (chains_found) begin
       $display("scan chains found: capture runs with the scan clocks apart left out");
       return;
+    end
+    if (enable && header_reference < 0) begin
+      march_setup();
+      march_reference();
+      march_teardown();
     end
     load_case("scan_enable");
     if (stall) begin
