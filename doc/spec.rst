@@ -489,7 +489,8 @@ netlist. The sizes that the layout uses are listed below (run full-3, commit
    ======================================  ===============
 
 The die outline is fixed at this size from the RTL freeze on, and the
-sign-off holds it to at most 13,340,000 um2.
+sign-off holds it to at most 13,340,000 um2. The netlist of release 1.3,
+about 101,000 cells after synthesis, fills the same core to 56.5%.
 
 7.2 Bands and channels
 ----------------------

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# size_core.tcl   Die and core size from the netlist's area
+# size_core.tcl   Fixed die and core, and the netlist's utilization
 # ----------------------------------------------------------------------------
 #
 # Reads SIZE_NETLIST and writes DIE_AREA and CORE_AREA to SIZE_OUTPUT.
@@ -21,7 +21,6 @@ link_design mantis_chip
 # ----------------------------------------------------------------------------
 
 # Utilization counts every flop as its scan twin, which the layout puts in
-set utilization 0.54
 set db [ord::get_db]
 set cell_area  0.0
 set macro_area 0.0
@@ -44,24 +43,21 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Core and die
 # ----------------------------------------------------------------------------
 
-set site_width 0.48
-set row_height 3.78
-set side       [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
-set core_width  [expr {round($side / $site_width) * $site_width}]
-set core_height [expr {round($side / $row_height) * $row_height}]
-
-# Seal ring and bond pads (140 um), pads (180 um), core ring and its
-# clearance to the pads (50 um)
-set margin 370.0
-set die    [expr {ceil(max($core_width, $core_height) + 2 * $margin)}]
-set core_x [expr {round(($die - $core_width) / 2 / $site_width) * $site_width}]
-set core_y [expr {round(($die - $core_height) / 2 / $row_height) * $row_height}]
+# The outline was sized at the RTL freeze from a netlist of 91,850 cells at
+# 54% and is fixed since: the sign-off holds the die to 13,340,000 um2, so a
+# larger netlist raises the utilization instead of the die.
+set die         3652
+set core_x      370.56
+set core_y      370.44
+set core_width  2911.2
+set core_height 2910.6
+set fill [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 set out [open $::env(SIZE_OUTPUT) w]
-puts $out [format "# cells %.0f um2, macros %.0f um2, utilization %.2f" $cell_area $macro_area $utilization]
+puts $out [format "# cells %.0f um2, macros %.0f um2, utilization %.3f" $cell_area $macro_area $fill]
 puts $out [format "export DIE_AREA  = 0 0 %.0f %.0f" $die $die]
 puts $out [format "export CORE_AREA = %.2f %.2f %.2f %.2f" $core_x $core_y \
   [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
 close $out
-puts [format "size_core: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.0f um" \
-  $cell_area $macro_area $core_width $core_height $die]
+puts [format "size_core: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.0f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $die [expr {100.0 * $fill}]]
