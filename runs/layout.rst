@@ -71,3 +71,55 @@ be drawn from a DEF. The overflow positions come from the report. The
 tracks on the cells' grid (0.48 by 0.42 um) were left out, because macro
 access failed with both those and the platform's tracks, and the cause was
 found only later.
+
+4. Layout from the current RTL
+==============================
+
+Release 1.3 builds its layout from the sources again, with the floorplan,
+pad ring, die and settings of route-7. The runs below went from synthesis
+to the final database on 8 threads in 2.5 to 3.3 minutes each, and each
+was judged by the sign-off's slack and electrical checks.
+
+.. table:: Layout runs from the current RTL
+
+   ========  ===========================================  ====================================================
+   Run       Change                                       Result (slack and electrical check)
+   ========  ===========================================  ====================================================
+   route-8   release 1.2's RTL, chain ends timed on the   setup -0.423 ns in func and mbist, scan_in[4] to a
+             scan clocks in flow.sdc (se-11)              DSP port flop; hold +0.162 ns
+   route-9   hold delay only behind pads that need it,    setup +0.595 ns, hold +0.155 ns
+             the DSP-reset mends (se-12)
+   route-10  every RTL mend: 100,949 cells, 15,883 flops  setup +0.462 ns, hold +0.141 ns; die 3,719 um
+             (se-13)
+   route-11  concealment hold at a block's start; the     setup +0.535 ns, hold +0.161 ns
+             outline fixed again (se-14)
+   ========  ===========================================  ====================================================
+
+The setup miss of route-8 was a chain input. Chain 4 starts at a DSP port
+flop, whose path from ``scan_in[4]`` carries the hold buffers that the
+scan clock's tree needs in shift, and the routed round's ECO had put one
+more delay cell (1.2 ns at the slow corner) behind every input pad,
+blind to setup, which broke the input's one-cycle bound in func:
+
+.. code-block:: text
+
+   2.0000    2.0000 v input external delay
+   1.1522    4.1911 v fe_hold_delay30148/X (sg13g2_dlygate4sd3_1)
+   ...       9.5972 v u_core.u_dsp_port.dsp_data[23]$_DFFE_PN0P_/SCD
+   9.5230    9.5230   max_delay
+                     -0.4231   slack (VIOLATED)
+
+The cell now goes only behind a pad whose path has at most 0.5 ns of hold
+slack in the routed round (flow/eco.tcl); on route-9 three chain pads
+were left without it. The mends of release 1.3 add 9,142 cells, mostly
+the concealment prefetch (48 entries of 32 bits) and the stores of
+ingest. On route-10 the sign-off's size, placement, structure, equivalence,
+crossings, macros, exceptions, clocks, constrained, sdc and rtl checks
+passed (part-1), rtl in 47 minutes beside other runs. Its figures showed a
+die of 13,831,000 um2, because the core was still sized from each netlist
+at 54%. The outline is fixed again at release 1.2's die of 3,652 um and
+core of 2,911.2 by 2,910.6 um (flow/size_core.tcl), which the netlist of
+release 1.3 fills to 56.5%. route-11 routed with 0 violations and 21
+gcell edges over the adjusted capacity, all with free tracks, and the flow
+took 3.2 minutes to the final database.
+

@@ -98,3 +98,13 @@ so-rtl-5,2026-12-27,d91beb3,6 final (sign-off rtl alone),,,,,,8473339,eco-14 wit
 so-rtl-6,2026-12-27,d91beb3,6 final (sign-off rtl alone),,,,,,8473339,eco-14 with --only rtl at patience 4 with nothing beside it; second reading after 9 min; the same failure; 907 s; the failure belongs to eco-14 and not to load
 drc-5,2026-12-27,d91beb3,6 final and GDS (sign-off drc with the extra rules),,,,,,8473339,eco-14 GDS with -D decks=extra and four jobs; stopped after 31 min to leave the machine to so-rtl-6; no result
 drc-6,2026-12-27,d91beb3,6 final and GDS (sign-off drc with the extra rules),,,,,,8473339,eco-14 GDS with -D decks=extra and eight jobs beside a CI run; stopped after 94 min at the session's end with one of the kit's extra decks (extra0) unfinished; no verdict
+route-8,2026-12-28,82bf92d,6 final,,,,,0,8473339,layout from release 1.2's RTL with the chain ends timed on the scan clocks in flow.sdc; 2 min 25 s to the final database
+se-11,2026-12-28,82bf92d,6 final (slack electrical),-0.423,-0.497,+0.162,,0,8473339,route-8: scan_in[4] to the DSP port flop dsp_data[23] misses its one-cycle bound in func and mbist; the routed round's blind delay cell behind the pad
+route-9,2026-12-28,fb63142,6 final,,,,,0,8473339,hold delay of the routed round only behind pads with at most 0.5 ns of hold slack (three chain pads skipped); DSP-reset mends merged
+se-12,2026-12-28,fb63142,6 final (slack electrical),+0.595,0.000,+0.155,,0,8473339,route-9: slack and electrical pass in every mode and corner
+route-10,2026-12-28,4c7e471,6 final,,,,,0,8473339,every RTL mend merged: 100949 cells and 15883 flops after synthesis; flow's routed core_clk slack +0.89 ns
+se-13,2026-12-28,4c7e471,6 final (slack electrical),+0.462,0.000,+0.141,,0,8473339,route-10: slack and electrical pass in every mode and corner
+bench-1,2026-12-28,d9c9723,RTL (bench),,,,,,,merged RTL and the new bench parts: 15 of 17 items; mbist fails (march aims measured on release 1.2's decoder order); conceal_budget fails (8 empty dsp_clk cycles after word 6 of each block); the six other new parts pass; block_cycles 37494
+part-1,2026-12-28,4c7e471,6 final (sign-off part),,,,,,8871600,route-10 with --only size placement structure equiv crossings clocks exceptions sdc constrained macros rtl: all pass; rtl 7 of 7 in 2850 s beside other runs; die 13831000 um2 from a core sized by the netlist
+route-11,2026-12-28,be19032,6 final,,,,,0,8473339,every RTL mend with the concealment hold; outline fixed at 3652 um (utilization 56.5%); 0 routing violations; flow's routed core_clk slack +0.67 ns
+se-14,2026-12-28,be19032,6 final (slack electrical size),+0.535,0.000,+0.161,,0,8473339,route-11: size slack and electrical pass in every mode and corner; synth_cells 100300
