@@ -517,32 +517,24 @@ flat layout by sign-off.
 11. Releases and their layouts
 ==============================
 
-Release 1.2 is a functional ECO of release 1.1's routed layout. Its GDS is
-release 1.1's layout with the cells and wires of the march clear added and
-the cells that the change left without loads removed. Five Galois-field
-registers of the decoders' searches also take the new synthesis's form of
-their logic, so that the layout's logic can be compared with the new
-netlist register by register. Ports, pins, pads, outline, macros, power
-grid and clock trees are those of release 1.1, and no other cell of
-release 1.1 was moved except 4 cells that the ECO's timing repair resized.
+Release 1.3 is a new layout from the sources. Its pads, pin order, die,
+core outline, macro places and power grid are those of releases 1.0 to
+1.2, so a board or package made for them takes it unchanged. Its cells,
+wires and clock trees are new, and so are the scan chains: their order and
+lengths are listed in the scan chain table.
 
-The start of the ECO is rebuilt from sources, not kept as a file. The RTL
-files that release 1.2 changed are kept in their release 1.1 versions in
-``release_1_1/rtl``, and the stages from synthesis to the final database
-(``make final``) build release 1.1's layout from them. Synthesis and layout
-run at a fixed thread count and repeat exactly, so the rebuilt final DEF is
-the released one. The ECO stage checks its MD5 (9952b9a0...) before it
-starts and stops on any other start. ``make eco-final`` then builds release
-1.2's final database in ``build/eco`` and ``make eco-gds`` its chip GDS,
-while release 1.1's stay in ``build/flow``.
+Release 1.2 was a functional ECO of release 1.1's routed layout, with the
+cells and wires of the march clear added. Its rules and scripts stay in the
+tree and run at commit d91beb3.
 
 The table below names the target of each release's layout.
 
 .. table:: Layouts by release
 
-   =========  ============================  ===================================
+   =========  ============================  ==========================================
    Release    Chip GDS                      Target
-   =========  ============================  ===================================
-   1.1        ``build/flow/.../base``       ``make gds`` (from release_1_1/rtl)
-   1.2        ``build/eco/flow/.../base``   ``make eco-gds``
-   =========  ============================  ===================================
+   =========  ============================  ==========================================
+   1.1        ``build/flow/.../base``       ``make gds`` at commit 6b1fb7b
+   1.2        ``build/eco/flow/.../base``   ``make eco-gds`` at commit d91beb3
+   1.3        ``build/flow/.../base``       ``make gds``
+   =========  ============================  ==========================================
