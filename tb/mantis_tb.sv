@@ -1525,7 +1525,8 @@ module mantis_tb;
   // corrections of rows 3, 40 and 207 run from 10 to 52 cycles after their
   // row's last byte, and the outer pass from 56 to 4,654 cycles after the
   // block's last byte. Pass 2 then runs to 6,225 beside the readout, whose
-  // first header reaches the DSP port at 4,956.
+  // first header reaches the DSP port at 5,021 with the concealment hold at
+  // a block's first entry (mbist run).
   localparam int  INGEST_ROW    = 3;
   localparam int  READOUT_ROW   = 40;
   localparam int  JOB_AIM       = 28;
@@ -1533,8 +1534,10 @@ module mantis_tb;
 
   // The pass-2 aim follows the first header of block 0, which the run
   // measures on the first block that no march meets. A change in the
-  // decoders' timing moves the header and pass 2 alike, and every later block
-  // sent after a march must match the measured header.
+  // decoders' timing moves the header and pass 2 alike. The header's delay
+  // also depends on how fast the block's content fills the concealment
+  // window, so every later block sent after a march must match the header
+  // measured on a block of its own packet.
   localparam int  PASS2_AFTER_HEADER = 450;
   localparam int  FIRST_WORD_SLACK   = 12;
 
@@ -1551,16 +1554,15 @@ module mantis_tb;
 
   // Early part: the case's second block, the march aim after the block's
   // row 0, and cycles from the bist_en fall to the next copy's type byte.
-  // That block's first header comes EARLY_WORD_LEAD cycles after that of
-  // block 0 (release 1.3 RTL, mbist run).
+  // Its header reference comes from an unmarched copy on a fresh chip.
   localparam int  EARLY_PACKET    = 1;
   localparam int  EARLY_AIM       = 10;
   localparam int  EARLY_DELAY     = 10;
-  localparam int  EARLY_WORD_LEAD = 76;
 
   string  march_parts      = "all";
   int     follow_sent      = -1;
   longint header_reference = -1;
+  longint early_reference  = -1;
 
   function automatic bit march_selected(input string name);
     return march_parts == "all" || march_parts == name;
@@ -1588,7 +1590,8 @@ module mantis_tb;
   endtask
 
   // The block sent after the last march must be out. The first such block of
-  // packet 0 sets the header reference, and every later one must match it.
+  // packet 0 sets the header reference, and every later one must match the
+  // reference of its packet.
   task automatic check_follow(input string what);
     longint cycles;
     longint measured;
@@ -1604,13 +1607,11 @@ module mantis_tb;
       $display("FIGURE march_header_cycles %0d", cycles);
       return;
     end
-    if (header_reference < 0) begin
+    measured = (sent_packet[follow_sent] == EARLY_PACKET) ? early_reference : header_reference;
+    if (measured < 0) begin
       fail($sformatf("%s: no header reference before block %0d", what, follow_sent));
       return;
     end
-    measured = header_reference;
-    if (sent_packet[follow_sent] == EARLY_PACKET)
-      measured += EARLY_WORD_LEAD;
     if (cycles < measured - FIRST_WORD_SLACK || cycles > measured + FIRST_WORD_SLACK)
       fail($sformatf("%s: first header %0d cycles after the last byte, %0d measured; the march aims need measuring again",
                      what, cycles, measured));
@@ -1901,11 +1902,38 @@ module mantis_tb;
     wait_follow("reference");
   endtask
 
+  // Unmarched block of the loaded case, up to its first header. The chip is
+  // then reset, so that the rest of the block is not waited for.
+  task automatic measure_header(input string what, input int packet, output longint cycles);
+    int      copy;
+    realtime start;
+    copy       = sent_count;
+    cycles     = -1;
+    bist_quiet = 1'b0;
+    send_range(segment_first(packet), segment_last(packet));
+    end_stream();
+    start = $realtime;
+    while (sent_header_cycle[copy] < 0 && $realtime - start < FOLLOW_NS)
+      @(posedge core_clk);
+    if (sent_header_cycle[copy] < 0 || sent_last_cycle[copy] < 0)
+      fail($sformatf("%s: no header of reference block %0d", what, copy));
+    else
+      cycles = sent_header_cycle[copy] - sent_last_cycle[copy];
+    $display("FIGURE %s_header_cycles %0d", what, cycles);
+    reset_chip();
+    sent_out[copy] = -1;
+  endtask
+
   task automatic test_marches();
     if (!(march_parts inside {"all", "outer", "ingest", "arrival", "pass1", "pass2", "readout", "idle",
                               "early"})) begin
       fail({"unknown march part ", march_parts});
       return;
+    end
+    early_reference = -1;
+    if (march_selected("early")) begin
+      march_setup();
+      measure_header("early", EARLY_PACKET, early_reference);
     end
     march_setup();
     if (!march_selected("outer"))
@@ -1959,18 +1987,20 @@ module mantis_tb;
   // pass 1. A change in the decoders' timing moves these, and the scan_en pulse
   // would then miss the search without a visible effect. Block 1's first header
   // after its last byte, counted in pulses and then core cycles, moves with
-  // them, so the run checks it instead. The header comes HEADER_LEAD cycles
-  // after the march case's header reference (release 1.3 RTL, mbist run), so
-  // that a change in the readout or concealment latency moves both alike.
+  // them, so the run checks it instead, against the header of a functional
+  // copy of block 1 sent at MARCH_FE_NS just before. The count in capture
+  // comes HEADER_LEAD cycles after that copy's header (5,001 against 4,978,
+  // mbist run on the RTL with the concealment hold at a block's first entry).
   localparam int PASS2_TAKE     = 4672;
   localparam int ROW_END_AFTER  = 8;
   localparam int BYTE_PULSES    = 6;
   localparam int SEARCH_MIDDLE  = 25;
   localparam int STARTED_BYTES  = 7;
-  localparam int HEADER_LEAD    = 0;
+  localparam int HEADER_LEAD    = 23;
   localparam int HEADER_SLACK   = 4;
 
-  int scan_count = 0;
+  int     scan_count     = 0;
+  longint scan_reference = -1;
 
   task automatic scan_pulse(input bit a, input bit b, input bit c);
     #(CAPTURE_HALF);
@@ -2095,24 +2125,31 @@ module mantis_tb;
 
     // block 1's first header, counted in capture pulses and then core cycles
     cycles   = pulses + sent_header_cycle[first_sent] - resumed;
-    measured = header_reference + HEADER_LEAD;
-    if (cycles < measured - HEADER_SLACK || cycles > measured + HEADER_SLACK)
+    measured = scan_reference + HEADER_LEAD;
+    if (scan_reference < 0)
+      fail("scan enable: no header reference");
+    else if (cycles < measured - HEADER_SLACK || cycles > measured + HEADER_SLACK)
       fail($sformatf("scan enable: first header %0d cycles after the last byte, %0d measured; PASS2_TAKE and the counts after it need measuring again",
                      cycles, measured));
   endtask
 
-  // Both parts on a fresh chip, with the scan_enable case. Run without the
-  // marches, the scan_enable part first takes the march case's header
-  // reference.
+  // Block 1 sent in functional mode, for the header reference
+  task automatic scan_enable_reference();
+    status_model     = 1'b1;
+    default_required = 1'b1;
+    ready_mode       = READY_ALWAYS;
+    fe_period        = MARCH_FE_NS;
+    dsp_period       = FAST_DSP_NS;
+    measure_header("scan", 0, scan_reference);
+    fe_period        = fe_nominal;
+    dsp_period       = dsp_nominal;
+  endtask
+
+  // Both parts on a fresh chip, with the scan_enable case
   task automatic test_scan_clocks(input bit stall, input bit enable);
     if (chains_found) begin
       $display("scan chains found: capture runs with the scan clocks apart left out");
       return;
-    end
-    if (enable && header_reference < 0) begin
-      march_setup();
-      march_reference();
-      march_teardown();
     end
     load_case("scan_enable");
     if (stall) begin
@@ -2121,6 +2158,7 @@ module mantis_tb;
     end
     if (enable) begin
       reset_chip();
+      scan_enable_reference();
       test_scan_enable();
     end
   endtask
