@@ -320,7 +320,8 @@ listed below. They are core_clk registers.
    ======  ==================  =======================================================
 
 Words of a block can still follow its block-done toggle at the DSP port,
-517 to 605 of them for 16-bit LPCM and 776 to 838 for 24-bit LPCM and DSD.
+522 to 525 of them for 16-bit LPCM and 778 to 781 for 20- and 24-bit LPCM,
+DSD and compressed payloads.
 A ``dsp_rst_n`` or a march after the toggle drops them.
 
 6.2 Memory BIST
