@@ -108,3 +108,6 @@ bench-1,2026-12-28,d9c9723,RTL (bench),,,,,,,merged RTL and the new bench parts:
 part-1,2026-12-28,4c7e471,6 final (sign-off part),,,,,,8871600,route-10 with --only size placement structure equiv crossings clocks exceptions sdc constrained macros rtl: all pass; rtl 7 of 7 in 2850 s beside other runs; die 13831000 um2 from a core sized by the netlist
 route-11,2026-12-28,be19032,6 final,,,,,0,8473339,every RTL mend with the concealment hold; outline fixed at 3652 um (utilization 56.5%); 0 routing violations; flow's routed core_clk slack +0.67 ns
 se-14,2026-12-28,be19032,6 final (slack electrical size),+0.535,0.000,+0.161,,0,8473339,route-11: size slack and electrical pass in every mode and corner; synth_cells 100300
+bench-2,2026-12-28,507aaf6,RTL (bench),,,,,,,every mend and the bench's in-run header references: lock design and bench pass; bench 17 of 17 in 116 s; block_cycles 37536; march header 5021; early header 5077; scan header 4978
+tail-1,2026-12-28,ca92418,RTL (scratch bench),,,,,,,words leaving the DSP port after each block's block-done toggle at the nominal dsp_clk: 522 to 525 for 16-bit LPCM; 778 to 781 for 20- and 24-bit LPCM DSD and compressed (about 200 blocks of 13 cases; dsp_ready high and toggling); 5 to 12 with the DSP at 12 to 16 ns
+reset-1,2026-12-28,ca92418,RTL (scratch bench),,,,,,,first byte taken after rst_n rises: the 4th rising fe_clk edge at all 51 release points (17 offsets against fe_clk by 3 core_clk phases); edges 1 and 2 lost without status; edge 3 dropped with block lost set
