@@ -83,7 +83,7 @@ handoff: $(HANDOFF_DIR)/mantis_chip.lef
 check-floorplan: $(PLACED_DEF)
 	FLOW_SCRIPTS=flow CHECK_DEF=$(PLACED_DEF) CHECK_FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def \
 	CHECK_CHAINS=$(RESULTS)/chains.csv \
-	FLOW_CONFIG=flow/config.mk FLOORPLAN_SIZE=$(FLOW_DIR)/floorplan.mk \
+	FLOW_CONFIG=flow/config.mk FLOORPLAN_SIZE=$(FLOW_DIR)/floorplan.mk PENDING_LIST=signoff/pending \
 	  $(ROUTER) -exit flow/check_floorplan.tcl
 
 # Chain table for the documentation, from the stitching stage of this

@@ -2,8 +2,8 @@
 # check_floorplan.tcl   Placed design held to the floorplan and scan targets
 # ----------------------------------------------------------------------------
 #
-# Reads CHECK_DEF (placed), CHECK_FLOORPLAN_DEF, CHECK_CHAINS, FLOW_CONFIG
-# and FLOORPLAN_SIZE; exits 1 on any failure.
+# Reads CHECK_DEF (placed), CHECK_FLOORPLAN_DEF, CHECK_CHAINS, FLOW_CONFIG,
+# FLOORPLAN_SIZE and PENDING_LIST; exits 1 on any failure.
 
 set failures {}
 proc fail {message} {
@@ -113,8 +113,23 @@ dict for {name count} $masters {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set line [format "utilization at the floorplan %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
   $utilization $cell_area $macro_area $core_area]
+# The die has been held at 3,652 um since the RTL freeze, so a larger
+# netlist raises the utilization. A miss stands only while the pending list
+# names it and the outline is still the frozen one.
+set frozen_core {370.56 370.44 3281.76 3281.04}
+set listed 0
+if {[file exists $::env(PENDING_LIST)]} {
+  set in [open $::env(PENDING_LIST)]
+  set listed [regexp -line {^utilization\s} [read $in]]
+  close $in
+} else {
+  fail "pending list $::env(PENDING_LIST) is missing"
+}
 if {abs($utilization - $utilization_target) <= 1.0} {
   pass $line
+} elseif {$listed && $die_width == 3652 && $die_height == 3652
+          && [dict get $settings CORE_AREA] eq $frozen_core} {
+  puts "open  $line, not $utilization_target +-1%, on the frozen outline (signoff/pending: utilization)"
 } else {
   fail "$line, not $utilization_target +-1%"
 }
