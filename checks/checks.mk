@@ -77,12 +77,13 @@ check-implementation:
 	@mkdir -p $(CHECK_DIR)
 	@FLOW_SCRIPTS=flow CHECK_DEF=$(CHECK_DEF) CHECK_FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def \
 	CHECK_CHAINS=$(CHAIN_TABLE) FLOW_CONFIG=flow/config.mk FLOORPLAN_SIZE=$(BUILD)/flow/floorplan.mk \
+	PENDING_LIST=signoff/pending \
 	  $(ROUTER) -exit flow/check_floorplan.tcl > $(CHECK_DIR)/floorplan.log 2>&1; \
 	  floorplan=$$?; \
 	  FLOW_SCRIPTS=flow CHECK_DEF=$(CHECK_DEF) \
 	  $(ROUTER) -exit checks/hold_area.tcl > $(CHECK_DIR)/hold_area.log 2>&1; \
 	  hold=$$?; \
-	  grep -E '^(ok|FAIL) |^check_floorplan' $(CHECK_DIR)/floorplan.log; \
+	  grep -E '^(ok|FAIL|open) |^check_floorplan' $(CHECK_DIR)/floorplan.log; \
 	  sed -n '/^master/,$$p' $(CHECK_DIR)/hold_area.log; \
 	  test $$floorplan -eq 0 && grep -q '^check_floorplan: PASS' $(CHECK_DIR)/floorplan.log \
 	  && test $$hold -eq 0 && grep -q '^hold_area: PASS' $(CHECK_DIR)/hold_area.log \
