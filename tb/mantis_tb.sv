@@ -1346,8 +1346,10 @@ module mantis_tb;
   localparam int UNUSED_FIRST = 975;
   localparam int UNUSED_LAST  = 1015;
 
-  // Shifts that fill every chain of the layout's netlist
-  localparam int  PROBE_SHIFTS = 2400;
+  // Shifts that fill every chain of the layout's netlist, whose longest
+  // chain holds 2,649 flops (route-11); fewer leave the probe's answer to the
+  // flops' start state
+  localparam int  PROBE_SHIFTS = 4000;
   localparam real SCAN_HALF    = 5.0;
 
   longint march_start  = 0;
