@@ -111,3 +111,7 @@ se-14,2026-12-28,be19032,6 final (slack electrical size),+0.535,0.000,+0.161,,0,
 bench-2,2026-12-28,507aaf6,RTL (bench),,,,,,,every mend and the bench's in-run header references: lock design and bench pass; bench 17 of 17 in 116 s; block_cycles 37536; march header 5021; early header 5077; scan header 4978
 tail-1,2026-12-28,ca92418,RTL (scratch bench),,,,,,,words leaving the DSP port after each block's block-done toggle at the nominal dsp_clk: 522 to 525 for 16-bit LPCM; 778 to 781 for 20- and 24-bit LPCM DSD and compressed (about 200 blocks of 13 cases; dsp_ready high and toggling); 5 to 12 with the DSP at 12 to 16 ns
 reset-1,2026-12-28,ca92418,RTL (scratch bench),,,,,,,first byte taken after rst_n rises: the 4th rising fe_clk edge at all 51 release points (17 offsets against fe_clk by 3 core_clk phases); edges 1 and 2 lost without status; edge 3 dropped with block lost set
+full-11,2026-12-28,e8106d2,6 final and GDS (whole sign-off),+0.535,0.000,+0.161,,0,8473339,release 1.3 run: make signoff from a clean checkout with --record; route-11 (DEF equal to the working build's); SIGNOFF FAIL: 25 checks pass; gatesim 23 of 24 (mbist on the final netlist with seeds 1 and 3: chain probe of 2400 shifts shorter than the 2649-flop chains); rtl fails (4909 of 11707 registers and 1410 macro inputs differ; cause not found); routing open (tool row); power 48.7 mW; 4 h 15 min beside other work
+own-8,2026-12-28,e8106d2,6 final and GDS (own checks),,,,,,8473339,route-11: scan shift MBIST four-state reset top layer and strict antennas (0 markers in 31 rules) pass; IR at the slow corner passes (worst 0.59% VDD at the window macro); check-implementation fails on the 56.4% utilization (before the pending row)
+handoff-8,2026-12-28,e8106d2,6 final (hand-off views),,,,,,8473339,route-11: make handoff passes; check-handoff fails (arcs worst 1.107% at core_clk to scan_out[3]; gds lef liberty sdc parts failed; not investigated)
+ci-4,2026-12-28,96fdb7c,CI (.ci/run),,,,,,,clean clone with an empty HOME: make ci passes in 1427 s
