@@ -69,6 +69,30 @@ foreach port [get_ports {fe_data[*] fe_valid fe_erase fe_start scan_in[*]}] {
   }
 }
 
+# Each output pad's c2p pin holds 39 fF, and a drive 1 or 2 gate before it
+# gives a slow edge on which the timers part: the router's timer and the
+# open timer read one status output 44 ps apart (1.1%), so that the timing
+# view written here disagrees with flat timing at sign-off. A gate of at
+# least drive 4 holds them within 0.6%. Registers keep their size.
+set resized_pad_drivers 0
+foreach pad [$block getInsts] {
+  if {![string match sg13g2_IOPadOut* [[$pad getMaster] getName]]} continue
+  set net [[$pad findITerm c2p] getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    set name [[$driver getMaster] getName]
+    if {[string match sg13g2_*df* $name] || ![regexp {^(sg13g2_\w+)_([12])$} $name -> base size]} continue
+    set stronger [[ord::get_db] findMaster ${base}_4]
+    if {$stronger eq "NULL"} continue
+    puts "eco: [$driver getName] before [$pad getName] from $name to [$stronger getName]"
+    $driver swapMaster $stronger
+    incr resized_pad_drivers
+  }
+}
+puts "eco: $resized_pad_drivers gates before output pads resized to drive 4"
+
 # Setup a few cells at a time: a full setup repair on extracted wires
 # resizes thousands of cells for area and loses slack. Hold after it.
 #
