@@ -113,5 +113,12 @@ tail-1,2026-12-28,ca92418,RTL (scratch bench),,,,,,,words leaving the DSP port a
 reset-1,2026-12-28,ca92418,RTL (scratch bench),,,,,,,first byte taken after rst_n rises: the 4th rising fe_clk edge at all 51 release points (17 offsets against fe_clk by 3 core_clk phases); edges 1 and 2 lost without status; edge 3 dropped with block lost set
 full-11,2026-12-28,e8106d2,6 final and GDS (whole sign-off),+0.535,0.000,+0.161,,0,8473339,release 1.3 run: make signoff from a clean checkout with --record; route-11 (DEF equal to the working build's); SIGNOFF FAIL: 25 checks pass; gatesim 23 of 24 (mbist on the final netlist with seeds 1 and 3: chain probe of 2400 shifts shorter than the 2649-flop chains); rtl fails (4909 of 11707 registers and 1410 macro inputs differ; cause not found); routing open (tool row); power 48.7 mW; 4 h 15 min beside other work
 own-8,2026-12-28,e8106d2,6 final and GDS (own checks),,,,,,8473339,route-11: scan shift MBIST four-state reset top layer and strict antennas (0 markers in 31 rules) pass; IR at the slow corner passes (worst 0.59% VDD at the window macro); check-implementation fails on the 56.4% utilization (before the pending row)
-handoff-8,2026-12-28,e8106d2,6 final (hand-off views),,,,,,8473339,route-11: make handoff passes; check-handoff fails (arcs worst 1.107% at core_clk to scan_out[3]; gds lef liberty sdc parts failed; not investigated)
+handoff-8,2026-12-28,e8106d2,6 final (hand-off views),,,,,,8473339,route-11: make handoff passes; check-handoff fails on arcs alone (worst 1.107% at core_clk to scan_out[3]; gds lef liberty and sdc pass; the verdict line lists the parts run)
 ci-4,2026-12-28,96fdb7c,CI (.ci/run),,,,,,,clean clone with an empty HOME: make ci passes in 1427 s
+rtl-2,2026-12-28,251670c,6 final (sign-off part),,,,,,8473339,clean checkout of e8106d2 with full-11's build (RTL and route-11 DEF unchanged at 251670c): signoff run --only rtl alone on the machine; rtl 7 of 7 pass in 1860 s (348 of 50645 points on random cycles); full-11's rtl failure on the same files took 9638 s beside a CI run
+arcs-0,2026-12-28,251670c,6 final (hand-off read-back),,,,,,8473339,route-11 views by hand: the typical view and the router's own flat timing both give 3.9355 ns at core_clk to scan_out[3] max fall; the open timer gives 3.9802 ns (inv_1 before the 4 mA pad: 0.174 against 0.217 ns); with that gate at drive 4: 3.8880 against 3.9103 ns
+route-12,2026-12-28,251670c,6 final,,,,,0,,trial not committed: route-11's flow with the gates before output pads sized to drive 4 in the global placement hook (6 gates); placement and every later stage changed
+se-15,2026-12-28,251670c,6 final (slack electrical),-0.305,-0.557,+0.158,,0,,route-12: setup misses at the slow corner in func and mbist (3 endpoints; buffer macro 7 rdata to the pass-2 syndrome registers); electrical passes; the trial is withdrawn
+route-13,2026-12-28,4dff636,6 final,,,,,0,8473339,route-11's flow with the routed ECO round sizing the gates before output pads to drive 4 (scan_out 0 1 and 3); 0 routing violations; flow's routed slack +0.67 ns
+se-16,2026-12-28,4dff636,6 final (slack electrical),+0.535,0.000,+0.161,,0,8473339,route-13: slack 78 of 78 and electrical 37 of 37 pass
+arcs-1,2026-12-28,4dff636,6 final (hand-off read-back),,,,,,8473339,route-13 views by hand (flow/handoff.tcl at each corner) and checks/handoff_readback.py --only arcs: pass; worst 0.574% at typ core_clk to scan_out[3] max rise
