@@ -122,3 +122,5 @@ se-15,2026-12-28,251670c,6 final (slack electrical),-0.305,-0.557,+0.158,,0,,rou
 route-13,2026-12-28,4dff636,6 final,,,,,0,8473339,route-11's flow with the routed ECO round sizing the gates before output pads to drive 4 (scan_out 0 1 and 3); 0 routing violations; flow's routed slack +0.67 ns
 se-16,2026-12-28,4dff636,6 final (slack electrical),+0.535,0.000,+0.161,,0,8473339,route-13: slack 78 of 78 and electrical 37 of 37 pass
 arcs-1,2026-12-28,4dff636,6 final (hand-off read-back),,,,,,8473339,route-13 views by hand (flow/handoff.tcl at each corner) and checks/handoff_readback.py --only arcs: pass; worst 0.574% at typ core_clk to scan_out[3] max rise
+gs-2,2026-12-28,251670c,6 final (sign-off part),,,,,,8473339,clean checkout of e8106d2 with full-11's build pulled to 251670c (chain probe of 4000 shifts; route-11 unchanged): signoff run --only gatesim beside other runs; 24 of 24 pass in 6768 s
+rtl-3,2026-12-28,4dff636,6 final (sign-off part),,,,,,8473339,route-13 in the release run's checkout: signoff run --only rtl; stopped after 17 minutes unfinished so that the whole sign-off full-12 ran alone
