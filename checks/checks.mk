@@ -228,7 +228,7 @@ check-ir: shift-activity workload-activity
 # Drop map of the worst rail and activity, for the power document
 ir-map:
 	$(call need_file,$(CHECK_DIR)/ir_result.json)
-	python3 checks/ir_map.py $(CHECK_DIR) doc/ir_map.png 400
+	python3 checks/ir_map.py $(CHECK_DIR) doc/ir_map.png $(IR_SUPPLY) 400
 
 # ----------------------------------------------------------------------------
 # Worst path of each interface, setup at slow and hold at fast

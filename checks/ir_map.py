@@ -10,7 +10,6 @@ import zlib
 
 import numpy as np
 
-SUPPLY = 1.2
 BAR    = 14
 GAP    = 6
 EMPTY  = (24, 24, 24)
@@ -45,10 +44,11 @@ def write_png(path, image):
 
 
 def main():
-    if len(sys.argv) not in (3, 4):
-        sys.exit("usage: ir_map.py CHECK_DIR OUTPUT.png [WIDTH]")
+    if len(sys.argv) not in (4, 5):
+        sys.exit("usage: ir_map.py CHECK_DIR OUTPUT.png SUPPLY_V [WIDTH]")
     check_dir, output = sys.argv[1], sys.argv[2]
-    width = int(sys.argv[3]) if len(sys.argv) == 4 else 400
+    supply = float(sys.argv[3])
+    width = int(sys.argv[4]) if len(sys.argv) == 5 else 400
 
     with open(f"{check_dir}/ir_result.json") as source:
         worst = json.load(source)["worst"]
@@ -75,13 +75,18 @@ def main():
     if not points:
         sys.exit(f"ir_map: no voltages of {worst['activity']} {rail}")
     table = np.array(points)
-    drop = 1000.0 * scale * ((SUPPLY - table[:, 2]) if rail == "VDD" else table[:, 2])
+    drop = 1000.0 * scale * ((supply - table[:, 2]) if rail == "VDD" else table[:, 2])
     columns = np.clip(((table[:, 0] - die[0]) / step).astype(int), 0, width - 1)
     rows = np.clip(((die[3] - table[:, 1]) / step).astype(int), 0, height - 1)
     worst_pixel = np.full((height, width), -1.0)
     np.maximum.at(worst_pixel, (rows, columns), drop)
 
+    # The map must find the check's own worst drop, or the supply or the
+    # files are not those of the check
     top = drop.max()
+    if abs(top - worst["scaled_mv"]) > 0.01:
+        sys.exit(f"ir_map: FAIL, worst drop {top:.3f} mV against the check's {worst['scaled_mv']:.3f} mV "
+                 f"(supply {supply} V)")
     image = np.empty((height + GAP + BAR, width, 3))
     image[:] = EMPTY
     covered = worst_pixel >= 0.0
