@@ -11,12 +11,135 @@ adds the testbench's capture runs that catch the last two open mutation
 survivors, and the specification's rules for capture and for MBIST: a reset
 after scan test, and an idle decoder when a march starts. Release 1.2 clears
 the decoders under a march (design review finding F1) as a functional ECO on
-release 1.1's routed layout (runs/eco.rst).
+release 1.1's routed layout (runs/eco.rst). Release 1.3 is a new layout
+from the sources, with six RTL mends.
 
-1. Release 1.2
+1. Release 1.3
 ==============
 
 1.1 Run
+-------
+
+Release 1.3 carries the six RTL mends of its README, the scan chain ends
+timed on the scan clocks, the static-drop check at the slow corner and a
+new layout from the sources. Its release run started from a clean checkout
+of commit 4dff636 into an empty build folder and ran ``make gds THREADS=8``,
+then ``make signoff THREADS=8 OWN_CHECK_JOBS=4 SIGNOFF_FLAGS=--record``,
+then ``make handoff`` and ``make check-handoff``. While the GDS was being
+filled, the checkout was fast-forwarded to commit 7144765, which adds the
+rtl pending row and run records and changes no input of the layout, so the
+sign-off, the own checks and the hand-off ran at 7144765.
+The run made layout route-13 (the final DEF, MD5 db83ecbb..., is the
+working build's route-13 byte for byte), its whole sign-off (run full-12),
+every own check (own-9) and the hand-off views with their read-back
+(handoff-9). Nothing else ran on the machine during the sign-off once a
+partial rtl run (rtl-3) was stopped, three minutes after the sign-off began.
+
+.. table:: Release 1.3 run steps
+
+   ===============================================  ===========  ==============
+   Step                                             Time         Result
+   ===============================================  ===========  ==============
+   Synthesis to final database                      4.2 min      route-13
+   GDS merge, seal ring and fill                    31.2 min     chip GDS
+   Whole sign-off (full-12)                         124 min      SIGNOFF OPEN
+   Own checks, four at a time (own-9)               66 min       all pass
+   Hand-off views and read-back (handoff-9)         2.7 min      all pass
+   ===============================================  ===========  ==============
+
+Route-13 is route-11 up to the routed ECO round: the placed database, the
+chain table, the global route and the filled routed database that the ECO
+round starts from have the same MD5 in both runs. The ECO round then sizes
+the three gates before the scan_out pads 0, 1 and 3 to drive 4 (commit
+4dff636), for the reason given in section 1.3.
+
+1.2 Verdict
+-----------
+
+The sign-off ends SIGNOFF OPEN. The one open item is the routing check's
+top_layer, on its pending row that starts with 'tool:', as in every
+release run. Its summary lines are quoted below.
+
+.. code-block:: text
+
+   PASS  design size structure antenna bench placement crossings equiv
+         grid coverage parasitics electrical slack corners macros power
+         exceptions clocks constrained sdc ir lvs drc goals
+   OPEN  routing      5 of 6 items passed, 5233 s
+         fail top_layer: 70 nets above Metal5: bist_en on TopMetal2 at
+              481.000 105.000 um, ... [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 5505 s
+   PASS  rtl          7 of 7 items passed, 6565 s
+         note: not a full proof: 354 of 50602 compare points rest on
+              20000 random cycles (u_core.u_conceal.u_interp.product_high[10], ...)
+         note: nothing fails under the pending row mantis_chip:rtl in
+              signoff 1.6d: remove the row if its fault is mended
+   PASS  gatesim      24 of 24 items passed, 7117 s
+   PASS  mutants      2 of 2 items passed, 7405 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN mantis_chip (not signed off): 27 passed; open: routing;
+         not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Timing is non-negative in every mode and corner: setup +0.535 ns and hold
++0.161 ns at worst. The sign-off's power is 48.7 mW on the workload at the
+typical corner, and synth_cells is 100,300.
+
+The rtl check passed inside the whole run. The checkout carried a pending
+row for it, added while the GDS was filled, because in full-11 on route-11
+the check had spent 2 h 25 min on its first comparison, then read the RTL a
+second time with optimization, which numbers two-dimensional arrays' registers
+flat, and failed 4,909 registers on names alone; the same check alone on
+the same files passed (rtl-2). In full-12, with nothing else on the
+machine, it finished its first comparison and passed, and the row was
+removed after the run. gatesim passed 24 of 24 with the chain probe of
+4,000 shifts, as it had on route-11 in gs-2.
+
+Every own check passed (own-9), and ``make signoff`` ended with exit 0
+after 3 hours 10 minutes: the floorplan check with the utilization miss
+reported as open on its pending row, hold cells 2.89% of the cell area,
+TM2.bR, top layer, scan shift (six chains, 0 mismatches), MBIST (10,248
+cycles, 0 fails), four-state reset, clock trees, port timing, static drop
+at 1.08 V (worst 0.59% on VDD) and the strict antenna deck (0 markers in 31
+rules, 68 minutes). ``make check-handoff`` read every view back
+(handoff-9): the hand-off GDS has the same SHA-256 as the GDS that full-12
+judged, and the timing views' 720 arc values are within 0.574% of flat
+timing, worst at core_clk to scan_out[3] at the typical corner. The four
+inputs bounded by set_max_delay were not compared, as before. The
+checkout's fast-forward before the hand-off stopped on the run's own
+runs/signoff.csv, so the hand-off also ran at 7144765.
+
+1.3 The ECO round's pad drivers
+-------------------------------
+
+The hand-off read-back of release 1.3's first release run (handoff-8 on
+route-11) failed on one arc: the typical timing view gave core_clk to
+scan_out[3] 3.936 ns, the open timer's flat timing 3.980 ns (1.1%). The
+view agrees with the router's own flat timing of the same netlist and
+parasitics (3.9355 ns); the two timers part on the drive 1 inverter that
+drives the 4 mA pad's 39 fF c2p pin (0.174 against 0.217 ns, run arcs-0).
+With that inverter at drive 4 the gap is 22 ps.
+
+Sizing the gates before the output pads in the global placement hook
+(route-12) changed the placement and every later stage, and setup then
+missed by 0.305 ns on a buffer macro's read path (se-15); that trial was
+withdrawn. Sizing them in the routed ECO round (commit 4dff636) changed
+three inverters, before scan_out 0, 1 and 3, and left slack as route-11's:
+setup +0.535 ns, hold +0.161 ns (se-16). The read-back's arcs then passed
+on the working build (arcs-1) before the release run.
+
+1.4 Not checked
+---------------
+
+The kit's extra DRC rules have no verdict on release 1.3: the sign-off
+leaves them out above 10,000 cells (``decks.extra_rules``), and no separate
+run was made. The DSP output bounce estimate was not repeated (release
+1.1's pads and ring), and the march parts were not run on release 1.1's
+and release 1.2's RTL with release 1.3's bench.
+
+2. Release 1.2
+==============
+
+2.1 Run
 -------
 
 Release 1.2 is commit d91beb3. Its release run was the same sequence as
@@ -50,7 +173,7 @@ zeroed, the 29,197,936 records of both files have the same SHA-256. The
 short script outside the project that release 1.1's comparison used made
 this one too.
 
-1.2 Verdict
+2.2 Verdict
 -----------
 
 The sign-off ends SIGNOFF OPEN. Two items are open, each on a pending row
@@ -108,7 +231,7 @@ The done condition of release 1.2 asks for the rtl check to pass. It does
 not pass in this run, so release 1.2 is not closed: the verdict is OPEN on
 two 'tool:' rows, not on the routing row alone.
 
-1.3 Comparison with the working build
+2.3 Comparison with the working build
 -------------------------------------
 
 Every figure of the README's table was compared with the working build's
@@ -131,7 +254,7 @@ Every other figure, from slack, frozen counts, power and static drop to the
 cell count, area, chains, hold cells, clock trees, port timing and the
 hand-off arcs, came out the same.
 
-1.4 Not checked
+2.4 Not checked
 ---------------
 
 The kit's extra DRC rules have no verdict on release 1.2: the sign-off
@@ -140,10 +263,10 @@ separate runs on the same GDS after the release run were stopped unfinished
 (drc-5 after 31 minutes, drc-6 after 94 minutes with one deck left). The DSP output bounce estimate was not repeated; the ECO keeps
 release 1.1's pads and ring.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
-2.1 Run
+3.1 Run
 -------
 
 Release 1.1 is commit 6b1fb7b. Its release run was the same sequence as
@@ -174,7 +297,7 @@ that comparison, and gave another digest when one coordinate byte was
 changed. The extra-rule DRC run drc-4 on release 1.0's GDS therefore holds
 for this GDS too.
 
-2.2 Verdict
+3.2 Verdict
 -----------
 
 The sign-off ends SIGNOFF OPEN, and the one open item is again the routing
@@ -209,7 +332,7 @@ has the same SHA-256 as the GDS that full-6 judged, and the timing view's
 720 arc values were again within 0.262% of flat timing. The four inputs
 bounded by set_max_delay were not compared, as before.
 
-2.3 Comparison with release 1.0
+3.3 Comparison with release 1.0
 -------------------------------
 
 Every figure of the README's table was compared with release 1.0's run.
@@ -236,19 +359,19 @@ the README's table, from slack, power and static drop to the cell count,
 area, chains, hold cells, clock trees, port timing and the hand-off arcs,
 came out the same.
 
-2.4 Not checked
+3.4 Not checked
 ---------------
 
 The kit's extra DRC rules were not run in this release run, for the reason
-given in section 2.1. The capture parts of the mbist run were not simulated
+given in section 3.1. The capture parts of the mbist run were not simulated
 on the final netlist, whose scan groups follow the layout. The estimate of
 the DSP outputs' bounce was not repeated, and the BIST precondition of
 design review finding F1 stands as before.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Run
+4.1 Run
 -------
 
 Release 1.0 is commit 31470c5. The release run was one ``make signoff
@@ -279,7 +402,7 @@ only in the run's label. The chip GDS differs from full-4's by the
 fill spacing fix of commit 2b9c51e, which leaves 144 metal fill pieces
 fewer, and by the Metal2 fill bars of commit 639fa26.
 
-3.2 Verdict
+4.2 Verdict
 -----------
 
 The sign-off ends SIGNOFF OPEN, and the one open item is the routing
@@ -308,7 +431,7 @@ timing, and the four inputs bounded by set_max_delay were not compared.
 The project's own row ``dsp_bounce`` stays in signoff/pending. It is no
 sign-off check, and its estimate (run dsp-1) was not repeated.
 
-3.3 Comparison with the README
+4.3 Comparison with the README
 ------------------------------
 
 Every figure that the README took from full-4 and own-2 was compared with
@@ -333,7 +456,7 @@ Every other figure of the README's table, from setup, capture, shift and
 hold slack to power, static drop, coverage, mutants, cell count, area, scan
 chains, hold cells, clock trees and port timing, came out the same.
 
-3.4 Not checked
+4.4 Not checked
 ---------------
 
 The kit's extra DRC rules were not run in the release run. Their run on

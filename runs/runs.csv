@@ -123,5 +123,8 @@ route-13,2026-12-28,4dff636,6 final,,,,,0,8473339,route-11's flow with the route
 se-16,2026-12-28,4dff636,6 final (slack electrical),+0.535,0.000,+0.161,,0,8473339,route-13: slack 78 of 78 and electrical 37 of 37 pass
 arcs-1,2026-12-28,4dff636,6 final (hand-off read-back),,,,,,8473339,route-13 views by hand (flow/handoff.tcl at each corner) and checks/handoff_readback.py --only arcs: pass; worst 0.574% at typ core_clk to scan_out[3] max rise
 gs-2,2026-12-28,251670c,6 final (sign-off part),,,,,,8473339,clean checkout of e8106d2 with full-11's build pulled to 251670c (chain probe of 4000 shifts; route-11 unchanged): signoff run --only gatesim beside other runs; 24 of 24 pass in 6768 s
-rtl-3,2026-12-28,4dff636,6 final (sign-off part),,,,,,8473339,route-13 in the release run's checkout: signoff run --only rtl; stopped after 17 minutes unfinished so that the whole sign-off full-12 ran alone
+rtl-3,2026-12-28,4dff636,6 final (sign-off part),,,,,,8473339,route-13 in the release run's checkout: signoff run --only rtl; stopped after 17 minutes unfinished, three minutes into the whole sign-off full-12, so that full-12 ran alone
 full-12,2026-12-28,7144765,6 final and GDS (whole sign-off),+0.535,0.000,+0.161,,0,8473339,release 1.3 run: clean checkout of 4dff636 (fast-forwarded to 7144765 during the GDS fill) with make gds then make signoff --record alone on the machine; route-13 (DEF MD5 db83ecbb equal to the working build's); SIGNOFF OPEN: 27 checks pass; routing open on its tool row; rtl 7 of 7 in 6565 s (nothing failed under its pending row); gatesim 24 of 24; power 48.7 mW; sign-off 124 min
+ci-5,2026-12-28,4dff636,CI (.ci/run),,,,,,,clean clone with an empty HOME: make ci passes in 1245 s
+own-9,2026-12-28,7144765,6 final and GDS (own checks),,,,,,8473339,route-13 in the release run: every own check passes; floorplan with the utilization miss open on its row; hold cells 2.89%; scan shift 0 mismatches; MBIST 10248 cycles; four-state reset; IR at 1.08 V worst 0.59% VDD at the window macro; strict antennas 0 markers in 31 rules; make signoff exit 0 after 11396 s
+handoff-9,2026-12-28,7144765,6 final (hand-off views),,,,,,8473339,route-13 in the release run: make handoff and check-handoff pass; GDS SHA-256 equal to full-12's; 720 arc values within 0.574% (typ core_clk to scan_out[3])

@@ -8,7 +8,7 @@ descrambles, checks each sector's EDC, conceals flagged linear-PCM samples and
 streams the payload to the audio DSP over a 32-bit valid/ready port. It runs
 at 105 MHz with eleven SRAM macros inside an 86-pad ring.
 
-![Layout route-11, release 1.3: pads, bond pads, SRAM macros, standard cells and power grid](doc/layout.png)
+![Layout route-13, release 1.3: pads, bond pads, SRAM macros, standard cells and power grid](doc/layout.png)
 
 The specification is in `doc/` (design specification, interface
 specification, design review, integration notes with the pad table, scan
@@ -42,50 +42,55 @@ and commit c9c9a8d drives the DSP outputs with 16 mA pads (finding L2).
 
 Each figure names the run and the commit it comes from. Runs are listed in
 `runs/runs.csv` and described in `runs/`. Release 1.3's figures come from
-its release run from a clean checkout of commit e8106d2: the layout route-11
-built from the sources, its whole sign-off (run full-11), the project's own
-checks on it (own-8) and its hand-off views (handoff-8), in
-`runs/release.rst`. Release 1.2's figures come from its release run
-(full-10, own-7 and handoff-7 at commit d91beb3).
+its release run (`runs/release.rst`, section 1): a clean checkout of commit
+4dff636, fast-forwarded during the GDS fill to commit 7144765, which
+changes no input of the layout, built layout route-13 and its chip GDS,
+then ran the whole sign-off (run full-12), the project's own checks (own-9)
+and the hand-off views with their read-back (handoff-9). Release 1.2's
+figures come from its release run (full-10, own-7 and handoff-7 at commit
+d91beb3).
 
-| Target | Limit | Release 1.3 (e8106d2), route-11 | Release 1.2 (d91beb3), eco-14 |
+| Target | Limit | Release 1.3 (7144765), route-13 | Release 1.2 (d91beb3), eco-14 |
 |---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | FAIL: 25 checks pass; gatesim and rtl fail, routing open on its tool row (full-11, see Status) | OPEN: 28 checks pass; rtl and routing open on tool rows (see Status) (full-10) |
-| core_clk setup, slow corner, func and mbist | 105 MHz, WNS >= 0 | +0.535 ns (full-11) | +0.076 ns (full-10) |
-| Setup in capture and shift | WNS >= 0 | met (full-11, slack check 78 of 78) | +1.572 ns, +5.674 ns (full-10) |
-| Hold, every mode and corner | >= 0 | +0.161 ns (full-11) | +0.152 ns (full-10) |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | pass (full-11) | pass (full-10) |
+| Whole sign-off | SIGNOFF PASS | OPEN: 27 checks pass; routing open on its tool row (full-12, see Status) | OPEN: 28 checks pass; rtl and routing open on tool rows (full-10) |
+| core_clk setup, slow corner, func and mbist | 105 MHz, WNS >= 0 | +0.535 ns (full-12) | +0.076 ns (full-10) |
+| Setup in capture and shift | WNS >= 0 | met (full-12, slack check 78 of 78) | +1.572 ns, +5.674 ns (full-10) |
+| Hold, every mode and corner | >= 0 | +0.161 ns (full-12) | +0.152 ns (full-10) |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | pass, 37 of 37 (full-12) | pass (full-10) |
 | Frozen against release 1.1 | ports, pins, pin order, outline, placement | not applicable: a new layout | pass: 963 cells added, 311 removed, 20 resized, 4 moved, 3,097 nets rerouted (full-10) |
-| Equivalence with the synthesized netlist | proved | pass (full-11) | pass, 13,533 of 13,533 next states (full-10) |
-| RTL against the final netlist, gate-level simulation | pass | FAIL: the rtl check finds 4,909 of 11,707 registers and 1,410 macro inputs different (full-11), where it passed on route-10 (part-1); gate-level simulation 23 of 24, the mbist run on the final netlist with seeds 1 and 3 failing through a chain probe that was too short (fixed in f72e5e2, not rerun) | gate-level simulation passes 24 of 24 runs on both netlists (full-10); the rtl check is open on a tool row: it leaves one readout flag register without a partner under its two names and fails the 3 registers and 62 macro inputs behind it, in the whole run (full-10) and alone (so-rtl-6); the equivalence checker proves the layout equal to the RTL (eco-rtl-2, and in CI) |
-| Clock trees, func, slow corner | macros about 0.7 ns early | not read: own-8 ran, its tree figures were not taken into this page | core_clk 2.61 to 2.97 ns from its pad, skew 0.367 ns, macros 0.69 to 1.11 ns ahead (own-7) |
-| DRC with the kit's density rules, LVS | clean | pass; LVS pass (full-11) | pass, 0 markers outside the kit's black boxes; LVS 428,423 instances and 116,311 nets (full-10) |
-| DRC with the kit's extra rules | clean | pass; LVS pass (full-11) | no verdict on release 1.2: two runs stopped unfinished (drc-5, drc-6) |
-| Antennas, sign-off check | no violation | pass (full-11) | pass (full-10) |
-| Antennas, strict copy of the kit's deck | no marker | 0 markers in 31 rules (own-8) | 0 markers in 31 rules (own-7) |
-| Power and static drop | 2% at 1.25 x the heavier power | own check at the slow corner, 1.08 V: worst 0.59% on VDD at the window macro (own-8); sign-off power 48.7 mW, ir pass (full-11) | 0.51% VDD, 0.31% VSS own (shift at 1.25 x 38.2 mW and workload windows, own-7); sign-off 0.23% at 36.3 mW, the workload's 45.4 mW without the pads' 9.1 mW (full-10) |
-| Block budget (`bench_block_cycles`) | 40,000 cycles | 37,536 (full-11) | 38,820 (full-10) |
-| MBIST length | about 10,300 cycles | 10,248 (full-11) | 10,248 (full-10) |
-| RTL coverage | 90% of lines and branches | pass (full-11) | 99.8%, 99.0% (full-10) |
-| Mutants caught, default draw | 26 of 30, 14 of 20 in control | pass, 2 of 2 items (full-11) | 27 of 30, 19 of 20 (full-10) |
-| Mutants caught, draws of seeds 2 and 3 | 26 of 30, 14 of 20 in control | pass, 2 of 2 items (full-11) | 30 of 30, 19 of 20; 26 of 30, 20 of 20 (mut-14, mut-15) |
-| March parts on both releases | 1.1 fails, 1.2 passes | not run again | march-1: on 1.1 the outer part fails by output and every part with a block in flight by assertion; all seven pass on 1.2 |
-| Standard cells | 184,000 | 100,300, the sign-off's synth_cells figure (full-11) | 91,807, the sign-off's synth_cells figure (13,533 flops) (full-10) |
-| Die area, utilization at the floorplan | 13,340,000 um2, 54% | 13,337,104 um2 (full-11); 56.4% at the floorplan, over the 54% start (pending row utilization) | 13,337,104 um2, 54.0% (own-7) |
-| Scan groups and chains | groups within 5%, chains within 2% | 5,297, 5,297, 5,296 flops; chains of 2,648 to 2,649 (route-11) | 4,511, 4,512, 4,510 flops; chains of 2,255 to 2,257 (own-7) |
-| Scan shift, MBIST, four-state reset on the final netlist | pass | scan shift, MBIST and four-state reset pass (own-8) | pass (own-7) |
-| Hold buffers | under 8% of cell area | pass (own-8, hold_area) | 3.62% (own-7) |
-| Routing | no violation, signals on Metal1 to Metal5 | 0 violations; no signal wire above Metal5 (full-11, own-8) | 0 violations; no signal wire above Metal5 (top-layer own check) (full-10, own-7) |
-| Hand-off views read back | Liberty arcs within 1% of flat timing | FAIL: worst arc 1.107% at core_clk to scan_out[3] (handoff-8) | 720 values within 0.262% (handoff-7) |
-| DSP output bounce (own margin) | 0.33 V on a quiet line | not run again; the pads and the ring are release 1.1's | not run again; the pads and the ring are release 1.1's |
+| Equivalence with the synthesized netlist | proved | pass, 6 of 6 (full-12) | pass, 13,533 of 13,533 next states (full-10) |
+| RTL against the final netlist | pass | pass, 7 of 7; 354 of 50,602 points rest on random cycles (full-12) | open on a tool row (full-10) |
+| Gate-level simulation | pass | 24 of 24 (full-12) | 24 of 24 (full-10) |
+| Clock trees, func, slow corner | macros about 0.7 ns early | core_clk 2.03 to 2.27 ns from its pad, skew 0.245 ns, 12 macros ahead by 0.62 to 0.78 ns (own-9) | core_clk 2.61 to 2.97 ns, skew 0.367 ns, macros 0.69 to 1.11 ns ahead (own-7) |
+| DRC with the kit's density rules, LVS | clean | pass, 0 markers outside the kit's black boxes; LVS 26 of 26 (full-12) | pass; LVS pass (full-10) |
+| DRC with the kit's extra rules | clean | not run on release 1.3 | no verdict: two runs stopped unfinished (drc-5, drc-6) |
+| Antennas, sign-off check | no violation | pass (full-12) | pass (full-10) |
+| Antennas, strict copy of the kit's deck | no marker | 0 markers in 31 rules (own-9) | 0 markers in 31 rules (own-7) |
+| Power and static drop | 2% at 1.25 x the heavier power | own check at the slow corner, 1.08 V: worst 0.59% on VDD at the window macro, at 1.25 x 39.5 mW (own-9); sign-off power 48.7 mW, its drop 0.30% VDD at the typical corner (full-12) | 0.51% VDD, 0.31% VSS own at the typical corner (own-7); sign-off 0.23% at 36.3 mW (full-10) |
+| Block budget (`bench_block_cycles`) | 40,000 cycles | 37,536 (full-12) | 38,820 (full-10) |
+| MBIST length | about 10,300 cycles | 10,248 (full-12) | 10,248 (full-10) |
+| RTL coverage | 90% of lines and branches | pass, 3 of 3 (full-12) | 99.8%, 99.0% (full-10) |
+| Mutants caught, default draw | 26 of 30, 14 of 20 in control | pass, 2 of 2 items (full-12) | 27 of 30, 19 of 20 (full-10) |
+| March parts on both releases | 1.1 fails, 1.2 passes | not run on release 1.3's bench | march-1 (release 1.2) |
+| Standard cells | 184,000 | 100,300, the sign-off's synth_cells figure (full-12) | 91,807 (full-10) |
+| Die area, utilization at the floorplan | 13,340,000 um2, 54% | 13,337,104 um2 (full-12); 56.4% at the floorplan, over the 54% start (own-9; pending row utilization) | 13,337,104 um2, 54.0% (own-7) |
+| Scan groups and chains | groups within 5%, chains within 2% | 5,297, 5,297, 5,296 flops; chains of 2,648 to 2,649 (own-9) | 4,511, 4,512, 4,510 flops; chains of 2,255 to 2,257 (own-7) |
+| Scan shift, MBIST, four-state reset on the final netlist | pass | pass: six chains shifted 2,949 cycles with 0 mismatches; MBIST done after 10,248 cycles, 0 fails; four-state reset, 0 unknown outputs in 271 samples (own-9) | pass (own-7) |
+| Hold buffers | under 8% of cell area | 2.89% (own-9) | 3.62% (own-7) |
+| Routing | no violation, signals on Metal1 to Metal5 | 0 violations; no signal wire above Metal5 (full-12, own-9) | 0 violations; no signal wire above Metal5 (full-10, own-7) |
+| Hand-off views read back | Liberty arcs within 1% of flat timing | pass: 720 arc values within 0.574% (core_clk to scan_out[3]); the GDS, LEF, Liberty and SDC read back (handoff-9) | 720 values within 0.262% (handoff-7) |
+| DSP output bounce (own margin) | 0.33 V on a quiet line | not run again; the pads and the ring are release 1.1's | not run again |
 
 ## Releases
 
-Release 1.3 is commit e8106d2. Its layout route-11 is a new run from the
-sources, with release 1.2's floorplan, pad ring, die and flow settings, and
-it carries the six RTL mends above, the scan chain ends timed to
-`scan_out` on the scan clocks in the layout's constraints, and the own
-static-drop check at the slow corner. Its release run from a clean checkout ended SIGNOFF FAIL (full-11): gatesim and rtl fail, routing is open on its tool row, and 25 checks pass, timing among them.
+Release 1.3 is commit 7144765. Its layout route-13 is a new run from the
+sources, with release 1.2's floorplan, pad ring, die and flow settings. It
+carries the six RTL mends above, the scan chain ends timed to `scan_out`
+on the scan clocks in the layout's constraints, the own static-drop check
+at the slow corner, and gates of drive 4 before the output pads, sized in
+the routed ECO round so that the timing views agree with flat timing.
+Route-13 is route-11 up to that ECO round. Its release run ended SIGNOFF
+OPEN (full-12): 27 checks pass and routing is open on its tool row.
 
 Release 1.2 (commit d91beb3) cleared the decoders under a memory BIST march
 (design review finding F1) as a functional ECO on release 1.1's routed
@@ -102,35 +107,21 @@ the same layout (route-7). The release runs are described and compared in
 
 ## Status
 
-The design is not signed off. Release 1.3's release run (full-11 at
-e8106d2) ended SIGNOFF FAIL:
-
-- gatesim: 23 of 24. On the final netlist the mbist run's chain probe
-  shifted 2,400 times, fewer than the 2,649 flops of the longest chain, so
-  with seeds 1 and 3 it found no chains and ran the stale-word marches and
-  capture parts, which do not fit the layout's netlist. Commit f72e5e2
-  shifts 4,000 times; the check was not run again.
-- rtl: 4,909 of 11,707 registers and 1,410 macro inputs differ from the
-  RTL in full-11, while equiv (the layout against the synthesized netlist)
-  passes and the same check passed on route-10 (part-1), which lacked only
-  the concealment hold at a block's start. The cause was not found.
-- Own checks (own-8): the floorplan part of check-implementation failed on
-  the 56.4% utilization at e8106d2; the pending row and the check's
-  reading of it came later (25a51c3, 96fdb7c) and were tried on route-11
-  alone. The IR check at the slow corner passed (0.59%), as did scan shift,
-  MBIST, four-state reset, top layer and the strict antenna deck.
-- Hand-off read-back (handoff-8) failed: the worst timing-view arc is
-  1.107% off flat timing (core_clk to scan_out[3]), and its gds, lef,
-  liberty and sdc parts failed too; not investigated.
-
-Three items stand in `signoff/pending`: the utilization row (56.4% at the fixed die) and the two below.
+The design is not signed off: release 1.3's release run (full-12) ended
+SIGNOFF OPEN, with every check passing but the routing check's top-layer
+item, which stands on a pending row that starts with 'tool:'. Three rows
+stand in `signoff/pending`:
 
 - The routing check's top-layer item counts the 70 signal ports as nets above
   Metal5. Each port pin is the TopMetal2 square of its bond pad, joined to the
   I/O cell by abutment, and the router draws nothing above Metal5. Its pending
   row starts with 'tool:', and `check-top-layer` (checks/top_layer.py) stands
-  in for it. The same item failed with the current sign-off version on every
-  layout since route-5 (routing-2, routing-3, full-6, full-10, full-11).
+  in for it and passed (own-9). The same item failed with the current
+  sign-off version on every layout since route-5, last in full-12.
+- `utilization`: 56.4% at the floorplan against the 54% start of the
+  requirements. The die is held at 3,652 um (13,337,104 um2) since the RTL
+  freeze, and the six mends of release 1.3 add 9,142 cells, mostly the
+  concealment prefetch. The floorplan check reports the miss as open.
 - `dsp_bounce`: the 35 DSP outputs switch together on the ring's two IOVDD
   and two IOVSS pads. The 16 mA pads lower the quiet-line noise from 1.22 V
   to an estimated 0.91 V at the fast corner, against a 0.33 V margin. The
@@ -138,6 +129,11 @@ Three items stand in `signoff/pending`: the utilization row (56.4% at the fixed 
   conditions are in the integration notes (`runs/dsp_drive.rst`). The pads
   and ring of release 1.3 are those of release 1.1, and the estimate was not
   run again.
+
+During the release run a fourth row listed the rtl check as failing inside
+the whole sign-off, as it had in full-8, full-9 and full-11 while passing
+alone on the same files (rtl-2). In full-12 it passed 7 of 7 inside the
+whole run, so the row was removed after the run (commit 5dd7d7e).
 
 Weaknesses found and not mended:
 
@@ -147,7 +143,7 @@ Weaknesses found and not mended:
   beyond those entries, and its search then waits for the readout, so a
   dsp_clk cycle without a word is still possible at a block's start. No
   bench part covers that case (design specification 3.5).
-- The march parts of the bench now take their header references inside the
+- The march parts of the bench take their header references inside the
   run, so a change that moves every block's header alike is not seen by
   the header checks, and the pass-2 aim (`PASS2_TAKE`, measured on the
   release 1.3 RTL) can go stale unnoticed. On this RTL the `scan_enable`
@@ -158,13 +154,23 @@ Weaknesses found and not mended:
 - Words that a `dsp_rst_n` drops after they left the concealment window
   (out_fifo and the DSP port's skid stage) are not reported, as the
   interface specification states in section 7.
+- The rtl check's result has depended on the machine's load: on route-11 it
+  failed inside the whole run beside a CI run (full-11) and passed alone
+  (rtl-2), on the same files. In full-12 it passed inside the whole run
+  with nothing else running.
+- The router's timer and the open timer part by up to 44 ps on a slow
+  edge into a pad (run arcs-0). The routed ECO round sizes the gates before
+  the output pads to drive 4, which brings the timing views within 0.6% of
+  flat timing; other nets with a weak driver on a long wire may differ
+  between the flow's timing and the sign-off's by a similar amount.
 - The macros, pads and bond pads are black boxes to DRC and LVS.
 - The mutation survivors left in the draws are reasoned equivalent, not
   proved (`runs/mutants.rst`).
-- The testbench's runs took 122 s in the whole sign-off, against the
-  sign-off's 40 s aim. Gate-level simulation of the mbist run takes about
-  16 minutes a start.
-- Not run on release 1.3: the kit's extra DRC rules, and the gate-level and rtl checks again after the fixes named in Status.
+- The testbench's runs took about 156 s, against the sign-off's 40 s aim.
+  Gate-level simulation of the mbist run takes about 16 minutes a start.
+- Not run on release 1.3: the kit's extra DRC rules, the DSP bounce
+  estimate and `tests/march_1_1/run.sh`, which ran the bench's march parts
+  on release 1.1's and release 1.2's RTL (march-1).
 - `readout.sv` reads the 12-bit `out_rows` with a 4-bit index, so the RTL
   gives X for the byte flags at indices 12 to 15, and the netlist some
   value. Read from the source, no push reaches those indices. This is
@@ -174,8 +180,6 @@ Weaknesses found and not mended:
   the layout.
 - The paths of four inputs bounded by set_max_delay cannot be compared with
   a timing view.
-- `tests/march_1_1/run.sh`, which ran the bench's march parts on release
-  1.1's and release 1.2's RTL (march-1), was not run on release 1.3's bench.
 
 ## Build
 
@@ -190,7 +194,8 @@ The test command, which CI runs:
 It runs the testbench with the mutation and coverage checks, synthesis,
 the flow through placement, placed timing, the floorplan and scan check,
 the early sign-off and the equivalence of the placed netlist with the RTL.
-It took 23.8 minutes from a clean checkout of 96fdb7c with an empty HOME.
+It took 20.8 minutes from a clean checkout of 4dff636 with an empty HOME
+(run ci-5).
 
 The rest of the build, outside CI:
 
@@ -208,9 +213,9 @@ The rest of the build, outside CI:
 
 The stages from synthesis to the final database take about three minutes
 on eight threads and repeat exactly at a fixed thread count (`THREADS`,
-8 by default). `make signoff` builds the chip GDS as needed (43 minutes in the release run,
-most of it the fill), then runs the whole sign-off, which took 4 hours 15 minutes in full-11, beside a CI run and other work
-with eight jobs and must run alone, and then the own checks, of which the
+8 by default). `make signoff` builds the chip GDS as needed (35 minutes in the release
+run, most of it the fill), then runs the whole sign-off, which took
+124 minutes with eight jobs in full-12 and must run alone, and then the own checks, of which the
 strict antenna deck takes over half an hour. The kit's extra DRC rules run
 with `signoff run signoff/mantis_chip.toml -D decks=extra --only drc`,
 which took 115 and 141 minutes and up to 37 GB in drc-3 and drc-4 on
