@@ -19,7 +19,7 @@ sg13g2_IOPadOut16mA and ``scan_out`` sg13g2_IOPadOut4mA.
 .. figure:: layout.png
    :width: 700px
 
-   Layout route-7. Signal pads are dark grey and supply pads dark red,
+   Layout route-13. Signal pads are dark grey and supply pads dark red,
    with pad fillers and corner cells in light grey and the bond pads in
    yellow. The SRAM macros are tan, the standard cells blue (fill and decap
    cells left out) and the power grid on Metal5, TopMetal1 and TopMetal2
@@ -158,23 +158,23 @@ Bits 1 to 5 clear asynchronously while ``rst_n`` is low.
 The DSP port is timed from the ``dsp_clk`` pad to the loaded output pad,
 against the 14 ns of the 40 ns period that the board leaves, and from the
 ``dsp_ready`` pad to the load enables, which must settle by the next edge.
-The figures of the closure layout route-7 are listed below (own check
-check-port-timing in run own-2, on the sign-off's parasitics of run full-4;
+The figures of layout route-13 are listed below (own check
+check-port-timing in run own-9, on the sign-off's parasitics of run full-12;
 setup at the slow corner, hold at the fast corner).
 
-.. table:: DSP port timing on route-7
+.. table:: DSP port timing on route-13
 
    ===========  ===============  ==========  ==========================================
    Path         Check            Slack       Worst path
    ===========  ===============  ==========  ==========================================
-   DSP outputs  setup, slow      +4.991 ns   dsp_clk pad to dsp_data[2], 7.809 ns of 14
-   DSP outputs  hold, fast       +2.297 ns   dsp_clk pad to dsp_data[22]
-   dsp_ready    setup, slow      +6.304 ns   to the dsp_data[6] load enable
-   dsp_ready    hold, fast       +2.606 ns   to the skid counter
+   DSP outputs  setup, slow      +5.266 ns   dsp_clk pad to dsp_data[12], 7.534 ns of 14
+   DSP outputs  hold, fast       +2.121 ns   dsp_clk pad to dsp_data[25]
+   dsp_ready    setup, slow      +6.064 ns   to the skid register
+   dsp_ready    hold, fast       +2.917 ns   to the skid counter
    ===========  ===============  ==========  ==========================================
 
-Of the 7.8 ns used at the slow corner, 2.0 ns is the clock from the pad
-through its tree to the output register, 0.9 ns the register and 5.0 ns
+Of the 7.5 ns used at the slow corner, 1.4 ns is the clock from the pad
+through its tree to the output register, 1.0 ns the register and 5.1 ns
 the 16 mA pad into 10 pF. The typical corner was not tabled apart. The
 sign-off's slack check passes it in every mode.
 
@@ -254,23 +254,26 @@ its reason in constraints/crossings.tcl.
 Every flop is a scan flop on one of six chains, two per scan group. Chain i
 runs from ``scan_in[i]`` to ``scan_out[i]``. Group a holds the front-end
 domain and the west part of the core, group c the DSP domain and the east
-part, and group b the centre. The chains of layout route-7 are listed below.
+part, and group b the centre. The chains of layout route-13 are listed below.
 The Scan Chains document, generated from the same layout, gives each
 chain's first and last flop.
 
-.. table:: Chains of layout route-7
+.. table:: Chains of layout route-13
 
-   ========  =====  ==========  =============  ==============
-   Chains    Group  Scan clock  Flops each     Lockup latches
-   ========  =====  ==========  =============  ==============
-   0 and 1   a      scan_clk_a  2,255          one in chain 0
-   2 and 3   b      scan_clk_b  2,255          none
-   4 and 5   c      scan_clk_c  2,255          one in chain 4
-   ========  =====  ==========  =============  ==============
+   =====  =====  ==========  =====  ==============
+   Chain  Group  Scan clock  Flops  Lockup latches
+   =====  =====  ==========  =====  ==============
+   0      a      scan_clk_a  2,649  one
+   1      a      scan_clk_a  2,648  none
+   2      b      scan_clk_b  2,649  none
+   3      b      scan_clk_b  2,648  none
+   4      c      scan_clk_c  2,648  one
+   5      c      scan_clk_c  2,648  none
+   =====  =====  ==========  =====  ==============
 
 A lockup latch sits where a chain passes between two clock trees of its
 scan clock and adds no shift cycle. A full load or unload therefore takes
-2,255 shift cycles, 112.75 us at 20 MHz.
+2,649 shift cycles, 132.45 us at 20 MHz.
 
 8.2 Pins and clocks
 -------------------
@@ -329,19 +332,20 @@ taken from the rising edge of the pin's own scan clock.
 
 ``scan_en`` changes only after a rising scan_clk_a edge, so the buffer tree has
 11.7 ns to reach every group b flop before the next group b edge. In run
-full-4 on layout route-7 the worst setup slack was +1.574 ns in capture (the
-scan_en path to a buffer macro's enable) and +5.697 ns in shift, and the
-worst hold slack +0.162 ns in both.
+full-12 on layout route-13 the worst setup slack was +2.958 ns in capture (the
+scan_en path to a buffer macro's enable) and +6.681 ns in shift, and the
+worst hold slack +0.161 ns in both.
 
 8.4 Shift check
 ---------------
 
-The shift was simulated on the final netlist of layout route-7 (run own-2),
+The shift was simulated on the final netlist of layout route-13 (run own-9),
 with the kit's cell models at zero delay, so it shows chain order and length
 but not the timing above. Both resets were pulsed for 100 ns with the scan
 clocks stopped, and the clocks then started. Each chain received a 32-bit
-marker and a PRBS-23 stream 300 bits longer than the chain. Every
-``scan_out[i]`` repeated its stream after exactly 2,255 cycles, with no
+marker and a PRBS-23 stream, 2,949 bits in all, 300 more than the longest
+chain. Every ``scan_out[i]`` repeated its stream after exactly its chain's
+length, 2,649 cycles on chains 0 and 2 and 2,648 on the others, with no
 mismatch and no unknown bit. Capture was timed in sign-off but was not
 simulated on the final netlist. The testbench's mbist run simulates capture
 with the scan clocks pulsed apart on the RTL only, where the scan groups
@@ -370,11 +374,11 @@ clocks run.
 In the BIST check both resets are pulsed low for 120 ns, and ``bist_en``
 rises 20 core cycles after their release. ``bist_en`` passes a synchronizer
 and a register before ``scan_out`` shows the BIST. ``scan_out[0]`` rises 10,248
-core_clk cycles (97.6 us) after ``bist_en``, the figure of the testbench in
-runs full-3 and full-4. The final netlist of layout route-7 gave the same
-count in run own-2. The check accepts done between 10,240 and 11,500 cycles, and the
-result stays on the pins for as long as ``bist_en`` is high. The results are
-listed below.
+core_clk cycles (97.6 us) after ``bist_en``, in run full-12 both in the
+testbench on the RTL and on the final netlist of layout route-13, and again
+in the BIST check of run own-9. The check accepts done between 10,240 and
+11,500 cycles, and the result stays on the pins for as long as ``bist_en``
+is high. The results are listed below.
 
 .. table:: BIST result
 
@@ -418,9 +422,8 @@ that holds several corners gives the fast view the slow delays.
 
 Each view is listed below with its file, the target that builds it and what
 read it back. Every view was read back by ``make check-handoff`` with tools
-other than the router that wrote it, in run handoff-1 on layout route-5 and
-again in run handoff-2 on the closure layout route-7, from the clean
-checkout of run full-4.
+other than the router that wrote it, in run handoff-9 on layout route-13,
+from the clean checkout of run full-12.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -429,7 +432,7 @@ checkout of run full-4.
    * - View
      - File in ``handoff/``
      - Target
-     - Read back in handoff-1 and handoff-2
+     - Read back in handoff-9
    * - Chip GDS
      - mantis_chip.gds
      - handoff
@@ -487,30 +490,31 @@ of the constraints.
 In the read-back, OpenSTA times each view as one cell on a board with the
 func constraints and compares it with flat timing of the final netlist, with
 the same constraints and the SPEF of the corner. The values compared at the
-three corners are listed below with the largest difference found.
+three corners are listed below.
 
-.. table:: Timing views against flat timing, run handoff-1
+.. table:: Timing view arcs compared with flat timing
 
-   ==================================================  ======  ==========
-   Arcs                                                Values  Largest
-   ==================================================  ======  ==========
-   Clock to output of the 41 outputs, rise and fall,   492     0.56%
+   ==================================================  ======
+   Arcs                                                Values
+   ==================================================  ======
+   Clock to output of the 41 outputs, rise and fall,   492
    late and early, at the board loads
-   Setup of 16 data inputs, rise and fall              96      0.09%
-   Hold of the same inputs                             96      0.19%
-   Insertion delay of core_clk, fe_clk and dsp_clk     36      0.27%
-   ==================================================  ======  ==========
+   Setup of 16 data inputs, rise and fall              96
+   Hold of the same inputs                             96
+   Insertion delay of core_clk, fe_clk and dsp_clk     36
+   ==================================================  ======
 
-In handoff-2 the same 720 values at the three corners differed from flat
-timing by at most 0.26% (the shortest insertion delay of fe_clk, falling,
-at the slow corner), and every other read-back passed.
+In handoff-9 the 720 values differed from flat timing by at most 0.574%
+(core_clk to ``scan_out[3]``, rising, late, at the typical corner), and
+every other read-back passed.
 
 The minimum period and pulse width arcs were not compared. The view cannot
 express a bound set by ``set_max_delay -ignore_clock_latency``, because each
 of its arcs holds the clock's insertion delay. The paths from rst_n,
 dsp_rst_n, scan_in[0] and scan_in[4] are bounded so in flat timing and were
-not compared. On these paths the view shows 0.5 to 1.5 ns more slack than
-flat timing, and it has no arc for the falling reset inputs. The view also
+not compared. On these paths the view showed 0.5 to 1.5 ns more slack than
+flat timing in run handoff-1 (layout route-5), and it has no arc for the
+falling reset inputs. The view also
 leaves out the bounds of the clock crossings. These paths are timed on the
 flat layout by sign-off.
 
